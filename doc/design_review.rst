@@ -1,0 +1,171 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst : findings of the plan reviews and their fixes
+.. ----------------------------------------------------------------------------
+
+==========================
+Galago-PEA Design Review
+==========================
+
+
+1. Findings
+===========
+
+The plan was reviewed before any design work, in three independent passes
+that had only the requirements and the plan. The passes covered ordinary
+operation, limits and mode changes, and the budgets, and reported only
+faults shown with a failing case. Findings R1 to R9 come from that review.
+A second review of the clock-domain crossings and the layer control gave
+findings R10 to R14. The plan was fixed after each review, and doc/plan.rst
+and doc/interface.rst hold the result.
+
+The findings are listed below. Bench runs are those of the top-level
+testbench (``+test=NAME``), and the reference model's sweeps are recorded in
+runs/model.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - R1
+     - Pixels 3, 9, 15 and 21 put all four products of each kernel into one
+       bank at every tap (positions 23, 31, 39 and 47 at tap 0). A
+       two-entry queue checked at decode drops two of them, or deadlocks if
+       the group waits for room for four. Ordinary pairs overflow a queue
+       checked three cycles ahead in 5.5 groups per 1000.
+     - high
+     - The decoder splits a group so that no bank gets more than two
+       products in one issue, and issues the rest under a per-value issued
+       mask. Bank queues take two writes a cycle, hold six entries and are
+       kept from overflow by per-bank credits at the index stage.
+     - bench run test=bank_conflict, model sweep of bank queue depth
+   * - R2
+     - After an odd number of starts a start toggle is 1. A reset of either
+       domain alone clears one side of it, and the other side sees an edge
+       and starts a layer on default settings, or raises ``irq`` for an
+       aborted layer.
+     - high
+     - Four-phase start request and acknowledge. A falling request is never
+       a start, and after its own reset the compute side acts on a request
+       only after seeing it low. The done request follows the same rule.
+     - bench runs test=fabric_reset and test=compute_reset
+   * - R3
+     - A setting written 2.5 ns after START reaches the shadow copy, which
+       is taken 1.7 to 3.3 ns after START, so the layer runs on the next
+       layer's value or a mix of bits. A STATUS read just after START still
+       shows the previous DONE.
+     - high
+     - START sets a fabric-side PENDING bit. While it is set, settings
+       writes wait with ``hreadyout`` low and BUSY reads 1. The START write
+       clears DONE.
+     - bench run test=ahb
+   * - R4
+     - AHB-Lite deasserts ``hresetn`` synchronously. Behind a two-flop
+       synchronizer the slave is still in reset at the first address phase,
+       so the first write is lost while the response reads OKAY.
+     - high
+     - ``hresetn`` is a timed synchronous input without a synchronizer.
+       ``rst_n`` keeps its synchronizer, and the operand readies are low
+       from the first cycle of the applied compute reset.
+     - bench runs test=ahb, test=compute_reset and test=fabric_reset
+   * - R5
+     - With registered requests and grants a lone flushing tile gets one
+       beat in four to six cycles, so a chunk flush holds issue for 35 to
+       70 cycles and stalls the weight broadcast (about 68% against 75%).
+       An uncapped grant overflows a three-beat skid when ``drain_ready``
+       falls.
+     - medium
+     - A grant covers a burst, the arbiter never has more beats granted
+       than the skid has free entries, the skid covers the grant round
+       trip, weight buffers hold 16 tuples, and chunk flushes are in the
+       throughput budget.
+     - bench runs test=drain_stall and test=workload
+   * - R6
+     - The port registers are clocked about 600 ps after ``clk`` reaches
+       the pin, which would miss the 320 and 360 ps port budgets if they
+       counted from the pin.
+     - none
+     - Not a fault. The specification's port budgets count from the mean
+       clock arrival at the port registers, which sit on one balanced
+       branch of the tree for each interface.
+     - sign-off port budget and clock checks (``sdc``, ``clocks``) at the
+       top
+   * - R7
+     - Banks ``j``, ``8 + j``, ``16 + j`` and ``24 + j`` miss together at a
+       tap change and all four victims go to slot ``j``, in every tile at
+       once. With four-deep slot queues and 8-tuple weight buffers the
+       estimate falls to about 74%.
+     - medium
+     - Slot queues take four writes a cycle and hold eight entries, weight
+       buffers hold 16 tuples, and both effects are in the throughput
+       budget.
+     - bench runs test=tap_evict and test=workload, model sweep of slot
+       queue and weight buffer depth
+   * - R8
+     - A bottom-up count gives about 4,750 um2 of cells, 71.6% of the first
+       85 x 78 um tile. With the larger buffers the tile needs about
+       88.5 x 81.5 um and the block about 416 x 309 um, outside the first
+       400 x 305 um outline.
+     - medium
+     - The outline of each level is set from the first synthesis at 68%
+       with at least 5% area margin and fixed at RTL freeze. Column 0's
+       clock spine runs in the west band.
+     - first synthesis area per level in runs/, placed utilization from the
+       floorplan check
+   * - R9
+     - At the change from tap 2 to tap 3, 12 of a tile's 60 evictions need
+       slot 3, so they take 12 beats instead of eight. With twelve tiles
+       evicting together the drain needs at least 144 cycles, twice a step.
+     - medium
+     - The slot stays tied to the bank index, because the receiver's SRAMs
+       are banked by footprint position modulo eight and a bank-aligned
+       beat never writes one SRAM bank twice. Slot queues hold eight
+       entries, and eviction and chunk flush terms are in the budget.
+     - bench run test=workload, model sweep of slot queue depth with and
+       without evictions
+   * - R10
+     - A compute reset during the start handshake drops the acknowledge
+       before the fabric side sees it. PENDING never clears, and the next
+       settings write holds ``hreadyout`` low for ever, which hangs
+       AHB-Lite.
+     - high
+     - A compute reset event, a flag set by reset and kept until the fabric
+       side acknowledges it, clears PENDING, sets START_DROPPED and
+       releases waiting writes.
+     - bench run test=compute_reset
+   * - R11
+     - A fabric reset right after START clears the settings while the
+       compute side is still copying them, so the layer starts on a mix of
+       old and default values.
+     - high
+     - Settings cross through transfer registers that ``hresetn`` does not
+       clear, loaded only while the request and the acknowledge are both
+       low.
+     - bench run test=fabric_reset
+   * - R12
+     - Evictions still queued at a step flush could leave after the beat
+       with ``drain_last``, so the receiver adds them to the wrong step.
+     - high
+     - A flush commits only when the slot queues are empty and every
+       committed eviction beat is granted, so evictions leave first and
+       ``drain_last`` is on the tile's final beat of the step.
+     - bench run test=tap_evict
+   * - R13
+     - Operands of the next layer offered before its START are taken and
+       computed with the old layer's settings.
+     - high
+     - The readies are high only while a layer runs, rise after the tiles
+       hold its settings, and fall after its last beat and tuple.
+     - bench run test=layer_order
+   * - R14
+     - A START written while a layer runs has no defined outcome, and the
+       shadow settings could change under the running layer.
+     - medium
+     - The START is acknowledged at once, the shadow settings are kept and
+       START_IGNORED is set. BUSY shows the compute side's real state,
+       also after a fabric reset.
+     - bench runs test=layer_order and test=fabric_reset
