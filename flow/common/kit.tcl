@@ -1,0 +1,73 @@
+# -----------------------------------------------------------------------------
+# kit.tcl : ASAP7 technology, cell views and corners
+# -----------------------------------------------------------------------------
+# read_kit_lefs             technology LEF, then the cell LEFs of every Vt
+# read_kit_liberty CORNER   Liberty of every Vt at ss, ff or tt
+# set_kit_parasitics        layer and wire RC for estimates
+# kit_file NAME             path of a file of the kit's platform folder
+
+if {[info exists ::env(ASAP7_DIR)]} {
+  set kit_dir $::env(ASAP7_DIR)
+} else {
+  set kit_dir [file join $::env(FLOW_HOME) platforms asap7]
+}
+
+# LVT and SLVT, as in synthesis. LVT gives the flops and clock cells.
+set kit_site       asap7sc7p5t
+set kit_vts        {L SL}
+set kit_tap_master TAPCELL_ASAP7_75t_L
+
+# Liberty groups and their release dates
+set kit_lib_groups {
+  AO      211120  .lib.gz
+  INVBUF  220122  .lib.gz
+  OA      211120  .lib.gz
+  SIMPLE  211120  .lib.gz
+  SEQ     220123  .lib
+}
+
+# Corner names of the flow against the kit's
+array set kit_corner {
+  ss SS
+  ff FF
+  tt TT
+}
+
+proc kit_file {args} {
+  set path [file join $::kit_dir {*}$args]
+  if {![file exists $path]} {
+    error "kit file missing: $path"
+  }
+  return $path
+}
+
+proc read_kit_lefs {} {
+  read_lef [kit_file lef asap7_tech_1x_201209.lef]
+  foreach vt $::kit_vts {
+    read_lef [kit_file lef asap7sc7p5t_28_${vt}_1x_220121a.lef]
+  }
+}
+
+proc read_kit_liberty {corner} {
+  if {![info exists ::kit_corner($corner)]} {
+    error "unknown corner '$corner', expected one of [array names ::kit_corner]"
+  }
+  set kit_name $::kit_corner($corner)
+  foreach vt $::kit_vts {
+    foreach {group date suffix} $::kit_lib_groups {
+      read_liberty [kit_file lib NLDM asap7sc7p5t_${group}_${vt}VT_${kit_name}_nldm_${date}${suffix}]
+    }
+  }
+}
+
+proc set_kit_parasitics {} {
+  source [kit_file setRC.tcl]
+}
+
+# Fractional and very weak drives are kept out of repairs. Scan flops and
+# clock gates come only from the netlist and the scan swap.
+set kit_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+proc apply_kit_dont_use {} {
+  set_dont_use $::kit_dont_use
+}

@@ -1,0 +1,111 @@
+# -----------------------------------------------------------------------------
+# reports.tcl : timing, utilization and congestion reports
+# -----------------------------------------------------------------------------
+# report_stage_timing NAME              slack, TNS and worst paths, setup and hold
+# report_stage_area NAME                cell count, Vt mix, area and utilization
+# report_stage_congestion NAME          global route overflow estimate
+# report_register_loop NAME REGISTERS   worst path among REGISTERS and its
+#                                       longest net
+# Reports go to $report_dir/NAME_*.rpt; summary lines start with "FLOW:".
+
+proc report_file {name kind} {
+  file mkdir $::report_dir
+  return [file join $::report_dir ${name}_$kind.rpt]
+}
+
+proc slack_ps {value} {
+  return [format %.1f [sta::time_sta_ui $value]]
+}
+
+proc report_stage_timing {name} {
+  set setup_wns [slack_ps [sta::worst_slack_cmd max]]
+  set setup_tns [slack_ps [sta::total_negative_slack_cmd max]]
+  set hold_wns  [slack_ps [sta::worst_slack_cmd min]]
+  stage_log "$name wns_ps $setup_wns tns_ps $setup_tns hold_ps $hold_wns"
+
+  set report [report_file $name timing]
+  report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $report
+  report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+}
+
+proc report_stage_area {name} {
+  set block [ord::get_db_block]
+  set cells 0
+  set tap_cells 0
+  array set vt_cells {L 0 R 0 SL 0}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_WELLTAP"} {
+      incr tap_cells
+      continue
+    }
+    incr cells
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt]} {
+      incr vt_cells($vt)
+    }
+  }
+  stage_log "$name cells $cells taps $tap_cells"
+  foreach vt {L R SL} {
+    set share [expr {$cells > 0 ? 100.0 * $vt_cells($vt) / $cells : 0.0}]
+    stage_log "$name vt_${vt}_pct [format %.1f $share]"
+  }
+  report_design_area
+  report_design_area > [report_file $name area]
+}
+
+proc report_stage_congestion {name} {
+  set report [report_file $name congestion]
+  global_route -allow_congestion -verbose -congestion_report_file $report
+  if {[file exists $report]} {
+    set channel [open $report]
+    set markers [llength [regexp -all -inline -line {^violation type} [read $channel]]]
+    close $channel
+  } else {
+    set markers 0
+  }
+  stage_log "$name congestion_markers $markers"
+}
+
+proc report_register_loop {name registers} {
+  if {[llength $registers] == 0} {
+    error "report_register_loop $name: no registers given"
+  }
+  set clock_pins [get_pins -of_objects $registers -filter "is_clock==1"]
+  set data_pins  [get_pins -of_objects $registers -filter "direction==input"]
+  set ends [find_timing_paths -from $clock_pins -to $data_pins -path_delay max -group_path_count 1]
+  if {[llength $ends] == 0} {
+    error "report_register_loop $name: no timed path among the registers"
+  }
+  set worst [lindex $ends 0]
+
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set longest_net ""
+  set longest_um  0.0
+  # Nets are taken at their cell drivers, so the clock port's net is skipped
+  foreach pin [[$worst path] pins] {
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    set db_net [$block findNet [get_full_name $net]]
+    if {$db_net eq "NULL" || $db_net eq ""} {
+      continue
+    }
+    set box [$db_net getTermBBox]
+    set length [expr {double([$box dx] + [$box dy]) / $dbu}]
+    if {$length > $longest_um} {
+      set longest_um  $length
+      set longest_net [get_full_name $net]
+    }
+  }
+  stage_log "$name loop_slack_ps [slack_ps [$worst slack]] longest_net_um [format %.1f $longest_um] net $longest_net"
+
+  report_checks -from $clock_pins -to $data_pins -path_delay max -group_path_count 5 \
+    -fields {cap fanout} -digits 1 > [report_file $name loop]
+}

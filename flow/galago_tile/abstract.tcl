@@ -1,0 +1,48 @@
+# -----------------------------------------------------------------------------
+# abstract.tcl : galago_tile LEF and Liberty views for the top
+# -----------------------------------------------------------------------------
+source [file join [file dirname [info script]] setup.tcl]
+set_thread_count $thread_count
+
+# One corner a session, because a session with several corners writes the
+# slow corner's clock-to-output into every view
+set corner [setting_from_env ABSTRACT_CORNER ss]
+set source_stage [setting_from_env ABSTRACT_STAGE 4_place]
+
+# =============================================================================
+# Constraints for the views
+# =============================================================================
+# The port driver is left out, because it would be counted into every arc
+# of the view and the top adds its own driver.
+file mkdir $abstract_dir
+set view_sdc [file join $abstract_dir galago_tile_views_$corner.sdc]
+set input  [open $sdc_file]
+set output [open $view_sdc w]
+set dropped 0
+foreach line [split [read $input] \n] {
+  if {[regexp {^\s*set_driving_cell\M} $line]} {
+    incr dropped
+    continue
+  }
+  puts $output $line
+}
+close $input
+close $output
+if {$dropped == 0} {
+  stage_log "views: $sdc_file has no set_driving_cell"
+}
+set sdc_file $view_sdc
+
+# =============================================================================
+# Views
+# =============================================================================
+load_stage $source_stage $corner
+estimate_parasitics -placement
+
+write_timing_model -library_name galago_tile_$corner -cell_name $design \
+  [file join $abstract_dir galago_tile_$corner.lib]
+
+if {$corner eq "ss"} {
+  write_abstract_lef -bloat_occupied_layers [file join $abstract_dir galago_tile.lef]
+}
+stage_log "views: $corner from $source_stage"
