@@ -1,0 +1,792 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# check_floorplan.py : placed floorplan and scan against the targets
+# ----------------------------------------------------------------------------
+
+import argparse
+import glob
+import math
+import os
+import re
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+
+# ============================================================================
+# Targets
+# ============================================================================
+TILE_UTILIZATION_LIMIT  = 0.70
+TILE_UTILIZATION_TARGET = 0.68
+TILE_CLOCK_SPAN         = 0.05
+TILE_TOP_LAYER          = "M6"
+TILE_SCAN_CHAINS        = 2
+
+TOP_RATIO_RANGE         = (1.2, 1.4)
+TOP_TILE_ROWS           = 3
+TOP_TILE_COLUMNS        = 4
+TOP_CHANNEL_MAX         = 12.0
+TOP_SOUTH_BAND_MIN      = 40.0
+TOP_WEST_BAND_MIN       = 14.0
+TOP_CLOCK_CORNER_MAX    = 20.0
+TOP_TOP_LAYER           = "M7"
+TILE_MASTER             = "galago_tile"
+
+# Physical-only cells left out of utilization
+FILL_PATTERN = re.compile(r"^(TAPCELL|FILLER|FILL|DECAP)")
+PLAIN_FLOP   = re.compile(r"^(DFF|ASYNC_DFF)")
+SCAN_FLOP    = re.compile(r"^SDF")
+LATCH        = re.compile(r"^(DHL|DLL)")
+CHAIN_BUFFER = re.compile(r"^(BUF|HB|INV)")
+
+
+class InputError(Exception):
+    pass
+
+
+# ============================================================================
+# Results
+# ============================================================================
+class Report:
+    def __init__(self):
+        self.lines = []
+
+    def add(self, status, item, measured, limit):
+        self.lines.append((status, item, measured, limit))
+        print(f"{status:<5} {item:<34} {measured:<44} {limit}", flush=True)
+
+    def check(self, passed, item, measured, limit):
+        self.add("PASS" if passed else "FAIL", item, measured, limit)
+
+    def count(self, status):
+        return sum(1 for line in self.lines if line[0] == status)
+
+
+# ============================================================================
+# Settings file
+# ============================================================================
+def read_settings(path):
+    """Top-level `set NAME VALUE` lines of a Tcl settings file."""
+    if not path.is_file():
+        raise InputError(f"settings file {path} missing")
+    settings = {}
+    pending = ""
+    for line in path.read_text().splitlines():
+        text = pending + line
+        if text.count("{") > text.count("}"):
+            pending = text + " "
+            continue
+        pending = ""
+        match = re.match(r"^set\s+(\w+)\s+(.+?)\s*$", text)
+        if not match:
+            continue
+        name, value = match.groups()
+        if value.startswith("{") and value.endswith("}"):
+            value = value[1:-1].split()
+        elif value.startswith("[") or value.startswith("$"):
+            value = None
+        settings[name] = value
+    return settings
+
+
+def setting(settings, name, path):
+    if name not in settings:
+        raise InputError(f"{path} sets no {name}")
+    if settings[name] is None:
+        raise InputError(f"{path} sets {name} from a command, which is not evaluated")
+    return settings[name]
+
+
+def setting_number(settings, name, path):
+    value = setting(settings, name, path)
+    try:
+        return float(value)
+    except (TypeError, ValueError):
+        raise InputError(f"{path}: {name} = {value} is not a number") from None
+
+
+def top_layer_of(range_text):
+    match = re.fullmatch(r"(M\d+)-(M\d+)", str(range_text))
+    if not match:
+        raise InputError(f"layer range '{range_text}' is not of the form Mi-Mj")
+    return match.group(2)
+
+
+# ============================================================================
+# LEF
+# ============================================================================
+class Library:
+    def __init__(self):
+        self.sizes = {}
+        self.outputs = {}
+        self.inputs = {}
+        self.sites = {}
+        self.routing_layers = []
+
+    def read(self, path):
+        if not os.path.isfile(path):
+            raise InputError(f"LEF {path} missing")
+        macro = None
+        pin = None
+        layer = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                key = words[0]
+                if key == "MACRO" and len(words) > 1:
+                    macro = words[1]
+                    self.outputs.setdefault(macro, set())
+                    self.inputs.setdefault(macro, set())
+                elif key == "SITE" and len(words) == 2 and macro is None:
+                    layer = ("site", words[1])
+                elif key == "LAYER" and len(words) == 2 and macro is None:
+                    layer = ("layer", words[1])
+                elif key == "TYPE" and layer and layer[0] == "layer" and "ROUTING" in words:
+                    if layer[1] not in self.routing_layers:
+                        self.routing_layers.append(layer[1])
+                elif key == "SIZE" and len(words) >= 4:
+                    size = (float(words[1]), float(words[3]))
+                    if macro is not None and pin is None:
+                        self.sizes[macro] = size
+                    elif layer and layer[0] == "site":
+                        self.sites[layer[1]] = size
+                elif key == "PIN" and macro is not None:
+                    pin = words[1]
+                elif key == "DIRECTION" and pin is not None:
+                    if words[1] == "OUTPUT":
+                        self.outputs[macro].add(pin)
+                    elif words[1] == "INPUT":
+                        self.inputs[macro].add(pin)
+                elif key == "END" and len(words) == 2:
+                    if pin is not None and words[1] == pin:
+                        pin = None
+                    elif macro is not None and words[1] == macro:
+                        macro = None
+                    elif layer and words[1] == layer[1]:
+                        layer = None
+
+    def layer_index(self, name):
+        if name not in self.routing_layers:
+            raise InputError(f"layer {name} is not a routing layer of the technology LEF")
+        return self.routing_layers.index(name)
+
+
+def kit_lefs():
+    if os.environ.get("PLATFORM_DIR"):
+        lef_dir = Path(os.environ["PLATFORM_DIR"]) / "lef"
+    elif os.environ.get("FLOW_HOME"):
+        lef_dir = Path(os.environ["FLOW_HOME"]) / "platforms" / "asap7" / "lef"
+    else:
+        raise InputError("neither PLATFORM_DIR nor FLOW_HOME is set, so the kit LEFs cannot be found")
+    tech = sorted(glob.glob(str(lef_dir / "asap7_tech_*.lef")))
+    cells = sorted(glob.glob(str(lef_dir / "asap7sc7p5t_28_*_1x_*.lef")))
+    cells = [path for path in cells if "_SRAM_" not in path]
+    if len(tech) != 1 or not cells:
+        raise InputError(f"kit LEFs not found in {lef_dir}")
+    return tech + cells
+
+
+# ============================================================================
+# DEF
+# ============================================================================
+ORIENT = {
+    "N":  lambda x, y: (x, y),
+    "W":  lambda x, y: (-y, x),
+    "S":  lambda x, y: (-x, -y),
+    "E":  lambda x, y: (y, -x),
+    "FN": lambda x, y: (-x, y),
+    "FW": lambda x, y: (y, x),
+    "FS": lambda x, y: (x, -y),
+    "FE": lambda x, y: (-y, -x),
+}
+PLACEMENT = ("PLACED", "FIXED", "FIRM", "COVER")
+
+
+class Design:
+    def __init__(self):
+        self.name = None
+        self.dbu = None
+        self.die = None
+        self.rows = []
+        self.components = {}
+        self.pins = {}
+        self.nets = {}
+        self.counts = {}
+
+
+def point(tokens, index):
+    if tokens[index] != "(" or tokens[index + 3] != ")":
+        raise ValueError("point expected")
+    return int(tokens[index + 1]), int(tokens[index + 2])
+
+
+def parse_component(tokens):
+    name, master = tokens[1], tokens[2]
+    placed = None
+    for index, token in enumerate(tokens):
+        if token in PLACEMENT and index > 0 and tokens[index - 1] == "+":
+            placed = (token, point(tokens, index + 1), tokens[index + 5])
+            break
+        if token == "UNPLACED":
+            break
+    return name, master, placed
+
+
+def parse_pin(tokens):
+    name = tokens[1]
+    use = "SIGNAL"
+    ports = [{"shapes": [], "placed": None}]
+    index = 2
+    while index < len(tokens):
+        token = tokens[index]
+        if token == "USE":
+            use = tokens[index + 1]
+        elif token == "PORT":
+            if ports[-1]["shapes"] or ports[-1]["placed"]:
+                ports.append({"shapes": [], "placed": None})
+        elif token == "LAYER":
+            layer = tokens[index + 1]
+            index += 2
+            while tokens[index] != "(":
+                index += 2
+            low = point(tokens, index)
+            high = point(tokens, index + 4)
+            ports[-1]["shapes"].append((layer, low, high))
+            index += 8
+            continue
+        elif token in PLACEMENT:
+            ports[-1]["placed"] = (point(tokens, index + 1), tokens[index + 5])
+            index += 6
+            continue
+        index += 1
+    return name, use, ports
+
+
+def parse_net(tokens):
+    name = tokens[1]
+    connections = []
+    index = 2
+    while index < len(tokens) and tokens[index] != "+":
+        if tokens[index] == "(":
+            connections.append((tokens[index + 1], tokens[index + 2]))
+            index += 4
+        else:
+            index += 1
+    return name, connections
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def read_def(path, want_nets):
+    if not os.path.isfile(path):
+        raise InputError(f"DEF {path} missing")
+    design = Design()
+    section = None
+    statement = []
+    parsers = {"COMPONENTS": "components", "PINS": "pins"}
+    if want_nets:
+        parsers["NETS"] = "nets"
+    with open(path) as def_file:
+        for number, line in enumerate(def_file, 1):
+            words = line.split()
+            if not words:
+                continue
+            if section is None:
+                key = words[0]
+                if key == "DESIGN":
+                    design.name = words[1]
+                elif key == "UNITS":
+                    design.dbu = int(words[3])
+                elif key == "DIEAREA":
+                    tokens = words[1:]
+                    if len(tokens) != 9:
+                        raise InputError(f"{path}:{number}: DIEAREA is not a rectangle")
+                    design.die = (*point(tokens, 0), *point(tokens, 4))
+                elif key == "ROW":
+                    try:
+                        count_x, count_y = int(words[7]), int(words[9])
+                        step_x, step_y = int(words[11]), int(words[12])
+                    except (IndexError, ValueError):
+                        raise InputError(f"{path}:{number}: ROW not understood") from None
+                    design.rows.append((words[2], int(words[3]), int(words[4]),
+                                        count_x, count_y, step_x, step_y))
+                elif key in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "VIAS",
+                             "BLOCKAGES", "REGIONS", "GROUPS", "NONDEFAULTRULES",
+                             "SCANCHAINS", "PROPERTYDEFINITIONS", "FILLS"):
+                    section = key
+                    design.counts[key] = [int(words[1]) if len(words) > 1 and words[1].isdigit() else None, 0]
+                continue
+            if words[0] == "END" and len(words) == 2 and words[1] == section:
+                expected, found = design.counts[section]
+                if section in parsers and expected is not None and expected != found:
+                    raise InputError(f"{path}: {section} declares {expected} entries, {found} read")
+                section = None
+                continue
+            if section not in parsers:
+                continue
+            statement.extend(words)
+            if statement[-1] != ";":
+                continue
+            tokens, statement = statement, []
+            if tokens[0] != "-":
+                raise InputError(f"{path}:{number}: {section} entry not understood")
+            design.counts[section][1] += 1
+            try:
+                if section == "COMPONENTS":
+                    name, master, placed = parse_component(tokens)
+                    design.components[unescape(name)] = (master, placed)
+                elif section == "PINS":
+                    name, use, ports = parse_pin(tokens)
+                    design.pins[unescape(name)] = (use, ports)
+                else:
+                    name, connections = parse_net(tokens)
+                    design.nets[unescape(name)] = [(unescape(a), b) for a, b in connections]
+            except (IndexError, ValueError):
+                raise InputError(f"{path}:{number}: {section} entry '{' '.join(tokens[:3])} ...' not understood") from None
+    if section is not None:
+        raise InputError(f"{path}: section {section} has no END")
+    for key, value in (("DESIGN", design.name), ("UNITS", design.dbu), ("DIEAREA", design.die)):
+        if value is None:
+            raise InputError(f"{path}: no {key}")
+    for key in ("COMPONENTS", "PINS") + (("NETS",) if want_nets else ()):
+        if key not in design.counts:
+            raise InputError(f"{path}: no {key} section")
+    return design
+
+
+# ============================================================================
+# Geometry
+# ============================================================================
+def microns(design, value):
+    return value / design.dbu
+
+
+def pin_box(design, name):
+    use, ports = design.pins[name]
+    boxes = []
+    for port in ports:
+        if port["placed"] is None or not port["shapes"]:
+            continue
+        (origin_x, origin_y), orient = port["placed"]
+        transform = ORIENT[orient]
+        for layer, low, high in port["shapes"]:
+            corners = [transform(x, y) for x in (low[0], high[0]) for y in (low[1], high[1])]
+            xs = [origin_x + x for x, _ in corners]
+            ys = [origin_y + y for _, y in corners]
+            boxes.append((layer, min(xs), min(ys), max(xs), max(ys)))
+    return boxes
+
+
+def pin_edge(design, name):
+    """Edge, position along that edge in um, and layers of a placed pin."""
+    boxes = pin_box(design, name)
+    if not boxes:
+        return None, None, []
+    x0, y0, x1, y1 = design.die
+    low_x = min(box[1] for box in boxes)
+    low_y = min(box[2] for box in boxes)
+    high_x = max(box[3] for box in boxes)
+    high_y = max(box[4] for box in boxes)
+    center_x = microns(design, (low_x + high_x) / 2)
+    center_y = microns(design, (low_y + high_y) / 2)
+    edges = []
+    if low_y <= y0:
+        edges.append(("south", center_x))
+    if high_y >= y1:
+        edges.append(("north", center_x))
+    if low_x <= x0:
+        edges.append(("west", center_y))
+    if high_x >= x1:
+        edges.append(("east", center_y))
+    layers = sorted({box[0] for box in boxes})
+    if len(edges) != 1:
+        return ("corner" if edges else "inside"), (center_x, center_y), layers
+    return edges[0][0], edges[0][1], layers
+
+
+def signal_pins(design):
+    return sorted(name for name, (use, _) in design.pins.items() if use not in ("POWER", "GROUND"))
+
+
+def summarize(names, limit=4):
+    shown = ", ".join(names[:limit])
+    return shown + (f" and {len(names) - limit} more" if len(names) > limit else "")
+
+
+def check_pin_side(report, design, item, names, edge, low, high):
+    """Every named pin on one edge, its position within [low, high] um."""
+    wrong = []
+    for name in names:
+        side, position, _ = pin_edge(design, name)
+        if side != edge or not (low <= position <= high):
+            wrong.append(name)
+    measured = f"{len(names) - len(wrong)} of {len(names)} pins"
+    if wrong:
+        measured += f", off: {summarize(wrong, 2)}"
+    report.check(bool(names) and not wrong, item, measured, f"{edge} edge, {low:.1f} to {high:.1f} um")
+
+
+def check_pin_layers(report, design, library, top_layer):
+    limit = library.layer_index(top_layer)
+    highest = None
+    above = []
+    unplaced = []
+    for name in signal_pins(design):
+        side, _, layers = pin_edge(design, name)
+        if not layers:
+            unplaced.append(name)
+            continue
+        for layer in layers:
+            index = library.layer_index(layer)
+            if highest is None or index > library.layer_index(highest):
+                highest = layer
+            if index > limit:
+                above.append(name)
+    report.check(not unplaced, "signal pins placed",
+                 f"{len(signal_pins(design)) - len(unplaced)} of {len(signal_pins(design))}"
+                 + (f", none: {summarize(unplaced, 2)}" if unplaced else ""), "all")
+    report.check(highest is not None and not above, "signal pin layers",
+                 f"highest {highest}" + (f", above: {summarize(above, 2)}" if above else ""),
+                 f"at most {top_layer}")
+
+
+def check_routing_setting(report, settings, settings_path, top_layer):
+    for name in ("signal_layers", "clock_layers"):
+        layer = top_layer_of(setting(settings, name, settings_path))
+        limit_index = int(top_layer[1:])
+        if name == "signal_layers":
+            report.check(layer == top_layer, f"setting {name}", f"top {layer}", f"{top_layer}")
+        else:
+            report.check(int(layer[1:]) <= limit_index, f"setting {name}", f"top {layer}", f"at most {top_layer}")
+
+
+def check_die_setting(report, design, settings, settings_path):
+    width = setting_number(settings, "die_width", settings_path)
+    height = setting_number(settings, "die_height", settings_path)
+    x0, y0, x1, y1 = design.die
+    die_width = microns(design, x1 - x0)
+    die_height = microns(design, y1 - y0)
+    equal = abs(die_width - width) < 0.0015 and abs(die_height - height) < 0.0015
+    report.check(equal, "die size", f"{die_width:.3f} x {die_height:.3f} um",
+                 f"settings {width:.3f} x {height:.3f} um")
+    return die_width, die_height
+
+
+def check_placed(report, design):
+    unplaced = sorted(name for name, (_, placed) in design.components.items() if placed is None)
+    report.check(not unplaced, "components placed",
+                 f"{len(design.components) - len(unplaced)} of {len(design.components)}"
+                 + (f", unplaced: {summarize(unplaced, 2)}" if unplaced else ""), "all")
+
+
+# ============================================================================
+# Scan
+# ============================================================================
+def trace_chains(design, library):
+    """Chains from scan_in ports to scan_out ports through SI pins."""
+    loads = {}
+    drivers = {}
+    for net, connections in design.nets.items():
+        for inst, pin in connections:
+            if inst == "PIN":
+                continue
+            master = design.components.get(inst, (None,))[0]
+            if master is None:
+                raise InputError(f"net {net} names component {inst}, which the DEF does not hold")
+            if pin in library.outputs.get(master, ()):
+                drivers[(inst, pin)] = net
+            else:
+                loads.setdefault(net, []).append((inst, pin, master))
+    outputs_of = {}
+    for (inst, pin), net in drivers.items():
+        outputs_of.setdefault(inst, []).append(net)
+
+    chains = []
+    faults = []
+    for port in sorted(name for name in design.pins if name.startswith("scan_in")):
+        net = next((n for n, c in design.nets.items() if ("PIN", port) in c), None)
+        flops = 0
+        end = None
+        seen = set()
+        while net is not None and net not in seen:
+            seen.add(net)
+            ends = [pin for inst, pin in design.nets[net] if inst == "PIN" and pin.startswith("scan_out")]
+            if ends:
+                end = ends[0]
+                break
+            steps = [(inst, master) for inst, pin, master in loads.get(net, [])
+                     if (pin == "SI" and SCAN_FLOP.match(master))
+                     or (CHAIN_BUFFER.match(master) and len(outputs_of.get(inst, [])) == 1)]
+            flop_steps = [step for step in steps if SCAN_FLOP.match(step[1])]
+            if len(flop_steps) > 1:
+                faults.append(f"{port}: net {net} feeds {len(flop_steps)} SI pins")
+                break
+            step = flop_steps[0] if flop_steps else (steps[0] if steps else None)
+            if step is None:
+                break
+            inst, master = step
+            if SCAN_FLOP.match(master):
+                flops += 1
+            outputs = outputs_of.get(inst, [])
+            net = outputs[0] if len(outputs) == 1 else None
+        chains.append((port, flops, end))
+    return chains, faults
+
+
+def check_scan(report, design, library, settings, settings_path):
+    masters = [master for master, _ in design.components.values()]
+    scan = sum(1 for master in masters if SCAN_FLOP.match(master))
+    plain = sorted({master for master in masters if PLAIN_FLOP.match(master)})
+    latches = sorted({master for master in masters if LATCH.match(master)})
+    plain_count = sum(1 for master in masters if PLAIN_FLOP.match(master) or LATCH.match(master))
+    report.check(scan > 0 and plain_count == 0, "scan flops",
+                 f"{scan} SDF*, {plain_count} other" + (f" ({summarize(plain + latches, 3)})" if plain_count else ""),
+                 "every flop SDF*")
+
+    chains, faults = trace_chains(design, library)
+    stitched = [chain for chain in chains if chain[1] > 0]
+    required = "scan_chains" in settings
+    if required:
+        expected = int(setting_number(settings, "scan_chains", settings_path))
+        if expected != TILE_SCAN_CHAINS:
+            report.check(False, "setting scan_chains", f"{expected}", f"{TILE_SCAN_CHAINS}")
+    if not stitched and not faults:
+        if required:
+            report.check(False, "scan chains", "chains not stitched", f"{TILE_SCAN_CHAINS} chains")
+        else:
+            report.add("OPEN", "scan chains", "chains not stitched", "settings set no scan_chains yet")
+        return
+    complete = [chain for chain in chains if chain[1] > 0 and chain[2] is not None]
+    on_chains = sum(chain[1] for chain in complete)
+    lengths = ", ".join(f"{port} {flops}" + ("" if end else " open") for port, flops, end in chains)
+    report.check(not faults and len(complete) == TILE_SCAN_CHAINS == len(chains), "scan chains",
+                 f"{len(complete)} complete ({lengths})" + (f", {faults[0]}" if faults else ""),
+                 f"{TILE_SCAN_CHAINS} chains")
+    report.check(on_chains == scan, "flops on chains", f"{on_chains} of {scan}", "all scan flops")
+
+
+# ============================================================================
+# Tile
+# ============================================================================
+def check_tile(report, design, library, settings, settings_path):
+    die_width, die_height = check_die_setting(report, design, settings, settings_path)
+    check_placed(report, design)
+
+    # Utilization over the rows
+    row_area = 0.0
+    for site, _, _, count_x, count_y, _, _ in design.rows:
+        if site not in library.sites:
+            raise InputError(f"site {site} not in the LEFs")
+        site_width, site_height = library.sites[site]
+        row_area += count_x * count_y * site_width * site_height
+    if row_area == 0:
+        raise InputError("DEF has no rows")
+    cell_area = 0.0
+    for master, _ in design.components.values():
+        if FILL_PATTERN.match(master):
+            continue
+        if master not in library.sizes:
+            raise InputError(f"cell {master} not in the LEFs")
+        width, height = library.sizes[master]
+        cell_area += width * height
+    utilization = cell_area / row_area
+    report.check(utilization <= TILE_UTILIZATION_LIMIT, "utilization",
+                 f"{100 * utilization:.1f}% ({cell_area:.0f} of {row_area:.0f} um2)",
+                 f"at most {100 * TILE_UTILIZATION_LIMIT:.0f}% (target {100 * TILE_UTILIZATION_TARGET:.0f}%)")
+
+    # Pin sides
+    pins = signal_pins(design)
+    operand = [name for name in pins if re.match(r"^(act_|wgt_|cfg_)", name)]
+    drain = [name for name in pins if name.startswith("drain_") or name == "bank_update"]
+    check_pin_side(report, design, "operand pins", operand, "south", 0.0, die_width / 2)
+    check_pin_side(report, design, "drain pins", drain, "south", die_width / 2, die_width)
+    if "clk" not in design.pins:
+        raise InputError("DEF has no clk pin")
+    span = TILE_CLOCK_SPAN * die_height
+    check_pin_side(report, design, "clock pin", ["clk"], "west",
+                   die_height / 2 - span, die_height / 2 + span)
+
+    check_pin_layers(report, design, library, TILE_TOP_LAYER)
+    check_routing_setting(report, settings, settings_path, TILE_TOP_LAYER)
+    check_scan(report, design, library, settings, settings_path)
+
+
+# ============================================================================
+# Top
+# ============================================================================
+def macro_box(design, library, name):
+    master, placed = design.components[name]
+    width, height = library.sizes[master]
+    (x, y), orient = placed[1], placed[2]
+    if orient in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    x = microns(design, x)
+    y = microns(design, y)
+    return x, y, x + width, y + height
+
+
+def check_top(report, design, library, settings, settings_path):
+    x0, y0, x1, y1 = design.die
+    die_width = microns(design, x1 - x0)
+    die_height = microns(design, y1 - y0)
+    check_die_setting(report, design, settings, settings_path)
+    ratio = die_width / die_height
+    low, high = TOP_RATIO_RANGE
+    report.check(low <= ratio <= high, "die ratio", f"{ratio:.3f} ({die_width:.1f} x {die_height:.1f} um)",
+                 f"{low} to {high}")
+    check_placed(report, design)
+
+    # Tile array
+    lanes = sorted(int(m.group(1)) for m in (re.fullmatch(r"act_valid\[(\d+)\]", n) for n in design.pins) if m)
+    tile_count = len(lanes)
+    if tile_count == 0:
+        raise InputError("DEF has no act_valid pins, so N_TILES is unknown")
+    if TILE_MASTER not in library.sizes:
+        raise InputError(f"no LEF gives the size of {TILE_MASTER}")
+    tiles = {}
+    for name, (master, placed) in design.components.items():
+        if master != TILE_MASTER:
+            continue
+        match = re.search(r"g_tile\[(\d+)\]", name)
+        if not match:
+            raise InputError(f"tile instance {name} has no g_tile index")
+        tiles[int(match.group(1))] = name
+    placed = {index: name for index, name in tiles.items() if design.components[name][1] is not None}
+    report.check(len(placed) == tile_count == TOP_TILE_ROWS * TOP_TILE_COLUMNS, "tile macros",
+                 f"{len(placed)} placed of {len(tiles)}, N_TILES {tile_count}",
+                 f"{TOP_TILE_ROWS * TOP_TILE_COLUMNS} (N_TILES)")
+    if len(placed) != TOP_TILE_ROWS * TOP_TILE_COLUMNS:
+        report.check(False, "tile array", "not checked", "three rows of four")
+        return
+
+    boxes = {index: macro_box(design, library, name) for index, name in placed.items()}
+    orients = sorted({design.components[name][1][2] for name in placed.values()})
+    report.check(len(orients) == 1, "tile orientation", " ".join(orients), "one orientation")
+
+    columns = sorted({round(box[0], 3) for box in boxes.values()})
+    rows = sorted({round(box[1], 3) for box in boxes.values()})
+    in_grid = all(round(boxes[t][0], 3) == columns[t % TOP_TILE_COLUMNS]
+                  and round(boxes[t][1], 3) == rows[t // TOP_TILE_COLUMNS]
+                  for t in boxes) if (len(columns), len(rows)) == (TOP_TILE_COLUMNS, TOP_TILE_ROWS) else False
+    report.check(in_grid, "tile array", f"{len(rows)} rows, {len(columns)} columns",
+                 f"{TOP_TILE_ROWS} rows of {TOP_TILE_COLUMNS}, tile t in row t/4, column t%4")
+    if not in_grid:
+        return
+
+    grid = {(t // TOP_TILE_COLUMNS, t % TOP_TILE_COLUMNS): boxes[t] for t in boxes}
+    gaps_x = [grid[(r, c + 1)][0] - grid[(r, c)][2]
+              for r in range(TOP_TILE_ROWS) for c in range(TOP_TILE_COLUMNS - 1)]
+    gaps_y = [grid[(r + 1, c)][1] - grid[(r, c)][3]
+              for r in range(TOP_TILE_ROWS - 1) for c in range(TOP_TILE_COLUMNS)]
+    for item, gaps in (("vertical channels", gaps_x), ("horizontal channels", gaps_y)):
+        report.check(min(gaps) >= 0 and max(gaps) <= TOP_CHANNEL_MAX, item,
+                     f"{min(gaps):.3f} to {max(gaps):.3f} um", f"0 to {TOP_CHANNEL_MAX} um")
+    south_band = min(box[1] for box in boxes.values()) - microns(design, y0)
+    west_band = min(box[0] for box in boxes.values()) - microns(design, x0)
+    report.check(south_band >= TOP_SOUTH_BAND_MIN, "south band", f"{south_band:.3f} um",
+                 f"at least {TOP_SOUTH_BAND_MIN} um")
+    report.check(west_band >= TOP_WEST_BAND_MIN, "west band", f"{west_band:.3f} um",
+                 f"at least {TOP_WEST_BAND_MIN} um")
+
+    # South pins, west to east by group
+    def lane_pins(column):
+        names = []
+        for t in range(column, tile_count, TOP_TILE_COLUMNS):
+            names += [f"act_valid[{t}]", f"act_ready[{t}]"]
+            names += [f"act_data[{64 * t + bit}]" for bit in range(64)]
+        return names
+
+    pins = signal_pins(design)
+    groups = [
+        ("lanes of column 0", lane_pins(0)),
+        ("lanes of column 1", lane_pins(1)),
+        ("weight port", [name for name in pins if name.startswith("wgt_")]),
+        ("drain", [name for name in pins if name.startswith("drain_")]),
+        ("lanes of column 2", lane_pins(2)),
+        ("lanes of column 3", lane_pins(3)),
+    ]
+    missing = [name for _, names in groups for name in names if name not in design.pins]
+    if missing:
+        raise InputError(f"DEF lacks pins {summarize(missing)}")
+    spans = []
+    for label, names in groups:
+        check_pin_side(report, design, f"south pins, {label}", names, "south", 0.0, die_width)
+        positions = [pin_edge(design, name)[1] for name in names if pin_edge(design, name)[0] == "south"]
+        spans.append((label, min(positions, default=math.nan), max(positions, default=math.nan)))
+    overlaps = [f"{spans[i][0]} / {spans[i + 1][0]}" for i in range(len(spans) - 1)
+                if not spans[i][2] < spans[i + 1][1]]
+    report.check(not overlaps, "south pin order",
+                 " ".join(f"{low:.1f}-{high:.1f}" for _, low, high in spans)
+                 + (f", overlap: {overlaps[0]}" if overlaps else ""), "groups west to east")
+
+    # West pins and clock
+    ahb = [name for name in pins if name.startswith("h") or name == "irq"]
+    check_pin_side(report, design, "AHB-Lite and irq pins", ahb, "west", 0.0, die_height)
+    if "clk" not in design.pins:
+        raise InputError("DEF has no clk pin")
+    boxes = pin_box(design, "clk")
+    if boxes:
+        center_x = microns(design, (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2 - x0)
+        center_y = microns(design, (min(b[2] for b in boxes) + max(b[4] for b in boxes)) / 2 - y0)
+        distance = math.hypot(center_x, center_y)
+        report.check(distance <= TOP_CLOCK_CORNER_MAX, "clock pin", f"{distance:.3f} um from the south-west corner",
+                     f"at most {TOP_CLOCK_CORNER_MAX} um")
+    else:
+        report.check(False, "clock pin", "not placed", f"at most {TOP_CLOCK_CORNER_MAX} um from the corner")
+
+    check_pin_layers(report, design, library, TOP_TOP_LAYER)
+    check_routing_setting(report, settings, settings_path, TOP_TOP_LAYER)
+
+
+# ============================================================================
+# Main
+# ============================================================================
+def main():
+    parser = argparse.ArgumentParser(description="Check a placed level against the floorplan targets.")
+    parser.add_argument("level", choices=("galago_tile", "galago_pea"))
+    parser.add_argument("def_file", metavar="DEF")
+    parser.add_argument("--settings", help="settings file, flow/LEVEL/setup.tcl by default")
+    parser.add_argument("--lef", action="append", default=[],
+                        help="extra LEF; the kit LEFs are read from the platform, and the tile "
+                             "LEF from build/galago_tile/abstract for the top")
+    arguments = parser.parse_args()
+
+    report = Report()
+    settings_path = Path(arguments.settings or ROOT / "flow" / arguments.level / "setup.tcl")
+    print(f"check_floorplan {arguments.level}: {arguments.def_file}, {settings_path}")
+    try:
+        settings = read_settings(settings_path)
+        library = Library()
+        lefs = kit_lefs() + arguments.lef
+        if arguments.level == "galago_pea" and not arguments.lef:
+            lefs.append(str(ROOT / "build" / "galago_tile" / "abstract" / "galago_tile.lef"))
+        for lef in lefs:
+            library.read(lef)
+        if not library.routing_layers:
+            raise InputError("no routing layers in the LEFs")
+
+        tile_level = arguments.level == "galago_tile"
+        design = read_def(arguments.def_file, want_nets=tile_level)
+        if design.name != arguments.level:
+            raise InputError(f"DEF holds design {design.name}, not {arguments.level}")
+        if tile_level:
+            check_tile(report, design, library, settings, settings_path)
+        else:
+            check_top(report, design, library, settings, settings_path)
+    except InputError as error:
+        report.add("FAIL", "input", str(error), "")
+        print(f"check_floorplan {arguments.level}: FAIL, stopped on an input error")
+        return 2
+
+    failed = report.count("FAIL")
+    print(f"check_floorplan {arguments.level}: {report.count('PASS')} PASS, {failed} FAIL, "
+          f"{report.count('OPEN')} OPEN")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
