@@ -1,0 +1,90 @@
+# ----------------------------------------------------------------------------
+# Makefile : Galago-PEA synthesis, checks and layout
+# ----------------------------------------------------------------------------
+
+include tools/tools.mk
+
+PYTHON    ?= python3
+SIGNOFF   ?= signoff
+ASAP7_DIR ?= $(FLOW_HOME)/platforms/asap7
+export ASAP7_DIR SYNTH_THREADS
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+RTL_FILES   := rtl/galago_pkg.sv $(filter-out rtl/galago_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+BENCH_FILES := tb/models/ICGx1_ASAP7_75t_L.sv $(sort $(wildcard tb/*.sv))
+BENCH_TESTS := workload conv1x1 drain_stall edge_cases ahb compute_reset \
+               fabric_reset bank_conflict tap_evict latency layer_order
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+SYNTH_DIR := build/synth
+TILE_NET  := $(SYNTH_DIR)/galago_tile/synth.v
+TOP_NET   := $(SYNTH_DIR)/galago_pea/synth.v
+TILE_LIB  := build/galago_tile/abstract/galago_tile_ss.lib
+
+.PHONY: synth synth-tile synth-top
+synth: synth-tile synth-top
+synth-tile: $(TILE_NET)
+synth-top: $(TOP_NET)
+
+$(TILE_NET): $(RTL_FILES) constraints/galago_tile_func.sdc $(SYNTH_SCRIPT)
+	@mkdir -p $(@D)
+	$(SYNTH_RUN) galago_tile $(@D) constraints/galago_tile_func.sdc $(RTL_FILES) \
+	    > $(@D)/synth.log 2>&1 || (tail -n 30 $(@D)/synth.log; exit 1)
+	@cat $(@D)/synth_summary.txt
+
+# The tile stays a black box at the top. Its SS abstract times it where one
+# has been written, but is no prerequisite, so that synthesis never starts
+# the tile's layout.
+$(TOP_NET): $(RTL_FILES) constraints/galago_pea_func.sdc $(SYNTH_SCRIPT)
+	@mkdir -p $(@D)
+	SYNTH_BLACKBOX=galago_tile SYNTH_MACRO_LIBS="$(wildcard $(TILE_LIB))" \
+	$(SYNTH_RUN) galago_pea $(@D) constraints/galago_pea_func.sdc $(RTL_FILES) \
+	    > $(@D)/synth.log 2>&1 || (tail -n 30 $(@D)/synth.log; exit 1)
+	@cat $(@D)/synth_summary.txt
+
+# ----------------------------------------------------------------------------
+# RTL checks
+# ----------------------------------------------------------------------------
+.PHONY: lint bench
+lint:
+	$(LINT_RUN) --top galago_pea $(RTL_FILES)
+
+bench:
+	@mkdir -p build/bench
+	@failed=0; \
+	for test in $(BENCH_TESTS); do \
+	    $(SIM_RUN) $(RTL_FILES) $(BENCH_FILES) --top galago_pea_tb +test=$$test \
+	        > build/bench/$$test.log 2>&1; \
+	    status=$$?; \
+	    if [ $$status -eq 0 ] && tail -n 1 build/bench/$$test.log | grep -q '^BENCH PASS'; then \
+	        echo "PASS $$test"; \
+	    else \
+	        echo "FAIL $$test (build/bench/$$test.log)"; failed=1; \
+	    fi; \
+	done; \
+	exit $$failed
+
+# ----------------------------------------------------------------------------
+# Early sign-off of the constraints
+# ----------------------------------------------------------------------------
+# The layout flow may point these at a placed DEF of each level.
+EARLY_TILE ?= $(TILE_NET)
+EARLY_TOP  ?= $(TOP_NET)
+
+.PHONY: early early-tile early-top
+early: early-tile early-top
+
+early-tile: $(EARLY_TILE)
+	$(SIGNOFF) run signoff/galago_tile.toml -j 4 --early $(EARLY_TILE)
+
+early-top: $(EARLY_TOP)
+	$(SIGNOFF) run signoff/galago_pea.toml -j 4 --early $(EARLY_TOP)
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+-include flow/flow.mk
