@@ -28,6 +28,10 @@ package galago_pkg;
   localparam int ACT_LAST_BIT  = 51;
   localparam int ACT_EMPTY_BIT = 52;
 
+  // Unpacked activation group in the lane buffer
+  localparam int BASE_BITS     = 6;
+  localparam int GROUP_BITS    = VALUES * 8 + VALUES * BASE_BITS + VALUES + 1;
+
   // Weight beat fields
   localparam int WGT_MASK_LSB  = 48;
 
