@@ -88,3 +88,27 @@ early-top: $(EARLY_TOP)
 # Layout
 # ----------------------------------------------------------------------------
 -include flow/flow.mk
+
+# ----------------------------------------------------------------------------
+# Project checks
+# ----------------------------------------------------------------------------
+.PHONY: model-test xprop xprop-tile xprop-top check-floorplan check-floorplan-tile check-floorplan-top ci
+
+model-test:
+	$(PYTHON) model/test_model.py
+
+xprop: xprop-tile xprop-top
+xprop-tile:
+	$(XPROP_RUN) galago_tile
+xprop-top:
+	$(XPROP_RUN) galago_pea
+
+check-floorplan: check-floorplan-tile check-floorplan-top
+check-floorplan-tile: build/galago_tile/4_place.odb
+	$(PYTHON) scripts/check_floorplan.py galago_tile build/galago_tile/4_place.def
+check-floorplan-top: build/galago_pea/3_place.odb
+	$(PYTHON) scripts/check_floorplan.py galago_pea build/galago_pea/3_place.def
+
+# Landing checks; signoff/pending lists the misses that may stand
+ci:
+	scripts/ci.sh
