@@ -8,6 +8,7 @@ module act_dist
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    port_rst_n,
   input  logic                    scan_en,
 
   input  logic [N_TILES-1:0]      act_valid,
@@ -96,8 +97,10 @@ module act_dist
     // high, so neither waits on the late act_valid.
     assign credit_ok = ({1'b0, credits} + {4'd0, credit_return}) > ({4'd0, act_ready[t]} + {4'd0, tile_act_valid[t]});
 
+    // Ready falls at the first edge of the synchronized reset, one edge
+    // before the unit's own registered copy of it.
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_n || !port_rst_n) begin
         act_ready[t] <= 1'b0;
       end else begin
         act_ready[t] <= layer_open & tile_enable[t] & credit_ok & !lane_done & !end_near;

@@ -18,7 +18,9 @@ module drain_arbiter
   localparam logic [CREDIT_BITS-1:0] CREDITS_FULL = CREDIT_BITS'(SKID_DEPTH);
 
   logic [N_TILES-1:0]     any_beats;
-  logic [N_TILES-1:0]     more_beats;
+  logic [N_TILES-1:0]     two_beats;
+  logic [N_TILES-1:0]     three_beats;
+  logic [N_TILES-1:0]     grant_before;
   logic [N_TILES-1:0]     can_grant;
   logic [N_TILES-1:0]     owner;
   logic                   owner_valid;
@@ -30,6 +32,10 @@ module drain_arbiter
   logic [N_TILES-1:0]     pick;
 
   // Outstanding beats per tile
+  // The grant count takes the grant register, not the grant decision, so no
+  // path runs from the owner's ready through an adder. The flags then miss
+  // the grants of the present and the previous cycle, and a tile needs one
+  // outstanding beat more than it has grants in flight.
   for (genvar t = 0; t < N_TILES; t++) begin : g_account
 
     logic [DRAIN_COUNT_BITS-1:0] granted;
@@ -39,19 +45,27 @@ module drain_arbiter
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        granted       <= '0;
-        any_beats[t]  <= 1'b0;
-        more_beats[t] <= 1'b0;
+        granted         <= '0;
+        grant_before[t] <= 1'b0;
+        any_beats[t]    <= 1'b0;
+        two_beats[t]    <= 1'b0;
+        three_beats[t]  <= 1'b0;
       end else begin
-        granted       <= granted + {{(DRAIN_COUNT_BITS-1){1'b0}}, grant_now & owner[t]};
-        any_beats[t]  <= (outstanding != '0);
-        more_beats[t] <= (outstanding[DRAIN_COUNT_BITS-1:1] != '0);
+        granted         <= granted + {{(DRAIN_COUNT_BITS-1){1'b0}}, grant[t]};
+        grant_before[t] <= grant[t];
+        any_beats[t]    <= (outstanding != '0);
+        two_beats[t]    <= (outstanding > DRAIN_COUNT_BITS'(1));
+        three_beats[t]  <= (outstanding > DRAIN_COUNT_BITS'(2));
       end
     end
 
-    // The flags lag the grant register by one cycle, so a tile granted in the
-    // present cycle needs two outstanding beats for another grant.
-    assign can_grant[t] = grant[t] ? more_beats[t] : any_beats[t];
+    always_comb begin
+      case ({grant[t], grant_before[t]})
+        2'b00:   can_grant[t] = any_beats[t];
+        2'b11:   can_grant[t] = three_beats[t];
+        default: can_grant[t] = two_beats[t];
+      endcase
+    end
 
   end
 

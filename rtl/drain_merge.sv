@@ -9,6 +9,7 @@ module drain_merge
 ) (
   input  logic                                 clk,
   input  logic                                 rst_n,
+  input  logic                                 port_rst_n,
   input  logic                                 scan_en,
 
   input  logic [DRAIN_COUNT_BITS*N_TILES-1:0]  tile_drain_count,
@@ -26,7 +27,7 @@ module drain_merge
   output logic                                 last_beat_taken
 );
 
-  localparam int GROUPS     = (N_TILES + 3) / 4;
+  localparam int COLUMNS    = 4;
   localparam int BEAT_WIDTH = 256 + 1 + 4;
 
   logic [DRAIN_COUNT_BITS*N_TILES-1:0] commit_count;
@@ -34,10 +35,10 @@ module drain_merge
   logic [255:0]                        beat_data [N_TILES];
   logic [N_TILES-1:0]                  beat_last;
 
-  logic [GROUPS-1:0]                   group_valid;
-  logic [255:0]                        group_data [GROUPS];
-  logic [GROUPS-1:0]                   group_last;
-  logic [3:0]                          group_tile [GROUPS];
+  logic [COLUMNS-1:0]                  column_valid;
+  logic [255:0]                        column_data [COLUMNS];
+  logic [COLUMNS-1:0]                  column_last;
+  logic [3:0]                          column_tile [COLUMNS];
 
   logic                                write_valid;
   logic [BEAT_WIDTH-1:0]               write_beat;
@@ -90,18 +91,16 @@ module drain_merge
     .grant        (tile_drain_grant)
   );
 
-  // Select, first level: one register per group of four tiles. At most one
-  // beat arrives per cycle because at most one grant is sent per cycle.
-  for (genvar g = 0; g < GROUPS; g++) begin : g_group
-
-    localparam int FIRST = 4 * g;
-    localparam int LAST  = (4 * g + 3 < N_TILES) ? 4 * g + 3 : N_TILES - 1;
+  // Select, first level: one register at the foot of each column, for the
+  // tiles c, c + 4 and c + 8 above it. At most one beat arrives per cycle
+  // because at most one grant is sent per cycle.
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_column
 
     logic         any_valid;
     logic [255:0] select_data;
     logic         select_last;
     logic [3:0]   select_tile;
-    logic         group_clk;
+    logic         column_clk;
     logic [255:0] held_data;
     logic         held_last;
     logic [3:0]   held_tile;
@@ -111,7 +110,7 @@ module drain_merge
       select_data = '0;
       select_last = 1'b0;
       select_tile = '0;
-      for (int t = FIRST; t <= LAST; t++) begin
+      for (int t = c; t < N_TILES; t += COLUMNS) begin
         any_valid   = any_valid | beat_valid[t];
         select_data = select_data | (beat_valid[t] ? beat_data[t] : 256'd0);
         select_last = select_last | (beat_valid[t] & beat_last[t]);
@@ -121,28 +120,28 @@ module drain_merge
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        group_valid[g] <= 1'b0;
+        column_valid[c] <= 1'b0;
       end else begin
-        group_valid[g] <= any_valid;
+        column_valid[c] <= any_valid;
       end
     end
 
-    clock_gate u_group_gate (
+    clock_gate u_column_gate (
       .clk         (clk),
       .enable      (any_valid),
       .test_enable (scan_en),
-      .gated_clk   (group_clk)
+      .gated_clk   (column_clk)
     );
 
-    always_ff @(posedge group_clk) begin
+    always_ff @(posedge column_clk) begin
       held_data <= select_data;
       held_last <= select_last;
       held_tile <= select_tile;
     end
 
-    assign group_data[g] = held_data;
-    assign group_last[g] = held_last;
-    assign group_tile[g] = held_tile;
+    assign column_data[c] = held_data;
+    assign column_last[c] = held_last;
+    assign column_tile[c] = held_tile;
 
   end
 
@@ -150,18 +149,20 @@ module drain_merge
   always_comb begin
     write_valid = 1'b0;
     write_beat  = '0;
-    for (int g = 0; g < GROUPS; g++) begin
-      write_valid = write_valid | group_valid[g];
-      write_beat  = write_beat | (group_valid[g] ? {group_tile[g], group_last[g], group_data[g]} : '0);
+    for (int c = 0; c < COLUMNS; c++) begin
+      write_valid = write_valid | column_valid[c];
+      write_beat  = write_beat | (column_valid[c] ? {column_tile[c], column_last[c], column_data[c]} : '0);
     end
   end
 
   drain_skid #(
-    .DEPTH (SKID_DEPTH),
-    .WIDTH (BEAT_WIDTH)
+    .DEPTH         (SKID_DEPTH),
+    .WIDTH         (BEAT_WIDTH),
+    .CONTROL_WIDTH (5)
   ) u_skid (
     .clk         (clk),
     .rst_n       (rst_n),
+    .port_rst_n  (port_rst_n),
     .scan_en     (scan_en),
     .write_valid (write_valid),
     .write_data  (write_beat),

@@ -2,11 +2,13 @@
 // drain_skid.sv : drain output skid and port register
 // ----------------------------------------------------------------------------
 module drain_skid #(
-  parameter int DEPTH = 8,
-  parameter int WIDTH = 261
+  parameter int DEPTH         = 8,
+  parameter int WIDTH         = 261,
+  parameter int CONTROL_WIDTH = 5
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             port_rst_n,
   input  logic             scan_en,
 
   input  logic             write_valid,
@@ -21,19 +23,22 @@ module drain_skid #(
 
   localparam int PTR_BITS   = $clog2(DEPTH);
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
+  localparam int DATA_WIDTH = WIDTH - CONTROL_WIDTH;
 
-  logic [WIDTH-1:0]      entry [DEPTH];
-  logic [PTR_BITS-1:0]   write_ptr;
-  logic [PTR_BITS-1:0]   read_ptr;
-  logic [COUNT_BITS-1:0] count;
-  logic                  filled;
-  logic                  pop;
-  logic                  out_clk;
+  logic [WIDTH-1:0]         entry [DEPTH];
+  logic [PTR_BITS-1:0]      write_ptr;
+  logic [PTR_BITS-1:0]      read_ptr;
+  logic [COUNT_BITS-1:0]    count;
+  logic                     filled;
+  logic                     pop;
+  logic                     out_clk;
+  logic [CONTROL_WIDTH-1:0] out_control;
+  logic [DATA_WIDTH-1:0]    out_body;
 
   assign filled = (count != '0);
 
-  // out_ready only reaches the pointer, count and valid registers and the
-  // output clock gate, through one level of logic.
+  // out_ready only reaches the pointer, count, valid and control registers
+  // and the output clock gate, through one level of logic.
   assign pop = filled & (!out_valid | out_ready);
 
   // Entries
@@ -79,13 +84,27 @@ module drain_skid #(
   end
 
   // Output register
+  // The upper CONTROL_WIDTH bits of a beat are control fields, which are
+  // reset so that they are known before the first beat. out_valid also falls
+  // at the first edge of the synchronized reset, one edge before the unit's
+  // own copy of it.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !port_rst_n) begin
       out_valid <= 1'b0;
-      pop_done  <= 1'b0;
     end else begin
       out_valid <= filled | (out_valid & !out_ready);
-      pop_done  <= pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pop_done    <= 1'b0;
+      out_control <= '0;
+    end else begin
+      pop_done <= pop;
+      if (pop) begin
+        out_control <= entry[read_ptr][WIDTH-1:DATA_WIDTH];
+      end
     end
   end
 
@@ -97,7 +116,9 @@ module drain_skid #(
   );
 
   always_ff @(posedge out_clk) begin
-    out_data <= entry[read_ptr];
+    out_body <= entry[read_ptr][DATA_WIDTH-1:0];
   end
+
+  assign out_data = {out_control, out_body};
 
 endmodule

@@ -46,14 +46,20 @@ module galago_pea
   // Compute reset
   // ==========================================================================
 
-  // The top's own logic stays in reset for RESET_TAIL cycles after the
+  // The top's own units leave reset RESET_TAIL + 1 edges after the
   // synchronized reset ends, until the tiles, which get a registered copy,
-  // present their post-reset outputs.
-  localparam int RESET_TAIL = 3;
+  // present their post-reset outputs. Each unit takes its own registered copy
+  // so that no reset net spans the die.
+  localparam int RESET_TAIL = 2;
 
   logic                    rst_sync_n;
   logic [RESET_TAIL-1:0]   reset_tail;
-  logic                    compute_rst_n;
+  logic                    tail_rst_n;
+  logic                    cdc_rst_n;
+  logic                    sequencer_rst_n;
+  logic                    act_rst_n;
+  logic                    weight_rst_n;
+  logic                    drain_rst_n;
   logic [N_TILES-1:0]      tile_rst_n;
 
   reset_sync u_reset_sync (
@@ -70,7 +76,16 @@ module galago_pea
     end
   end
 
-  assign compute_rst_n = rst_sync_n & (&reset_tail);
+  assign tail_rst_n = rst_sync_n & reset_tail[RESET_TAIL-1];
+
+  // Unit copies
+  always_ff @(posedge clk) begin
+    cdc_rst_n       <= tail_rst_n;
+    sequencer_rst_n <= tail_rst_n;
+    act_rst_n       <= tail_rst_n;
+    weight_rst_n    <= tail_rst_n;
+    drain_rst_n     <= tail_rst_n;
+  end
 
   for (genvar t = 0; t < N_TILES; t++) begin : g_tile_reset
     always_ff @(posedge clk) begin
@@ -165,7 +180,7 @@ module galago_pea
     .latency_held     (latency_held),
     .cycles_held      (cycles_held),
     .clk              (clk),
-    .rst_n            (compute_rst_n),
+    .rst_n            (cdc_rst_n),
     .start_take       (start_take),
     .xfer_kernel3     (xfer_kernel3),
     .xfer_channels    (xfer_channels),
@@ -203,7 +218,7 @@ module galago_pea
     .N_TILES (N_TILES)
   ) u_sequencer (
     .clk               (clk),
-    .rst_n             (compute_rst_n),
+    .rst_n             (sequencer_rst_n),
     .start_take        (start_take),
     .start_kernel3     (xfer_kernel3),
     .start_channels    (xfer_channels),
@@ -247,7 +262,8 @@ module galago_pea
     .N_TILES (N_TILES)
   ) u_act_dist (
     .clk             (clk),
-    .rst_n           (compute_rst_n),
+    .rst_n           (act_rst_n),
+    .port_rst_n      (rst_sync_n),
     .scan_en         (scan_en),
     .act_valid       (act_valid),
     .act_ready       (act_ready),
@@ -269,7 +285,8 @@ module galago_pea
     .N_TILES (N_TILES)
   ) u_weight_bcast (
     .clk                (clk),
-    .rst_n              (compute_rst_n),
+    .rst_n              (weight_rst_n),
+    .port_rst_n         (rst_sync_n),
     .scan_en            (scan_en),
     .wgt_valid          (wgt_valid),
     .wgt_ready          (wgt_ready),
@@ -302,7 +319,8 @@ module galago_pea
     .N_TILES (N_TILES)
   ) u_drain_merge (
     .clk              (clk),
-    .rst_n            (compute_rst_n),
+    .rst_n            (drain_rst_n),
+    .port_rst_n       (rst_sync_n),
     .scan_en          (scan_en),
     .tile_drain_count (tile_drain_count),
     .tile_drain_valid (tile_drain_valid),

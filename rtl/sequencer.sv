@@ -55,7 +55,9 @@ module sequencer #(
   logic [19:0]         flush_count;
   logic                all_flushed;
   logic                finish_sent;
+  logic [N_TILES-1:0]  foot_update;
   logic [N_TILES-1:0]  bank_update;
+  logic                accept_seen;
   logic                first_accept;
   logic                latency_armed;
   logic                latency_stopped;
@@ -250,17 +252,24 @@ module sequencer #(
   end
 
   // Latency counter
+  // Bank updates pass a register at the foot of each column before the one
+  // here, and the accept flag gets the same two stages, so the count is
+  // unchanged.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      foot_update  <= '0;
       bank_update  <= '0;
+      accept_seen  <= 1'b0;
       first_accept <= 1'b0;
     end else begin
-      bank_update  <= tile_bank_update;
-      first_accept <= |(lane_accepted & first_lane);
+      foot_update  <= tile_bank_update;
+      bank_update  <= foot_update;
+      accept_seen  <= |(lane_accepted & first_lane);
+      first_accept <= accept_seen;
     end
   end
 
-  // The count starts one edge after the handshake is seen in the port
+  // The count starts two edges after the handshake is seen in the port
   // register, so it stops at the bank write edge of the tile pipeline.
   always_ff @(posedge clk) begin
     if (!rst_n) begin

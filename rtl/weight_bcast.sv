@@ -8,6 +8,7 @@ module weight_bcast
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    port_rst_n,
   input  logic                    scan_en,
 
   input  logic                    wgt_valid,
@@ -82,9 +83,29 @@ module weight_bcast
   // Tile credits
   for (genvar t = 0; t < N_TILES; t++) begin : g_credit
 
+    logic       credit_pulse;
     logic       credit_return;
     logic [4:0] credits;
     logic       spend;
+
+    // Tiles above row 0 return their credit through one more register, at
+    // the foot of their column, because the pulse crosses a tile and half
+    // the south band.
+    if (t >= COLUMNS) begin : g_foot
+      logic foot_credit;
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          foot_credit <= 1'b0;
+        end else begin
+          foot_credit <= tile_wgt_credit[t];
+        end
+      end
+
+      assign credit_pulse = foot_credit;
+    end else begin : g_direct
+      assign credit_pulse = tile_wgt_credit[t];
+    end
 
     // Credits are spent from the port register, one cycle after the
     // handshake, to keep the late wgt_valid off the counters.
@@ -95,7 +116,7 @@ module weight_bcast
         credit_return <= 1'b0;
         credits       <= CREDITS_FULL;
       end else begin
-        credit_return <= tile_wgt_credit[t];
+        credit_return <= credit_pulse;
         if (spend && !credit_return) begin
           credits <= credits - 5'd1;
         end else if (!spend && credit_return) begin
@@ -110,8 +131,9 @@ module weight_bcast
 
   assign credits_all = &credit_ok;
 
+  // Ready falls at the first edge of the synchronized reset, as in act_dist
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !port_rst_n) begin
       wgt_ready <= 1'b0;
     end else begin
       wgt_ready <= layer_open & credits_all & !stream_done & !end_near;
