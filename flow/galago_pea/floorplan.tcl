@@ -86,6 +86,26 @@ proc pitch_grid {direction} {
 set grid_x [pitch_grid VERTICAL]
 set grid_y [pitch_grid HORIZONTAL]
 
+# Tiles of the netlist, by generate index
+set tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $tile_master} {
+    continue
+  }
+  if {![regexp {g_tile\\?\[(\d+)\\?\]} [$inst getName] -> index]} {
+    error "tile instance [$inst getName] has no g_tile index"
+  }
+  dict set tiles $index $inst
+}
+set tile_count [dict size $tiles]
+if {$tile_count < 6 || $tile_count > 12} {
+  error "found $tile_count tiles, expected 6 to 12"
+}
+if {[tcl::mathfunc::max {*}[dict keys $tiles]] != $tile_count - 1} {
+  error "tile indices [lsort -integer [dict keys $tiles]] are not 0 to [expr {$tile_count - 1}]"
+}
+set tile_rows [expr {($tile_count + $tile_columns - 1) / $tile_columns}]
+
 set tile_lib_master [[ord::get_db] findMaster $tile_master]
 set tile_width  [expr {double([$tile_lib_master getWidth]) / $dbu}]
 set tile_height [expr {double([$tile_lib_master getHeight]) / $dbu}]
@@ -110,20 +130,9 @@ stage_log [format "tile %.3f x %.3f um, channels %.3f um (x) %.3f um (y)" \
   $tile_width $tile_height $channel_x $channel_y]
 stage_log [format "array origin %.3f %.3f um, east edge %.3f, north edge %.3f" \
   $array_x $array_y $array_east $array_north]
-
-set tiles {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $tile_master} {
-    continue
-  }
-  if {![regexp {g_tile\\?\[(\d+)\\?\]} [$inst getName] -> index]} {
-    error "tile instance [$inst getName] has no g_tile index"
-  }
-  dict set tiles $index $inst
-}
-if {[dict size $tiles] != $tile_rows * $tile_columns} {
-  error "found [dict size $tiles] tiles, expected [expr {$tile_rows * $tile_columns}]"
-}
+stage_log [format "die %.1f x %.1f um (%.2f:1), %d tiles in %d rows, south band %.3f um, west band %.3f um" \
+  $die_width $die_height [expr {$die_width / $die_height}] $tile_count $tile_rows \
+  [expr {$array_y - $tile_halo}] [expr {$array_x - $channel_x}]]
 
 foreach index [lsort -integer [dict keys $tiles]] {
   set inst   [dict get $tiles $index]
@@ -163,6 +172,34 @@ foreach row [$block getRows] {
   }
 }
 
+# Empty slots of the last row get no rows either. The channel west of the
+# first empty slot keeps its rows for the spine and repeaters.
+set last_row    [expr {$tile_rows - 1}]
+set first_empty [expr {$tile_count - $last_row * $tile_columns}]
+if {$first_empty < $tile_columns} {
+  lassign [column_span $first_empty] empty_left
+  set empty_bottom [expr {$array_y + $last_row * $pitch_y - $tile_halo}]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < [um $empty_bottom] || [$box xMax] <= [um $empty_left]} {
+      continue
+    }
+    if {[$box xMin] >= [um $empty_left]} {
+      odb::dbRow_destroy $row
+      continue
+    }
+    set name    [$row getName]
+    set site    [$row getSite]
+    set orient  [$row getOrient]
+    set spacing [$row getSpacing]
+    set sites   [expr {([um $empty_left] - [$box xMin]) / $spacing}]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site [$box xMin] [$box yMin] $orient HORIZONTAL $sites $spacing
+  }
+  stage_log [format "empty slots from column %d of row %d, no rows east of %.3f um above %.3f um" \
+    $first_empty $last_row $empty_left $empty_bottom]
+}
+
 tapcell -distance $tap_distance -tapcell_master $kit_tap_master \
   -endcap_master $kit_tap_master \
   -halo_width_x $tile_halo -halo_width_y $tile_halo
@@ -185,7 +222,7 @@ for {set column 1} {$column < $tile_columns} {incr column} {
 # Lanes of a column, west to east by tile index
 proc lane_ports {column} {
   set ports {}
-  for {set index $column} {$index < $::tile_rows * $::tile_columns} {incr index $::tile_columns} {
+  for {set index $column} {$index < $::tile_count} {incr index $::tile_columns} {
     lappend ports "act_valid\[$index\]" "act_ready\[$index\]"
     for {set bit 0} {$bit < $::lane_width} {incr bit} {
       lappend ports "act_data\[[expr {$index * $::lane_width + $bit}]\]"
@@ -221,8 +258,36 @@ foreach {ports left right} $south_groups {
     -region [format "bottom:%.3f-%.3f" [expr {$left + 0.5}] [expr {$right - 0.5}]]
 }
 
+# Scan ports of the tile chains, on the edge nearest the tile's own scan
+# pins, which lie on its west edge. Tiles of the top row take the north edge
+# above the channel west of their column, and the others the south edge
+# below it. Column 0 below the top row keeps the west edge. The tile's
+# scan_out leaves it 500 ps after clk, so a chain port across the die misses
+# the port budget.
+set chain_ports {}
+for {set index 0} {$index < $tile_count} {incr index} {
+  set row    [expr {$index / $tile_columns}]
+  set column [expr {$index % $tile_columns}]
+  if {$column == 0 && $row < $tile_rows - 1} {
+    continue
+  }
+  lassign [column_span $column] left
+  set edge  [expr {$row == $tile_rows - 1 ? "top" : "bottom"}]
+  set ports [list "scan_in\[[expr {2 * $index}]\]" "scan_in\[[expr {2 * $index + 1}]\]" \
+                  "scan_out\[[expr {2 * $index}]\]" "scan_out\[[expr {2 * $index + 1}]\]"]
+  set_io_pin_constraint -pin_names $ports \
+    -region [format "%s:%.3f-%.3f" $edge [expr {$left - $channel_x + 1.0}] [expr {$left - 1.0}]]
+  lappend chain_ports {*}$ports
+}
+
 # West edge, from the south-west corner: reset and scan, then AHB-Lite and irq
-set_io_pin_constraint -pin_names [port_names $control_ports] \
+set west_control {}
+foreach port [port_names $control_ports] {
+  if {$port ni $chain_ports} {
+    lappend west_control $port
+  }
+}
+set_io_pin_constraint -pin_names $west_control \
   -region [format "left:%.3f-%.3f" {*}$control_pin_span]
 set_io_pin_constraint -pin_names [port_names $ahb_ports] \
   -region [format "left:%.3f-%.3f" {*}$ahb_pin_span]

@@ -22,7 +22,7 @@ proc setting_from_env {name default} {
 set netlist_file [setting_from_env TOP_NETLIST [file join $root_dir build synth galago_pea synth.v]]
 set sdc_file     [setting_from_env TOP_SDC     [file join $root_dir constraints galago_pea_func.sdc]]
 set stage_dir    [setting_from_env TOP_STAGES  [file join $root_dir build galago_pea]]
-set tile_dir     [setting_from_env TILE_ABSTRACT [file join $root_dir build galago_tile abstract]]
+set tile_dir     [setting_from_env TILE_ABSTRACT [file join $root_dir build galago_tile views]]
 set report_dir   [file join $stage_dir reports]
 
 set tile_master  galago_tile
@@ -36,21 +36,24 @@ set thread_count 4
 # Floorplan
 # =============================================================================
 # Block outline for the tile outline of flow/galago_tile/setup.tcl
-# (124.2 x 118.8 um), 1.30:1. Both sides are whole multiples of the 10.8 um
-# mesh pitch, which is also a whole number of sites, rows and M8/M9 tracks.
-set die_width    561.6
-set die_height   432.0
+# (97.2 x 145.8 um) and seven tiles in two rows of four, 453.6 x 345.6 um
+# (1.31:1). Both sides are whole multiples of the 10.8 um mesh pitch, which
+# is also a whole number of sites, rows and M8/M9 tracks. The width takes the
+# west band, four columns with their channels and the margins. The height
+# takes the south band, two rows with one channel and the margins.
+set die_width    453.6
+set die_height   345.6
 set mesh_pitch   10.8
 
-# Tile array, three rows of four
-set tile_rows    3
+# Tile array, rows of four from the south, the last row partly filled. The
+# tile count is taken from the netlist.
 set tile_columns 4
 
 # Bands and channels. Channels are the largest gap that keeps every tile
 # origin on the common grid of the routing tracks.
 # The array sits against the north edge, and the south band takes the height
-# that the outline leaves, at least the 40 um that its cells need.
-set south_band_height 40.0
+# that the outline leaves, about 40 um from the die edge.
+set south_band_height 39.0
 set west_band_width   14.0
 set channel_max       12.0
 
@@ -81,6 +84,44 @@ set ahb_pin_span     {40.0 130.0}
 # =============================================================================
 set signal_layers M2-M7
 set clock_layers  M4-M7
+
+# =============================================================================
+# Clock tree
+# =============================================================================
+# Trunk and spine buffers every clock_step or less. The tap buffer is sized
+# for a tile view without a tree, whose clock pin takes 1.3 pF.
+set clock_root_cell        BUFx24_ASAP7_75t_L
+set clock_buffer_cell      BUFx12f_ASAP7_75t_L
+set clock_tap_cell         BUFx24_ASAP7_75t_L
+set clock_delay_cell       BUFx4_ASAP7_75t_L
+set clock_tree_cells       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_step             100.0
+set clock_cluster_size     24
+set clock_cluster_diameter 40.0
+set register_skew_ps       30.0
+
+# Clock wires are estimated on M5, nearer the routed trunk than the kit's
+# default.
+set clock_estimate_layer   M5
+
+# Sink groups are balanced to within tap_balance_ps, in at most
+# balance_rounds rounds of delay buffers of about delay_step_ps each.
+set tap_balance_ps         10.0
+set delay_step_ps          24.0
+set balance_rounds         5
+
+# Hold repair margin at SS in ps
+set hold_margin            0.0
+
+# =============================================================================
+# Routing
+# =============================================================================
+set route_bottom_layer     M1
+set route_top_layer        M7
+set route_iterations       64
+
+# Fill, without decaps, in both Vt flavours of the rows
+set fill_cells             {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # =============================================================================
 # Power grid
