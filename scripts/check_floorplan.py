@@ -23,8 +23,8 @@ TILE_TOP_LAYER          = "M6"
 TILE_SCAN_CHAINS        = 2
 
 TOP_RATIO_RANGE         = (1.2, 1.4)
-TOP_TILE_ROWS           = 3
 TOP_TILE_COLUMNS        = 4
+TOP_TILES_RANGE         = (6, 12)
 TOP_CHANNEL_MAX         = 12.0
 TOP_SOUTH_BAND_MIN      = 40.0
 TOP_WEST_BAND_MIN       = 14.0
@@ -656,13 +656,17 @@ def check_top(report, design, library, settings, settings_path):
             raise InputError(f"tile instance {name} has no g_tile index")
         tiles[int(match.group(1))] = name
     placed = {index: name for index, name in tiles.items() if design.components[name][1] is not None}
-    report.check(len(placed) == tile_count == TOP_TILE_ROWS * TOP_TILE_COLUMNS, "tile macros",
+    low, high = TOP_TILES_RANGE
+    report.check(len(placed) == tile_count and low <= tile_count <= high, "tile macros",
                  f"{len(placed)} placed of {len(tiles)}, N_TILES {tile_count}",
-                 f"{TOP_TILE_ROWS * TOP_TILE_COLUMNS} (N_TILES)")
-    if len(placed) != TOP_TILE_ROWS * TOP_TILE_COLUMNS:
-        report.check(False, "tile array", "not checked", "three rows of four")
+                 f"N_TILES, {low} to {high}")
+    if len(placed) != tile_count or not low <= tile_count <= high:
+        report.check(False, "tile array", "not checked", f"rows of {TOP_TILE_COLUMNS}")
         return
 
+    # Rows of four from the south, the last row partly filled
+    row_count = (tile_count + TOP_TILE_COLUMNS - 1) // TOP_TILE_COLUMNS
+    column_count = min(tile_count, TOP_TILE_COLUMNS)
     boxes = {index: macro_box(design, library, name) for index, name in placed.items()}
     orients = sorted({design.components[name][1][2] for name in placed.values()})
     report.check(len(orients) == 1, "tile orientation", " ".join(orients), "one orientation")
@@ -671,18 +675,20 @@ def check_top(report, design, library, settings, settings_path):
     rows = sorted({round(box[1], 3) for box in boxes.values()})
     in_grid = all(round(boxes[t][0], 3) == columns[t % TOP_TILE_COLUMNS]
                   and round(boxes[t][1], 3) == rows[t // TOP_TILE_COLUMNS]
-                  for t in boxes) if (len(columns), len(rows)) == (TOP_TILE_COLUMNS, TOP_TILE_ROWS) else False
+                  for t in boxes) if (len(columns), len(rows)) == (column_count, row_count) else False
     report.check(in_grid, "tile array", f"{len(rows)} rows, {len(columns)} columns",
-                 f"{TOP_TILE_ROWS} rows of {TOP_TILE_COLUMNS}, tile t in row t/4, column t%4")
+                 f"{row_count} rows of {TOP_TILE_COLUMNS}, tile t in row t/4, column t%4")
     if not in_grid:
         return
 
     grid = {(t // TOP_TILE_COLUMNS, t % TOP_TILE_COLUMNS): boxes[t] for t in boxes}
     gaps_x = [grid[(r, c + 1)][0] - grid[(r, c)][2]
-              for r in range(TOP_TILE_ROWS) for c in range(TOP_TILE_COLUMNS - 1)]
+              for (r, c) in grid if (r, c + 1) in grid]
     gaps_y = [grid[(r + 1, c)][1] - grid[(r, c)][3]
-              for r in range(TOP_TILE_ROWS - 1) for c in range(TOP_TILE_COLUMNS)]
+              for (r, c) in grid if (r + 1, c) in grid]
     for item, gaps in (("vertical channels", gaps_x), ("horizontal channels", gaps_y)):
+        if not gaps:
+            continue
         report.check(min(gaps) >= 0 and max(gaps) <= TOP_CHANNEL_MAX, item,
                      f"{min(gaps):.3f} to {max(gaps):.3f} um", f"0 to {TOP_CHANNEL_MAX} um")
     south_band = min(box[1] for box in boxes.values()) - microns(design, y0)
