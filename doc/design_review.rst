@@ -112,10 +112,14 @@ runs/model.rst.
        400 x 305 um outline.
      - medium
      - The outline of each level is set from the first synthesis at 68%
-       with at least 5% area margin and fixed at RTL freeze. Column 0's
-       clock spine runs in the west band.
-     - first synthesis area per level in runs/, placed utilization from the
-       floorplan check
+       with at least 5% area margin and fixed at RTL freeze. The tile
+       synthesized 1.85 times larger than planned, so the block holds seven
+       tiles in two rows of four. The tile is 97.2 x 145.8 um (7.4% margin
+       over 68% for its scan netlist) and the block 453.6 x 345.6 um
+       (1.31:1). Column 0's clock spine runs in the west band.
+     - runs/synthesis.rst (area per level and tile count),
+       runs/tile_place_5.rst (tile outline), runs/tile_route_1.rst (67.2%
+       routed utilization), runs/top_place_6.rst (block outline)
    * - R9
      - At the change from tap 2 to tap 3, 12 of a tile's 60 evictions need
        slot 3, so they take 12 beats instead of eight. With twelve tiles

@@ -10,10 +10,11 @@ Galago-PEA Interface Specification
 1. Block Ports
 ==============
 
-``galago_pea`` has one parameter, ``N_TILES`` (6 to 12, default 12). Its
-compute ports are on ``clk``, its AHB-Lite slave and ``irq`` are on
-``hclk``, and the two clocks are asynchronous. The ports are listed below,
-with ``SCAN_CHAINS = 2 * N_TILES + 3``.
+``galago_pea`` has one parameter, ``N_TILES`` (6 to 12), which is 7 in the
+built block. Its compute ports are on ``clk``, its AHB-Lite slave and
+``irq`` are on ``hclk``, and the two clocks are asynchronous. The ports are
+listed below, with ``SCAN_CHAINS = 2 * N_TILES + 3``. At seven tiles there
+are seven activation lanes (``act_data`` is 448 bits) and 17 scan chains.
 
 ===============  ===  ============  =====  ====================================================
 Port             Dir  Width         Clock  Function
@@ -67,7 +68,7 @@ tile and each output comes from a register. The ports are listed below.
 Port               Dir  Width  Function
 =================  ===  =====  ====================================================
 ``clk``            in   1      compute clock
-``rst_n``          in   1      synchronous reset, active low, registered by the top
+``rst_n``          in   1      synchronous reset, active low, registered by the top and again in the tile
 ``scan_en``        in   1      scan shift enable
 ``scan_in``        in   2      scan chain inputs
 ``scan_out``       out  2      scan chain outputs, tied low in RTL
@@ -212,7 +213,11 @@ After reset the top holds 8 activation credits (``LANE_DEPTH``) and 16
 weight credits (``WEIGHT_DEPTH``) for each tile. It spends one for each
 beat or tuple it sends and regains one for each ``act_credit`` or
 ``wgt_credit`` pulse. The tile holds each beat and tuple sent under a
-credit, and has no ready. The top marks each ``taps * C``-th tuple with
+credit, and has no ready. An activation credit returns when a beat moves
+from the lane buffer into the decoder's group register, so the tile holds
+up to nine beats. A weight credit returns when a tuple leaves the tile's 15
+buffer entries and current-tuple register. The weight credits of tiles
+above row 0 pass one more register at the foot of their column. The top marks each ``taps * C``-th tuple with
 ``wgt_step_last``, where ``taps`` is 9 for a 3x3 kernel and 1 for a 1x1
 kernel.
 
@@ -233,8 +238,10 @@ one entry from each non-empty slot queue, and its empty slots have valid 0.
 A flush beat reads the next kernel and entry. Evictions committed before a
 step flush always leave first.
 
-``bank_update`` is a registered pulse, high in the cycle after some bank
-entry was written. The top uses it for the LATENCY register.
+``bank_update`` is a registered pulse that rises one edge after some bank
+entry was written. The top uses it for the LATENCY register, through a
+register at the foot of the tile's column and a second one in the
+sequencer.
 
 
 5. Registers
@@ -294,13 +301,26 @@ after a fabric reset alone COMPUTE_RESET and BUSY show the compute side's
 state at once. The reset value 1 of COMPUTE_RESET holds when both domains
 are reset together. ``irq`` is high while DONE and IRQ_EN are both 1.
 
-LATENCY counts the ``clk`` edges from the first activation handshake of a
-layer on the lowest enabled lane to that tile's first bank update. It reads
-6 when the tuple and the beat arrive together. CYCLES counts ``clk`` cycles
-from the start to the done of a layer. Both are measured in the compute
-domain and copied to the fabric side when DONE is set, so they describe the
-last completed layer and stay stable until the next one completes. A fabric
-reset clears them and a compute reset leaves them unchanged.
+LATENCY and CYCLES are defined by the ``clk`` edges below, where ``H`` is
+the edge of the layer's first activation handshake on the lowest enabled
+lane and ``a`` is the edge at which the compute side takes the start
+(section 7.3).
+
+* LATENCY = ``U - H - 3``, where ``U`` is the edge at which the sequencer's
+  registered ``bank_update`` of that tile rises. The three registers
+  between the tile's bank write and ``U`` (the tile's ``bank_update``
+  register, the column foot register and the sequencer's register) are
+  subtracted, so LATENCY is the number of edges from the handshake to the
+  first bank write. It reads 6 when the tuple and the beat arrive together,
+  and the testbench's ``+test=latency`` run reads 6 with all twelve tiles
+  enabled and with a partial TILE_EN.
+* CYCLES = ``L - a + 2``, where ``L`` is the edge of the layer's last
+  ``drain_last`` handshake at the drain port.
+
+Both are measured in the compute domain and copied to the fabric side in the
+cycle in which DONE is set, so they describe the last completed layer and
+stay stable until the next one completes. A fabric reset clears them and a
+compute reset leaves them unchanged, apart from the case in section 9.
 
 
 6. AHB-Lite Responses
@@ -344,22 +364,52 @@ A layer is run as follows.
 #. Wait for DONE, by ``irq`` or by polling, and clear it.
 
 The settings of the next layer can be written while a layer runs, once
-PENDING has cleared.
+PENDING has cleared. CHANNELS = 0 and STEPS = 0 are outside the register
+ranges and give an undefined layer.
 
 7.2 Operand readies
 -------------------
 
 The operand readies of a layer follow the rules of doc/plan.rst, section
-5.4. Operands offered outside those windows are not taken.
+5.4. Operands offered outside those windows are not taken. A ready also
+falls for one cycle whenever the top holds only one credit for its tile or
+tiles, because the credit test counts the beat that a high ready may
+admit.
+
+7.3 Start timing
+----------------
+
+The edges of a start are given below. ``hclk`` edges count from the edge
+that completes the START write, and ``clk`` edges from the edge ``a`` at
+which the compute side takes the start.
+
+============================  ======================================================
+Event                         Edge
+============================  ======================================================
+PENDING set, DONE cleared     the START write's ``hclk`` edge
+Start request rises           one ``hclk`` edge later, once the acknowledge is low
+Start taken (``a``)           two or three ``clk`` edges after the request rises
+Running level rises           ``a``
+Start acknowledge rises       ``a + 1``
+Tile settings registered      ``a + 2``
+``act_ready``, ``wgt_ready``  ``a + 5``
+============================  ======================================================
+
+PENDING clears when the fabric side sees the synchronized acknowledge. At
+the end of a layer the done request rises one ``clk`` edge before the
+running level falls.
 
 
 8. Resets
 =========
 
 ``rst_n`` is asynchronous and is held low for at least two ``clk`` cycles
-with ``clk`` running. The synchronized reset becomes active two to three
-``clk`` edges after ``rst_n`` falls. From that edge until the reset ends,
-``act_ready``, ``wgt_ready`` and ``drain_valid`` are low. The compute reset
+with ``clk`` running. ``act_ready``, ``wgt_ready`` and ``drain_valid`` are
+cleared at the third ``clk`` edge after ``rst_n`` falls (the fourth when
+the synchronizer's first stage goes metastable) and stay low until the
+reset ends. STATUS.COMPUTE_RESET stays 1 for at least 7 ``clk`` cycles
+after the reset ends and until the fabric side has acknowledged the reset
+event. The compute reset
 discards all partial sums and in-flight beats and ends a running layer
 without DONE. AHB-Lite accesses still complete. After the reset ends the
 readies stay low until a layer starts.
@@ -455,3 +505,6 @@ below. Where the order is free, the outcome holds for any order.
        sums.
    * - DONE or an error flag set as it is cleared
      - The bit is set.
+   * - Compute reset in the two ``hclk`` cycles in which DONE is captured
+     - If DONE is set for that layer, LATENCY and CYCLES can read partly
+       reset.

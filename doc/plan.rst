@@ -13,16 +13,16 @@ Galago-PEA Specification
 Galago-PEA is the sparse INT8 convolution array of one neural core. Each of
 the four neural cores of the SoC holds one array. The array is an ASAP7 hard
 macro with a 1.2 GHz compute clock and a 400 MHz AHB-Lite fabric clock. It
-contains twelve copies of one hardened tile (``galago_tile``) and a top level
+contains seven copies of one hardened tile (``galago_tile``) and a top level
 (``galago_pea``) that holds the registers, the layer sequencer, operand
 distribution and the drain merge. The block holds no SRAM.
 
 The neighbouring buffer partition abuts the south edge. It sends compressed
-activations on twelve 64-bit lanes and weight tuples on one 64-bit port, and
+activations on seven 64-bit lanes and weight tuples on one 64-bit port, and
 it receives partial sums on a 256-bit drain that feeds its banked
 accumulation SRAMs. The core's fabric programs a layer over AHB-Lite and
 starts it. Each tile forms sixteen products a cycle, so the array peaks at
-192 multiply-accumulates per cycle.
+112 multiply-accumulates per cycle.
 
 The compression format, the channel-first order and the tagged accumulator
 banks follow "CANDLES: Channel-Aware Novel Dataflow-Microarchitecture
@@ -37,7 +37,7 @@ The main names of the design are listed below.
 ================  ==============================================================
 Item              Name
 ================  ==============================================================
-Top module        ``galago_pea``, parameter ``N_TILES`` (6 to 12, planned 12)
+Top module        ``galago_pea``, parameter ``N_TILES`` (6 to 12, set to 7)
 Tile module       ``galago_tile``, instance ``g_tile[t].u_tile``
 Compute clock     ``clk``, 1.2 GHz (period 0.833 ns)
 Fabric clock      ``hclk``, 400 MHz, asynchronous to ``clk``
@@ -47,11 +47,16 @@ Limits            ``signoff/galago_tile.limits.toml``, ``signoff/galago_pea.limi
 ================  ==============================================================
 
 Tile ``t`` is placed in row ``t / 4`` (row 0 is the south row) and column
-``t % 4``. Activation lane ``t`` feeds tile ``t``. Ports, beat formats and
+``t % 4``, so the seven tiles fill two rows of four and the north-east slot
+is empty. Activation lane ``t`` feeds tile ``t``. Ports, beat formats and
 registers are specified in doc/interface.rst.
 
-Cell counts, areas and outlines in this document are the plan's estimates,
-and the first synthesis will replace them.
+``N_TILES`` was set from the first synthesis (runs/synthesis.rst, section
+5). A tile synthesized to 49,947 cells and the top's own logic to 15,062
+cells at seven tiles, which gives 7 x 49,947 + 15,062 = 364,691 cells. That
+is the count nearest the planned 344,000 cells, against 313,582 for six
+tiles and about 620,600 for twelve. Sizes and outlines in this document are
+those of the synthesized and placed design, and each names its run record.
 
 
 2. Dataflow
@@ -131,16 +136,21 @@ settings. Its units are listed below.
 ==================  ==========================================================
 Unit                Function
 ==================  ==========================================================
-``lane_buffer``     8 activation beats, bypassed when empty
-``weight_buffer``   16 tuples, bypassed when empty
-``decoder``         pixel positions of a group, conflict split, issued mask
+``decoder``         beat unpack ahead of the lane buffer, group register,
+                    conflict split, issued mask
+``lane_buffer``     8 unpacked groups of 61 bits, bypassed when empty
+``weight_buffer``   15 tuples and a current-tuple register, tap offset on
+                    write, bypassed while empty
 ``index_gen``       footprint positions, banks, tags, bank credits
 ``mul_array``       sixteen signed 8x8 multipliers
-``crossbar``        four 4-to-8 crossbars, one per kernel, with the bank input queues
-``acc_bank``        32 banks of four tagged 24-bit entries
+``crossbar``        four 4-to-8 crossbars, one per kernel, with the bank queues
+``acc_bank``        32 banks of four tagged 24-bit entries and an eviction register
 ``drain_pack``      eight slot queues, flush reads, drain beats
-``tile_ctrl``       chunk and step counting, flush control, credits, drain count
+``tile_ctrl``       chunk and step counting, flush control, drain count
 ==================  ==========================================================
+
+The tile captures ``rst_n`` in its own register, and every unit is reset
+from that copy.
 
 3.2 Pipeline and latency
 ------------------------
@@ -153,58 +163,75 @@ Edge  Register                                                      Location
 ====  ============================================================  ==========
 1     Top port register                                             south band
 2     Tile input register                                           tile
-3     Decoded positions and values                                  tile
+3     Decoder group register (lane buffer bypassed when empty)      tile
 4     Footprint positions, banks, tags, multiplier operands         tile
 5     Multiplier outputs                                            tile
-6     Crossbar outputs (bank queue heads)                           tile
+6     Bank queue heads and their hit vectors                        tile
 7     Bank entry written                                            tile
 ====  ============================================================  ==========
 
-The weight path has one more register, on the column spine, so a tuple that
-is accepted with its first group reaches the tile input register at edge 3
-and is used at edge 4. Counting the accepting cycle as the first, a bank is
-updated in cycle 7, against the specification's bound of 9 cycles. The two
-spare cycles can hold a second multiplier stage or a second top-level stage
-if placed timing needs one. The LATENCY register gives the same count in
-edges after the accepting edge (doc/interface.rst, section 5.2).
+A beat is unpacked between the tile input register and the lane buffer.
+Each value's pixel ``x + 7y`` becomes its footprint base ``9y + x``, so the
+buffer holds 61-bit groups (four values, four 6-bit bases, a valid mask and
+the last flag), and the prefix adds of the zero runs stay off the buffer's
+read path. The weight buffer stores each tuple with its tap offset
+``20 - 9r - s`` (0 for a 1x1 kernel), so the index stage only adds base and
+offset. The weight path has one more register, on the column spine, so a
+tuple accepted with its first group reaches the tile input register at edge
+3. While the weight buffer holds no tuple, the input register serves as the
+current tuple and is used at edge 4.
+
+Counting the accepting cycle as the first, a bank is updated in cycle 7,
+against the specification's bound of 9 cycles. The LATENCY register reads
+the same count in edges after the accepting edge, which is 6
+(doc/interface.rst, section 5.2).
 
 3.3 Bank conflicts and the decoder split
 ----------------------------------------
 
 Up to four products of one kernel can land in one bank, for example pixels
-3, 9, 15 and 21, which share ``x + y = 3``. Because the bank offset is the
-pixel term plus a tap term common to the group, the decoder knows each
-conflict from the pixel indices alone. It splits a group so that no bank
-receives more than two products in one issue, and issues the remaining
-values in later cycles under a per-value issued mask. No product is
-dropped, and four products to one bank cannot deadlock.
+3, 9, 15 and 21, which share ``x + y = 3``. The bank offset is the pixel
+term plus a tap term common to the group, so the decoder knows each conflict
+from the bases alone. A value waits when two earlier pending values of its
+group share its bank class (base modulo 8). No bank therefore receives more
+than two products in one issue, and the waiting values issue in later
+cycles under a per-value issued mask. No product is dropped, and four
+products to one bank cannot deadlock.
 
-3.4 Bank input queues and credits
----------------------------------
+3.4 Bank queues and credits
+---------------------------
 
-Each bank has an input queue of 6 entries (``BANK_QUEUE_DEPTH``) that takes
-two writes and retires one product a cycle. Room is kept by per-bank credits
-at the index stage. An issue spends one credit for each product it sends to
-a bank and waits while any target bank lacks credits. A credit returns when
-its bank retires a product, about five cycles after it was spent, and six
-entries keep about 0.997 of issue slots at the sustained workload.
+Each bank has a queue of 6 entries (``BANK_QUEUE_DEPTH``) that takes two
+writes and retires one product a cycle. It is a shift queue whose slot 0 is
+the head. The tag compare for the next head is made in the queue against
+the bank entries as they will be after the current write, and is registered
+as a one-hot hit vector. The bank loop is therefore select, add and write.
+
+Room is kept by a 3-bit credit counter per bank at the index stage, reset to
+6. The counter drops by the bank's demand (one or two products) when the
+index stage advances and rises one edge after the bank retires a product.
+The index stage holds while any bank it needs lacks credit. With six entries
+the reference model keeps 82.61% utilization on the sustained workload,
+against 80.87% with five (runs/model.rst, section 4).
 
 3.5 Accumulation, replacement and eviction
 ------------------------------------------
 
-A bank performs one read-modify-write a cycle. The head's tag is compared
-with the four entry tags, the hit entry (or the victim on a miss) is
-selected, the product is added and the entry is written back. The next cycle
-can update the same entry. A miss takes a free entry if there is one.
-Otherwise the least recently used entry is evicted into slot queue
-``bank mod 8`` of ``drain_pack`` and the entry is reused.
+A bank performs one read-modify-write a cycle. The head's registered hit
+vector selects the entry, the product is added and the entry is written
+back, and the next cycle can update the same entry. A miss takes the first
+invalid entry, and on a full bank the least recently used one, which six
+pairwise older bits track. The victim passes the bank's eviction register on
+its way to slot queue ``bank mod 8`` of ``drain_pack``, and the entry is
+reused.
 
 Banks ``j``, ``8 + j``, ``16 + j`` and ``24 + j`` hold the same footprint
-positions, so they miss together at a change of tap. Each slot queue
-therefore takes four writes a cycle and holds 8 entries
-(``SLOT_QUEUE_DEPTH``). A bank that must evict while its slot queue has
-fewer than four free entries holds its head and returns no credits until
-the queue has room.
+positions, so they miss together at a change of tap. Each slot queue takes
+four writes a cycle, packed in kernel order, and holds 8 entries
+(``SLOT_QUEUE_DEPTH``). Its ready is high while its count plus the writes
+pending in the eviction registers is at most 4. A bank that must evict while
+its slot queue is not ready holds its head and returns no credits until the
+queue has room.
 
 3.6 Overflow bound
 ------------------
@@ -233,11 +260,11 @@ starts with a first chunk. A step flush that falls on the same tuple as a
 chunk flush replaces it. The last tuple of a layer is also the last of a
 step, so the layer ends with a step flush in each enabled tile.
 
-A flush stops issue, waits until the pipeline, the bank queues and the slot
-queues are empty and every committed eviction beat has been granted, and
-then commits 16 beats at once. Beat ``b = 4k + e`` carries entry ``e`` of
-banks ``8k`` to ``8k + 7``. A flush leaves all banks empty, and issue
-resumes once the sixteenth beat has been read.
+A flush stops issue one cycle after the completing tuple. It waits until the
+pipeline, the bank queues and the slot queues are empty and every committed
+beat has been sent, and then commits 16 beats at once. Beat ``b = 4k + e``
+carries entry ``e`` of banks ``8k`` to ``8k + 7``. The banks are cleared
+at the read of the last flush beat, and issue resumes in the next cycle.
 
 4.2 Drain burst order
 ---------------------
@@ -258,15 +285,22 @@ ambiguous.
 ---------------
 
 The top keeps its own count of grants to each tile, and a tile's
-outstanding beats are its ``drain_count`` minus that count, modulo 64. A
-round-robin arbiter picks a tile with outstanding beats and grants it a
-burst, one grant a cycle, covering the beats outstanding when the burst
-began. A single tile therefore streams one beat a cycle. Requests, grants
-and the 12-to-1 select are registered, and the beats pass an output skid so
-that ``drain_ready`` ends at a register. The arbiter never has more beats
-granted than the skid has free entries, and the skid holds at least the
-beats of one grant round trip (about six). No beat is lost when
-``drain_ready`` falls.
+outstanding beats are its ``drain_count`` minus that count, modulo 64. The
+count is taken from the grant register, so it lags the grants by up to two
+cycles, and a tile needs one, two or three outstanding beats for its next
+grant depending on the grants in flight. A round-robin arbiter keeps one
+tile as owner while it has beats to grant, one grant a cycle, so a single
+tile streams one beat a cycle through a burst.
+
+The returning beats are selected in two levels. A register at the foot of
+each column takes the beat of tile ``c``, ``c + 4`` or ``c + 8`` of column
+``c``, and the second level selects one of the four columns into the skid.
+Only four 256-bit buses therefore cross the south band (runs/top_place_5.rst
+and top_place_6.rst). The skid holds eight beats plus its output register,
+so ``drain_ready`` ends at a register. The arbiter spends a skid credit for
+each grant and regains it when the beat leaves the skid, a loop of eight
+edges that the eight entries cover. No beat is lost when ``drain_ready``
+falls.
 
 
 5. Top and Layer Control
@@ -300,14 +334,19 @@ registers at start, so the next layer can be written while one runs.
 5.2 Layer sequencer
 -------------------
 
-On a start the sequencer copies the settings into the shadow registers,
-sends ``cfg_kernel3``, ``cfg_chunk`` and each tile's ``cfg_first`` to the
-tiles through registers, clears its beat and tuple counters and raises the
-operand readies a fixed number of cycles later, once all tiles hold the
-new settings. It marks each ``taps * C``-th tuple with ``wgt_step_last``.
-The layer is done when every enabled tile has sent ``STEPS`` beats with
-``drain_last`` and the last drain beat has left the drain port. The
-sequencer then records CYCLES and raises the done request.
+The sequencer takes a start at ``clk`` edge ``a``, copies the settings into
+the shadow registers and raises its running level. It registers the derived
+limits at ``a + 1`` and each tile's ``cfg_kernel3``, ``cfg_chunk`` and
+``cfg_first`` at ``a + 2``, clears the beat and tuple counters, and opens
+the layer so that the readies rise at ``a + 5``. It marks each
+``taps * C``-th tuple with ``wgt_step_last``. The layer is done when every
+enabled tile has sent ``STEPS`` beats with ``drain_last`` and the last of
+them has left the drain port. The sequencer then records CYCLES and raises
+the done request. The start timing at the ports is given in
+doc/interface.rst, section 7.3.
+
+CHANNELS = 0 and STEPS = 0 lie outside the register ranges, and a layer
+started with either has an undefined outcome.
 
 5.3 Pacing and credits
 ----------------------
@@ -317,15 +356,24 @@ each tile, which starts at 8 after reset. ``act_ready[t]`` comes from a
 register and is high only while tile ``t`` has a credit. ``weight_bcast``
 holds the port register, one register per column spine and a credit counter
 per tile that starts at 16. It broadcasts each tuple to all enabled tiles,
-so ``wgt_ready`` is high only while every enabled tile has a credit. A tile
-returns a credit pulse for each beat or tuple it frees.
+so ``wgt_ready`` is high only while every enabled tile has a credit.
 
-The activation credit round trip (port register, tile input, buffer,
-credit pulse, top register, counter, ready register) is about six cycles,
-which 8 beats cover. The 16-tuple weight buffer covers the weight round
-trip and about seven more tuples, which is the work a tile misses during a
-chunk flush of about 21 cycles at about 3.2 cycles a tuple. Other tiles
-therefore keep receiving tuples while one tile flushes.
+The tile returns an activation credit when a group moves from the lane
+buffer into the decoder's group register, so it holds up to nine beats
+under eight credits. It returns a weight credit when a tuple leaves its
+15-entry buffer or the current-tuple register. The weight credits of tiles
+above row 0 pass a register at the foot of their column. Credits are spent
+from the port register, one cycle after the handshake, and the ready
+register assumes that a beat is taken whenever ready is high, so neither
+waits on the late valid input.
+
+The 16-tuple weight buffer covers the weight round trip and the work a tile
+misses during a chunk flush, so other tiles keep receiving tuples while one
+tile flushes. Note that the credit test of both readies also counts the
+beat that a high ready may admit, so a ready falls for one cycle whenever
+only one credit is left, even when that credit would cover the next beat.
+The model puts 16 weight credits at 82.61% and 8 at 79.39%
+(runs/model.rst, section 4).
 
 5.4 Operand readies per layer
 -----------------------------
@@ -338,8 +386,10 @@ The readies of one layer obey the following rules.
 * ``wgt_ready`` is high only while a layer runs, every enabled tile holds a
   weight credit, and fewer than ``STEPS * taps * C`` tuples of the layer
   have been accepted.
-* Both rise only after the tiles hold the new layer's settings, and both
-  stay low after the layer's last beat or tuple until the next layer starts.
+* Both rise at ``a + 5``, three edges after the tiles' settings registers
+  are written. Each falls as soon as the layer's last beat or tuple may be
+  in its port register or be taken at the coming edge, and stays low until
+  the next layer's readies rise.
 
 Activation beats and tuples may arrive in any relative timing, because a
 tile waits for both.
@@ -385,13 +435,14 @@ they never change while it copies them. ``hresetn`` does not clear the
 transfer registers.
 
 The compute side acts on a rising request only after it has seen the
-request low since its own reset. If no layer runs, it copies the transfer
-registers into the shadow registers, starts the layer and raises its running
-level. If a layer runs, it leaves the shadow registers alone. The ignored
-flag is set to show which case applied, and then the acknowledge rises. In
-the start case the acknowledge rises at least one ``clk`` cycle after the
-running level, so that BUSY never reads 0 between the clearing of PENDING
-and the arrival of the running level. The fabric side lowers the
+request low since its own reset. It takes the start two or three ``clk``
+edges after the request rises (edge ``a``). If no layer runs, it copies the
+transfer registers into the shadow registers, starts the layer and raises
+its running level at ``a``. If a layer runs, it leaves the shadow registers
+alone. The ignored flag is set at ``a`` to show which case applied, and the
+acknowledge rises at ``a + 1``, one edge after the running level, so that
+BUSY never reads 0 between the clearing of PENDING and the arrival of the
+running level. The fabric side lowers the
 request, clears PENDING and sets START_IGNORED if the ignored flag is set.
 The compute side lowers the acknowledge when it sees the request low. A
 falling request is never a start.
@@ -399,9 +450,15 @@ falling request is never a start.
 6.3 Layer done
 --------------
 
-The done request rises when the layer is done, at least one ``clk`` cycle
-before the running level falls, so that DONE is never later than BUSY
-falling. The fabric side sets DONE on a rising done request that it has seen
+The done request rises when the layer is done, one ``clk`` edge before the
+running level falls, so that DONE is never later than BUSY falling. LATENCY
+and CYCLES are held on the compute side while the done request is high, and
+the fabric side copies them in the ``hclk`` cycle in which it sets DONE.
+
+A compute reset inside the two ``hclk`` cycles in which the fabric side
+captures the done request can clear the compute-side counters while they
+are being copied. If DONE is set for that layer, LATENCY and CYCLES can
+then read partly reset. The fabric side sets DONE on a rising done request that it has seen
 low since its own reset, and acknowledges it. A done request already high
 when ``hresetn`` ends is acknowledged without setting DONE. A compute reset
 lowers the done request, and a falling done request never sets DONE.
@@ -409,8 +466,10 @@ lowers the done request, and a falling done request never sets DONE.
 6.4 Compute reset event
 -----------------------
 
-A compute-side flag with reset value 1 stays set until the fabric side has
-acknowledged it through a four-phase handshake. On the event the fabric side
+A compute-side flag with reset value 1 stays set for at least 7 ``clk``
+cycles after the compute reset ends and until the fabric side's acknowledge
+is seen, so the fabric side samples every event even when its acknowledge
+is still high from an earlier one. On the event the fabric side
 lowers the request, clears PENDING, sets START_DROPPED if PENDING was set and
 releases waiting settings writes. STATUS.COMPUTE_RESET reads 1 while the
 synchronized flag is 1, and a START written then is dropped with
@@ -428,10 +487,10 @@ Item                              ``rst_n`` alone                               
 ================================  ============================================  ===============================================
 Running layer                     ended without done                            finishes on its shadow copy
 Partial sums and in-flight beats  discarded, credits return to 8 and 16         kept
-``act_ready``, ``wgt_ready``      low from the first ``clk`` edge of the        unchanged
-                                  synchronized reset until a layer runs
-``drain_valid``                   low from the first ``clk`` edge of the        unchanged
-                                  synchronized reset
+``act_ready``, ``wgt_ready``      low from the third ``clk`` edge after          unchanged
+                                  ``rst_n`` falls until a layer runs
+``drain_valid``                   low from the third ``clk`` edge after          unchanged
+                                  ``rst_n`` falls
 Settings and CTRL                 kept                                          return to defaults, ``irq`` low
 PENDING                           cleared by the reset event (START_DROPPED)    cleared, request lowered
 STATUS                            COMPUTE_RESET reads 1                         defaults, BUSY shows the compute side
@@ -440,9 +499,14 @@ LATENCY, CYCLES                   kept                                          
 ================================  ============================================  ===============================================
 
 ``rst_n`` is asynchronous and passes a two-flop ``reset_sync``. The
-synchronized reset is applied synchronously and is distributed to the tiles
-through registers, and doc/interface.rst, section 8, gives its timing at
-the ports.
+readies and ``drain_valid`` are cleared from the synchronizer's output, at
+the third ``clk`` edge after ``rst_n`` falls (the fourth when the first
+stage goes metastable). Each tile gets a registered copy of the
+synchronized reset and captures it again in its own register. Each top unit
+takes its own registered copy, held two edges longer after the reset ends
+so that the tiles present their post-reset outputs first, and no reset net
+spans the die. The synchronizers of the crossing have no reset, so BUSY and
+COMPUTE_RESET show the compute side's state as soon as ``hresetn`` ends.
 ``hresetn`` is deasserted synchronously to ``hclk``, as AHB-Lite defines it,
 so it is a timed input used without a synchronizer and the slave takes a
 transfer in the first cycle after reset. No ASAP7 scan flop has an
@@ -454,28 +518,34 @@ a valid bit qualifies have no reset.
 ========================
 
 Full scan covers all flops. Chains stay within one clock domain and are
-stitched by location after global placement at each level. A tile has two
-chains of about 4,500 flops each. The top brings each tile chain to its own
-ports and adds three chains of its own, so ``SCAN_CHAINS = 2 * N_TILES + 3``
-(27 for twelve tiles). The chains are numbered at the top ports as shown
-below.
+stitched after global placement at each level. A tile has two chains of
+6,577 flops each (runs/tile_place_5.rst). The tile's stitch keeps the flops
+behind one clock gate together, because neighbours by location behind
+different gates cost 5,194 hold buffers against 433. The top brings each
+tile chain to its own ports and adds three chains of its own, so
+``SCAN_CHAINS = 2 * N_TILES + 3``, which is 17 for seven tiles. The chains
+are numbered at the top ports as shown below.
 
 =====================  ==============================================
 Chain                  Contents
 =====================  ==============================================
 ``2t``, ``2t + 1``     tile ``t`` chains 0 and 1
-``2 * N_TILES``        top ``clk`` chain 0
-``2 * N_TILES + 1``    top ``clk`` chain 1
-``2 * N_TILES + 2``    top ``hclk`` chain
+``2 * N_TILES``        top ``clk`` chain 0 (chain 14)
+``2 * N_TILES + 1``    top ``clk`` chain 1 (chain 15)
+``2 * N_TILES + 2``    top ``hclk`` chain (chain 16)
 =====================  ==============================================
 
 In the RTL the top's own ``scan_out`` bits are tied low and the tile scan
 ports pass straight through to the top ports. One ``scan_en`` serves both
-domains. Both clocks run at 200 MHz in ``shift``.
+domains. Both clocks run at 200 MHz in ``shift``. The routed tile shifts
+128 bits through both chains without a mismatch (runs/tile_route_1.rst,
+section 5). The top's own flops are not yet swapped to their scan twins or
+stitched (runs/top_route_1.rst).
 
 Clock gates are ICG cells behind the ``clock_gate`` wrapper, whose test
 enable is ``scan_en``. Bank entries, bank and slot queue storage, buffer
 storage and pipeline registers are gated by their write or valid enables.
+The synthesized tile holds 446 clock gates (runs/synthesis.rst).
 Synchronizers use ``sync_2ff`` and the reset synchronizer uses
 ``reset_sync``.
 
@@ -503,9 +573,16 @@ Operand to bank update                        9 cycles without contention
 
 Port budgets count from the mean clock arrival at the port registers, so the
 port registers of each interface are placed on one balanced branch of the
-tree, within 30 ps of their mean arrival. ``rst_n`` is an asynchronous input
-with a bounded delay. The limits on clock insertion delay and skew are given
-with the clock tree in section 10.1.
+tree. ``rst_n`` is an asynchronous input with a bounded delay. The limits on
+clock insertion delay and skew are given with the clock tree in section
+10.1.
+
+The minimum input delay of 0 ps is also taken against the mean register
+arrival, and that path gets no common-path credit under the 5% derate on
+both clock paths. Every lane and weight input bit therefore needs hold
+delay, and about 7,200 hold buffers go onto the top's input ports in every
+routed variant (runs/top_route_1.rst, section 3). A minimum input delay
+that allows for the derate would remove most of them.
 
 
 9. Floorplan
@@ -514,53 +591,64 @@ with the clock tree in section 10.1.
 9.1 Tile
 --------
 
-The tile outline is planned at 88 x 82 um (section 11.1). The tile is
-arranged as follows.
+The tile outline is 97.2 x 145.8 um, tall and narrow so that two rows of
+four keep the block near 1.3:1 (section 11.1). The tile is arranged as
+follows.
 
 ====================  ==========================================================
-Item                  Plan
+Item                  As built
 ====================  ==========================================================
-Utilization           68%
+Utilization           67.2% of 13,652 um2 of rows after routing (runs/tile_route_1.rst)
 Routing               M1 to M6, supply pins on M6
-South edge, west      activation, weight, settings, reset, scan and ``bank_update`` pins
-South edge, east      drain pins
-West edge             ``clk`` pin at the middle
-South-west            lane and weight buffers, decoder, index generator
-Centre                multiplier array, crossbars above it
-North and east        32 banks in four kernel columns of eight
-South-east            ``drain_pack``
+South edge, west      ``act_``, ``wgt_`` and ``cfg_`` pins, on M3 and M5
+South edge, east      ``drain_`` pins and ``bank_update``, on M3 and M5
+West edge             ``clk`` at the middle, ``rst_n`` and scan pins within 8 um of it, on M4
+West strip            multiplier output slices, full height above the south band
+North and east        32 banks with their queue heads, in bit-ordered slices
+South band            buffers, decoder and index generator in the west, ``drain_pack`` in the east
 ====================  ==========================================================
 
-The multiplier output, crossbar output and bank registers are placed by
-script in bit-ordered slices and fixed before the rest of the tile is placed.
-They keep their sites through routing.
+The multiplier output, bank queue head and bank entry registers (4,688 in
+all) are placed by script in bit-ordered slices and fixed before the rest
+of the tile is placed. All of them keep their sites, orientation and size
+through routing (runs/tile_route_1.rst, section 4).
 
 9.2 Block
 ---------
 
-The block holds three rows of four tiles, with row 0 on the south band. It is
-arranged as follows.
+The block holds two rows of four tile slots, with row 0 on the south band.
+Tiles 0 to 3 fill row 0 and tiles 4 to 6 the west three slots of row 1. The
+north-east slot is empty and has no rows. The block is arranged as follows
+(runs/top_place_6.rst).
 
 ====================  ==========================================================
-Item                  Plan
+Item                  As built
 ====================  ==========================================================
-Outline               about 420 x 315 um (1.33:1), fixed at RTL freeze
-Channels              12 um, one west of each column and one between adjacent rows
-South band            about 40 um tall, lane port registers under their
-                      columns, weight broadcast root and drain merge in the middle
-West band             about 14 um wide, AHB-Lite slave, CDC, sequencer and
-                      reset synchronizers, column 0 clock spine
+Outline               453.6 x 345.6 um (1.31:1)
+Tile pitch            108.864 x 157.632 um
+Channels              11.664 um west of each column, 11.832 um between the rows
+South band            38.9 um from the die edge to the tile halo, lane port
+                      registers under their columns, weight broadcast root
+                      and drain merge in the middle
+West band             14.3 um to the channel of column 0, AHB-Lite slave, CDC,
+                      sequencer, reset synchronizer and column 0 clock spine
 South pins            west to east: lanes of column 0, lanes of column 1, weight
                       port, drain, lanes of column 2, lanes of column 3
-West pins             ``clk`` at the south-west corner, then AHB-Lite,
-                      ``hclk``, ``hresetn`` and ``irq``, with ``rst_n`` and
-                      the scan ports above them
+Tile chain pins       at the channel west of the tile's column, on the north
+                      edge for row 1 and on the south edge for row 0, except
+                      tile 0, whose chain pins are on the west edge
+West pins             ``clk`` at the south-west corner on M4, ``rst_n``,
+                      ``scan_en``, tile 0 and top chain pins from 1 to 38 um,
+                      AHB-Lite, ``hclk``, ``hresetn`` and ``irq`` from 40 to 130 um
 Routing               M1 to M7, power on M8 and M9
 ====================  ==========================================================
 
-Buses to the upper rows run vertically over the tiles on M7 and horizontally
-in the channels and the south band. All top-to-tile and tile-to-top signals
-are registered on both sides.
+A tile's ``scan_out`` leaves it about 500 ps after its clock pin, so each
+tile's chain pins are placed next to it. With all chain pins on the west
+edge the far tiles missed the 40% scan budget by up to 149.3 ps
+(runs/top_place_6.rst, section 4). Buses to row 1 run vertically over the
+tiles on M7 and horizontally in the channels and the south band. All
+top-to-tile and tile-to-top signals are registered on both sides.
 
 
 10. Clock Tree and Power Grid
@@ -569,33 +657,53 @@ are registered on both sides.
 10.1 Clock tree
 ---------------
 
-A scripted trunk runs from the corner pin east along the south band. A spine
-runs north in the west band for column 0 and in the channel west of each
-other column, with a tap to each tile's clock pin. The taps are balanced to
-within 20 ps, and the top's own registers are balanced to the tiles'
-registers.
+A scripted trunk runs from a root buffer beside the corner pin east along
+the south band, with a buffer at each spine and none more than 100 um
+apart. A spine runs north in the west band for column 0 and in the channel
+west of each other column, with a tap buffer beside each tile's clock pin.
+Each column also has a register tap at its spine's trunk node, and the tree
+builder makes the register trees below the taps and the ``hclk`` tree. The
+script balances groups of sinks (a tile pin counted with the tile's own
+insertion, the registers behind one gate, the registers of one leaf buffer)
+with delay buffers, judged on global routes.
 
-The clock budget at SS is given below.
+The clock figures at SS are given below. The top's figures were read from
+the extracted routed layout with views of an intermediate routed tile
+(runs/top_route_1.rst, variant 1d), and the tile's own from the final tile
+(runs/tile_route_1.rst).
 
-=========================================  =========  =========
-Item                                       Plan       Limit
-=========================================  =========  =========
-Pin to tile clock pin                      380 ps
-Tile clock pin to flop                     220 ps
-Insertion delay                            600 ps     650 ps
-Skew in a tile                             50 ps      60 ps
-Skew in the block                          100 ps     120 ps
-=========================================  =========  =========
+=========================================  =================  =========  =========
+Item                                       Measured           Plan       Limit
+=========================================  =================  =========  =========
+Pin to far tile clock pin (tile 6)         336.9 ps           380 ps
+Spread of the seven tile clock pins        19.2 ps            20 ps
+Spread of the top's registers              36 ps
+Top registers, mean arrival                497.4 ps
+Tile pin to flop, tile view                178.0 ps           220 ps
+Tile pin to flop, final tile, mean, max    143.0, 151.8 ps
+Skew in a tile, tree builder's timer       50.3 ps            50 ps      60 ps
+Insertion delay                                               600 ps     650 ps
+Skew in the block                                             100 ps     120 ps
+=========================================  =================  =========  =========
+
+The sink groups were balanced to between 515.1 and 541.3 ps, which covers
+the tile pins with the tile view's 178.0 ps. The insertion delay and the
+skew across the block are measured by sign-off, which has not yet run at
+the top.
 
 10.2 Power grid
 ---------------
 
 The tile grid has M1 and M2 rails and M5 and M6 straps, with supply pins on
-M6. The top has the same grid in its bands, and an M8 and M9 mesh over the
-whole block joined to the tiles' M6 pins through M7. The block is fed at
-flip-chip bump pads on M9, 16 um wide at a 50 um pitch for each rail, which
-the power sources list as points on the straps under each pad. The IR drop
-limit of 3% per rail is shared as 1.0% in the tile and 2.0% at the top.
+M6. The top has M1 and M2 rails, M5 straps at 4.32 um and M6 straps at the
+10.8 um mesh pitch in its bands and channels, and M7, M8 and M9 straps at
+10.8 um over the whole block. M7 joins the tiles' M6 pins, and the block's
+supply pins are its M9 straps. The block is fed at flip-chip bump pads on
+M9, 16 um wide at a 50 um pitch for each rail, with the two rails on a
+checkerboard. The 453.6 x 345.6 um outline holds 126 pads of each rail, fed
+at 567 VDD and 546 VSS points on the M9 straps under the pads
+(runs/top_place_6.rst). The IR drop limit of 3% per rail is shared as 1.0%
+in the tile and 2.0% at the top.
 
 
 11. Derivation of Sizes and Margins
@@ -604,72 +712,70 @@ limit of 3% per rail is shared as 1.0% in the tile and 2.0% at the top.
 11.1 Tile outline
 -----------------
 
-The tile budget is 27,000 cells with about 9,000 flops. Its cell area is
-estimated at 4,500 um2 in the budget and at about 4,750 um2 in a bottom-up
-count (8,000 scan flops at 0.3645 um2 are 2,916 um2, and multipliers,
-adders, bank selects, crossbars, queues, drain path, clock gates and repair
-cells make up the rest). The outline is sized for 68% utilization with at
-least 5% area margin, so it needs ``area / 0.68 * 1.05``.
+The tile outline follows from the synthesized tile (48,095 cells, 7,688 um2,
+13,154 flops, runs/tile_place_5.rst). Each flop swapped for its scan twin
+adds 0.0729 um2, so the scan netlist holds 8,647 um2. At 68% with a 5% area
+margin it needs ``8,647 / 0.68 * 1.05 = 13,352 um2`` of core.
 
-=====================================  ===========  ==============
-Cell area                              Outline      Example
-=====================================  ===========  ==============
-4,500 um2 (budget)                     6,949 um2    85 x 82 um
-4,673 um2                              7,216 um2    88 x 82 um
-4,750 um2 (bottom-up count)            7,335 um2    90 x 82 um
-=====================================  ===========  ==============
+With 1.08 um of core margin on each side, a width of 97.2 um (18 strap
+pitches of 5.4 um) leaves 95.04 um of core and needs 140.5 um of core
+height. The next strap pitch above that is 145.8 um (27 pitches), which
+gives 95.04 x 143.64 = 13,652 um2 of core, 63.3% for the scan netlist and a
+7.4% margin over 68%. The routed tile uses 67.2% of it
+(runs/tile_route_1.rst).
 
-The planned 88 x 82 um outline gives the 5% margin up to 4,673 um2 of cells.
-The outline is set from the first synthesis's area by the same formula and
-fixed at RTL freeze.
+The plan's 88 x 82 um tile was sized for about 4,500 um2 of cells and
+9,000 flops. The RTL holds 13,154 flops, mainly in the bank queues, slot
+queues and buffers, and the tile came out 1.85 times the planned cell count
+(runs/synthesis.rst, section 2).
 
 11.2 Block outline and channels
 -------------------------------
 
-The block width is four tiles, four 12 um channels (one west of each column)
-and the 14 um west band. The height is three tiles, two 12 um channels and
-the 40 um south band.
+The block width is the west band and four tile pitches, each a column
+channel and a tile. The height is the south band, two tiles and one
+channel.
 
-* width: ``4 * 88 + 4 * 12 + 14 = 414 um``
-* height: ``3 * 82 + 2 * 12 + 40 = 310 um``
+* width: ``14.3 + 4 * (11.664 + 97.2) = 449.8 um``
+* height: ``38.9 + 2 * 145.8 + 11.832 = 342.3 um``
 
-Rounded up to 420 x 315 um, the ratio is 1.33:1, near the specification's
-1.3:1. The channels are at the specification's 12 um maximum. They hold the
-clock spines of columns 1 to 3 and the repeaters and via stacks of the buses
-to rows 1 and 2. About 780 signals reach rows 1 and 2 of a column (about 360
-a tile, and a 66-bit weight spine), against about 1,375 M7 tracks at 64 nm
-pitch over an 88 um tile, which is 57% of the tracks. The south band height
-comes from the lane port registers, the weight root, the drain merge and
-the 1,121 south pins.
+The tile halo and the core margin at the east and north edges take the
+rest of the 453.6 x 345.6 um outline. Both sides are whole multiples of the 10.8 um mesh pitch, and the ratio is
+1.31:1, near the specification's 1.3:1. The channels are the largest gaps
+under the specification's 12 um maximum that keep every tile origin on the
+common grid of the routing tracks. The top's cells and taps take 4,343 um2
+of 36,892 um2 of rows (11.8%), so the area margin is far above 5%
+(runs/top_place_6.rst). The routed top has no gcell edge over capacity and
+no router DRC violation (runs/top_route_1.rst).
 
 11.3 Clock budget
 -----------------
 
-The farthest clock pin is that of tile 11, in the north-east corner, about
-600 um of trunk and spine from the corner pin. The trunk gets 380 ps and the
-tile's own tree 220 ps, which leaves 50 ps of the 650 ps cap for placement
-and extraction. Within-tile skew of 50 ps plus 20 ps between taps gives 70
-ps between tiles, which leaves 30 ps for the top's own registers within the
-planned 100 ps.
+The farthest clock pin is that of tile 6, in row 1 and column 2. The plan
+gave the trunk 380 ps and the tile's own tree 220 ps, which left 50 ps of
+the 650 ps cap for placement and extraction. The trunk reaches tile 6 in
+336.9 ps and the final tile's own tree takes 151.8 ps at most
+(section 10.1), so the sum is 488.7 ps.
 
 11.4 IR drop
 ------------
 
 The drops of the two levels add, because a tile's cells are fed through its
 own grid from the top's mesh. The top takes 2.0%, because its mesh carries
-the current of all twelve tiles from the bumps to the tiles' M6 pins. The
+the current of all seven tiles from the bumps to the tiles' M6 pins. The
 tile takes 1.0% from its M6 pins to its cells. Together they use the whole
-3% per rail, so neither share can grow without shrinking the other.
+3% per rail, so neither share can grow without shrinking the other. Static
+IR drop has not yet been analyzed at either level.
 
 11.5 Throughput
 ---------------
 
-Throughput counts multiply-accumulates of nonzero pairs over 192 per cycle,
-from the first operand handshake to the last drain beat. The sustained
-workload is a 3x3 stride-1 layer with 256 input channels and four kernels,
-dense nonzero weights, one step on each of the twelve tiles, 40% of
-activations nonzero at random, ``F = 504`` and ``PHASE = 42``. The budget is
-built from the following factors.
+Throughput counts multiply-accumulates of nonzero pairs over the peak of
+16 per tile and cycle, from the first operand handshake to the last drain
+beat. The sustained workload is a 3x3 stride-1 layer with 256 input
+channels and four kernels, dense nonzero weights, one step on each tile,
+40% of activations nonzero at random, ``F = 504`` and ``PHASE = 42``. The
+plan's budget for twelve tiles is built from the following factors.
 
 ============================  ======  ===================================================
 Factor                        Value   Basis
@@ -683,28 +789,46 @@ Product                       0.82    against the specification's 75%
 ============================  ======  ===================================================
 
 A tuple takes ``max(1, ceil(n/4))`` issue cycles, 3.18 on average, so a step
-of 2,304 tuples takes about 7,300 cycles. All twelve step flushes meet at
-the drain, which takes 192 cycles for them at one beat a cycle. The
-reference model must show at least 80% before the RTL is written, and its
-sweep of bank queue, slot queue and weight buffer depths is recorded in
-runs/model.rst. The testbench's workload run prints
-``FIGURE mac_utilization_pct``.
+of 2,304 tuples takes about 7,300 cycles. With seven tiles the step flushes
+take 112 drain cycles instead of 192. The measured figures are given below.
+
+=================================  ===========  =======  ================================
+Run                                Utilization  Tiles    Record
+=================================  ===========  =======  ================================
+Reference model, seed 1            82.61%       12       runs/model.rst, section 3
+Reference model, seeds 1 to 6      80.59% to    12       runs/model.rst, section 3
+                                   82.75%
+Testbench, ``+test=workload``      81.57%       12       bench run on the twelve-tile RTL
+=================================  ===========  =======  ================================
+
+Both exceed the specification's 75%. The workload has not yet been run with
+seven tiles, in the model or in the testbench, and that figure is to be
+recorded when the bench is run on the seven-tile RTL. The testbench's
+workload run prints ``FIGURE mac_utilization_pct``.
 
 11.6 Cell and area budget
 -------------------------
 
-The budget per level is given below. The total is 12 x 27,000 + 20,000 =
-344,000 cells.
+The plan's budget was 12 x 27,000 + 20,000 = 344,000 cells. The measured
+counts per level are given below.
 
-===================  ===============  ===============
-Item                 Tile             Top
-===================  ===============  ===============
-Cells, planned       27,000           20,000 own
-Cells, limit         54,000           40,000
-Cell area            about 4,500 um2  about 3,000 um2
-IR drop share        1.0%             2.0%
-Routing layers       M1 to M6         M1 to M7
-SLVT share           under 25%        under 25%
-===================  ===============  ===============
+===================  ===================================  ====================================
+Item                 Tile                                 Top
+===================  ===================================  ====================================
+Cells, planned       27,000                               20,000 own
+Cells, synthesized   49,947 (synth-2)                     15,062 at 7 tiles (synth-n7),
+                                                          16,141 after the drain merge
+                                                          change (synth-n7b)
+Cells, routed        52,196 (runs/tile_route_1.rst)       32,474 with the clock tree and hold
+                                                          buffers (runs/top_route_1.rst, 1d)
+Cells, limit         54,000                               40,000
+Cell area            7,909.5 um2 synthesized,             2,989.1 um2 synthesized (synth-n7b)
+                     9,235 um2 routed
+IR drop share        1.0%                                 2.0%
+Routing layers       M1 to M6                             M1 to M7
+SLVT share           7.2% routed                          0.2% synthesized at 12 tiles
+===================  ===================================  ====================================
 
-The SLVT limit is 32% of cells at either level.
+Synthesis figures are from runs/synthesis.rst and runs/runs.csv. The SLVT
+limit is 32% of cells at either level. The routed tile stands 1,804 cells
+under its limit before any sign-off repair.
