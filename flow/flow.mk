@@ -6,6 +6,7 @@
 # The scripts set their own thread count.
 
 OPENROAD      ?= openroad
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 
 FLOW_COMMON   := $(wildcard flow/common/*.tcl)
 
@@ -41,10 +42,33 @@ $(TILE_DIR)/4_place.odb: $(TILE_DIR)/3_scan.odb $(TILE_FLOW)/place.tcl flow/scri
                            $(TILE_SETTINGS)
 	$(call run_tile_stage,place,4_place)
 
-# Views for the top, one session a corner
+$(TILE_DIR)/5_cts.odb: $(TILE_DIR)/4_place.odb $(TILE_FLOW)/cts.tcl $(TILE_SETTINGS)
+	$(call run_tile_stage,cts,5_cts)
+
+$(TILE_DIR)/6_route.odb: $(TILE_DIR)/5_cts.odb $(TILE_FLOW)/route.tcl $(TILE_SETTINGS)
+	$(call run_tile_stage,route,6_route)
+
+# Fill, final DEF and netlist, extracted parasitics and timing at SS and FF
+$(TILE_DIR)/7_final.odb: $(TILE_DIR)/6_route.odb $(TILE_FLOW)/final.tcl $(TILE_SETTINGS) \
+                           flow/scripts/check_sites.py
+	$(call run_tile_stage,final,7_final)
+	$(PYTHON) flow/scripts/check_sites.py $(TILE_DIR)/4_place.def $(TILE_DIR)/final.def \
+	  > $(TILE_DIR)/check_sites.log 2>&1 || { cat $(TILE_DIR)/check_sites.log; exit 1; }
+
+# GDS merged by KLayout from the final DEF and the kit's cell layouts
+TILE_GDS := $(TILE_DIR)/final.gds
+$(TILE_GDS): $(TILE_DIR)/7_final.odb flow/scripts/def_to_gds.py
+	$(KLAYOUT_PYTHON) flow/scripts/def_to_gds.py --def $(TILE_DIR)/final.def --gds $@ \
+	  --top galago_tile --kit $(ASAP7_DIR) --work $(TILE_DIR)/gds > $(TILE_DIR)/gds.log 2>&1 \
+	  || { tail -20 $(TILE_DIR)/gds.log; rm -f $@; exit 1; }
+
+# Views for the top, one session a corner. The early views come from the
+# placement, the final ones from the routed tile with its parasitics.
 TILE_ABSTRACT := $(TILE_DIR)/abstract
+TILE_VIEWS    := $(TILE_DIR)/views
 TILE_CORNERS  := ss ff tt
 TILE_LIBS     := $(foreach corner,$(TILE_CORNERS),$(TILE_ABSTRACT)/galago_tile_$(corner).lib)
+TILE_VIEW_LIBS := $(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS)/galago_tile_$(corner).lib)
 
 $(TILE_ABSTRACT)/galago_tile_%.lib: $(TILE_DIR)/4_place.odb $(TILE_FLOW)/abstract.tcl $(TILE_SETTINGS)
 	@mkdir -p $(TILE_ABSTRACT)
@@ -53,13 +77,42 @@ $(TILE_ABSTRACT)/galago_tile_%.lib: $(TILE_DIR)/4_place.odb $(TILE_FLOW)/abstrac
 
 $(TILE_ABSTRACT)/galago_tile.lef: $(TILE_ABSTRACT)/galago_tile_ss.lib
 
+$(TILE_VIEWS)/galago_tile_%.lib: $(TILE_DIR)/7_final.odb $(TILE_FLOW)/abstract.tcl $(TILE_SETTINGS)
+	@mkdir -p $(TILE_VIEWS)
+	ABSTRACT_CORNER=$* ABSTRACT_STAGE=7_final ABSTRACT_DIR=$(TILE_VIEWS) $(TILE_ENV) \
+	  $(PNR_RUN) $(TILE_FLOW)/abstract.tcl > $(TILE_VIEWS)/$*.log 2>&1 \
+	  || { tail -20 $(TILE_VIEWS)/$*.log; rm -f $@; exit 1; }
+
+$(TILE_VIEWS)/galago_tile.lef: $(TILE_VIEWS)/galago_tile_ss.lib
+
 # Layout picture, drawn by the open OpenROAD from the DEF
 $(TILE_DIR)/galago_tile_placed.png: $(TILE_DIR)/4_place.odb flow/common/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TILE_DIR)/4_place.def PICTURE_PNG=$@ \
 	  $(OPENROAD) -no_init -exit flow/common/picture.tcl > $(TILE_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(TILE_DIR)/picture.log; exit 1; }
 
+# Routed picture for the documents
+$(TILE_DIR)/galago_tile_final.png: $(TILE_DIR)/7_final.odb flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TILE_DIR)/final.def PICTURE_PNG=$@ \
+	  $(OPENROAD) -no_init -exit flow/common/picture.tcl > $(TILE_DIR)/picture_final.log 2>&1 \
+	  || { tail -20 $(TILE_DIR)/picture_final.log; exit 1; }
+
+# Picture for the README, made by the rule above at a smaller width
+doc/images/galago_tile.png: $(TILE_DIR)/7_final.odb flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TILE_DIR)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=600 \
+	  $(OPENROAD) -no_init -exit flow/common/picture.tcl > $(TILE_DIR)/picture_doc.log 2>&1 \
+	  || { tail -20 $(TILE_DIR)/picture_doc.log; exit 1; }
+
+# Shift through every chain of the routed netlist
+$(TILE_DIR)/scan_shift.log: $(TILE_DIR)/7_final.odb scripts/scan_shift_check.py $(wildcard tests/scan/*)
+	$(PYTHON) scripts/scan_shift_check.py --netlist $(TILE_DIR)/final.v \
+	  --chains $(TILE_DIR)/scan_chains.txt --work $(TILE_DIR)/scan_shift > $@.tmp 2>&1 \
+	  || { tail -30 $@.tmp; exit 1; }
+	mv $@.tmp $@
+	@tail -4 $@
+
 .PHONY: tile_floorplan tile_pdn tile_scan tile_place tile_abstract tile_picture
+.PHONY: tile_cts tile_route tile_final tile_gds tile_views tile_scan_check tile_picture_final
 
 tile_floorplan: $(TILE_DIR)/1_floorplan.odb
 tile_pdn:       $(TILE_DIR)/2_pdn.odb
@@ -67,3 +120,77 @@ tile_scan:      $(TILE_DIR)/3_scan.odb
 tile_place:     $(TILE_DIR)/4_place.odb
 tile_abstract:  $(TILE_LIBS) $(TILE_ABSTRACT)/galago_tile.lef
 tile_picture:   $(TILE_DIR)/galago_tile_placed.png
+tile_cts:       $(TILE_DIR)/5_cts.odb
+tile_route:     $(TILE_DIR)/6_route.odb
+tile_final:     $(TILE_DIR)/7_final.odb
+tile_gds:       $(TILE_GDS)
+tile_views:     $(TILE_VIEW_LIBS) $(TILE_VIEWS)/galago_tile.lef
+tile_scan_check: $(TILE_DIR)/scan_shift.log
+tile_picture_final: $(TILE_DIR)/galago_tile_final.png doc/images/galago_tile.png
+
+# =============================================================================
+# galago_pea
+# =============================================================================
+# The tile count comes from the netlist, so a netlist synthesized with
+# another N_TILES runs through the same rules.
+TOP_FLOW      := flow/galago_pea
+TOP_NETLIST   ?= build/synth/galago_pea/synth.v
+TOP_SDC       ?= constraints/galago_pea_func.sdc
+TOP_STAGES    ?= build/galago_pea
+TOP_SETTINGS  := $(TOP_FLOW)/setup.tcl $(FLOW_COMMON)
+
+# The top's tree is balanced against the tile's own, so it takes the views
+# of the routed tile.
+TOP_TILE_VIEWS ?= $(TILE_DIR)/views
+TOP_TILE_VIEW  := $(TOP_TILE_VIEWS)/galago_tile.lef $(TOP_TILE_VIEWS)/galago_tile_ss.lib
+
+TOP_ENV       := TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) TOP_STAGES=$(TOP_STAGES) \
+                 TILE_ABSTRACT=$(TOP_TILE_VIEWS)
+
+define run_top_stage
+	@mkdir -p $(TOP_STAGES)
+	$(TOP_ENV) $(PNR_RUN) $(TOP_FLOW)/$(1).tcl > $(TOP_STAGES)/$(2).log 2>&1 \
+	  || { tail -20 $(TOP_STAGES)/$(2).log; rm -f $(TOP_STAGES)/$(2).odb; exit 1; }
+endef
+
+$(TOP_STAGES)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(TOP_TILE_VIEW) $(TOP_FLOW)/floorplan.tcl \
+                               $(TOP_SETTINGS)
+	$(call run_top_stage,floorplan,1_floorplan)
+
+$(TOP_STAGES)/2_pdn.odb: $(TOP_STAGES)/1_floorplan.odb $(TOP_FLOW)/pdn.tcl $(TOP_SETTINGS)
+	$(call run_top_stage,pdn,2_pdn)
+
+$(TOP_STAGES)/3_place.odb: $(TOP_STAGES)/2_pdn.odb $(TOP_FLOW)/place.tcl $(TOP_SETTINGS) \
+                           $(wildcard tools/hooks/galago_pea_place.tcl)
+	$(call run_top_stage,place,3_place)
+
+$(TOP_STAGES)/4_cts.odb: $(TOP_STAGES)/3_place.odb $(TOP_FLOW)/cts.tcl $(TOP_SETTINGS) \
+                         $(wildcard tools/hooks/galago_pea_cts.tcl)
+	$(call run_top_stage,cts,4_cts)
+
+$(TOP_STAGES)/5_route.odb: $(TOP_STAGES)/4_cts.odb $(TOP_FLOW)/route.tcl $(TOP_SETTINGS)
+	$(call run_top_stage,route,5_route)
+
+$(TOP_STAGES)/6_final.odb: $(TOP_STAGES)/5_route.odb $(TOP_FLOW)/final.tcl $(TOP_SETTINGS)
+	$(call run_top_stage,final,6_final)
+
+# Layout picture, drawn by the open OpenROAD from the final DEF, and the
+# copy in the documents
+$(TOP_STAGES)/galago_pea.png: $(TOP_STAGES)/6_final.odb $(TOP_FLOW)/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_STAGES)/final.def PICTURE_PNG=$@ \
+	  TILE_ABSTRACT=$(TOP_TILE_VIEWS) \
+	  $(OPENROAD) -no_init -exit $(TOP_FLOW)/picture.tcl > $(TOP_STAGES)/picture.log 2>&1 \
+	  || { tail -20 $(TOP_STAGES)/picture.log; exit 1; }
+
+doc/images/galago_pea.png: $(TOP_STAGES)/galago_pea.png
+	cp $< $@
+
+.PHONY: top_floorplan top_pdn top_place top_cts top_route top_final top_picture
+
+top_floorplan: $(TOP_STAGES)/1_floorplan.odb
+top_pdn:       $(TOP_STAGES)/2_pdn.odb
+top_place:     $(TOP_STAGES)/3_place.odb
+top_cts:       $(TOP_STAGES)/4_cts.odb
+top_route:     $(TOP_STAGES)/5_route.odb
+top_final:     $(TOP_STAGES)/6_final.odb
+top_picture:   doc/images/galago_pea.png

@@ -14,3 +14,20 @@ top_place_4,galago_pea,place,2026-12-21,39536,5806.3,-56.1,-241.1,-18.8,2558,,co
 top_place_5a,galago_pea,place,2026-12-21,38883,5686.3,5.3,0.0,-18.8,2964,,RTL trial outside rtl/: drain merge grouped by column; floorplan of run 2
 top_place_5b,galago_pea,place,2026-12-21,42717,6179.6,-151.1,-383.7,-19.0,0,,RTL trial outside rtl/: drain merge grouped by column; floorplan of run 3
 top_place_5c,galago_pea,place,2026-12-21,38306,5662.3,-50.7,-70.9,-18.7,3,,RTL trial outside rtl/: drain merge grouped by column; floorplan of run 4
+synth-n7b,galago_pea,synthesis,2026-12-21,16141,2989.1,-25.5,-637.8,,,,N_TILES 7 with the tile timed by its SS abstract of 97.2 x 145.8; column drain merge and registered grant counts
+top_place_6a,galago_pea,place,2026-12-21,26088,4342.7,135.6,0.0,-18.5,0,,seven tiles in two rows of four; outline 453.6 x 345.6; tile views without a tree; area is the top's cells and taps
+top_cts_1a,galago_pea,cts,2026-12-21,35568,5298.5,25.3,0.0,-130.3,,,scripted trunk with groups balanced on placement estimates
+top_route_1a,galago_pea,route,2026-12-21,35724,5319.5,87.1,0.0,-152.5,0,0,as top_cts_1a; tile pins 641 to 710 ps after extraction
+top_cts_1b,galago_pea,cts,2026-12-21,34814,5135.0,61.6,0.0,-120.8,,,scripted trunk with groups balanced on global routes
+top_route_1b,galago_pea,route,2026-12-21,34889,5142.1,57.1,0.0,-90.7,0,0,as top_cts_1b; tile pins 636 to 674 ps after extraction; hold misses at SS
+top_place_6b,galago_pea,place,2026-12-21,24922,4210.4,-149.3,-1044.3,-19.0,0,,as top_place_6a with the routed tile's views; tile chain ports on the west edge
+top_place_6c,galago_pea,place,2026-12-21,24145,4130.9,92.8,0.0,-18.9,0,,as top_place_6b with the tile chain ports beside their tiles; committed floorplan
+top_cts_1c,galago_pea,cts,2026-12-21,33356,4971.1,-146.7,-1379.0,5.3,,,trunk of top_cts_1b on top_place_6b
+top_route_1c,galago_pea,route,2026-12-21,33356,4971.1,-135.0,-898.2,5.5,0,0,as top_cts_1c; every failing end is a tile chain port
+top_cts_1d,galago_pea,cts,2026-12-21,32474,4885.5,24.5,0.0,5.1,,,trunk of top_cts_1b on top_place_6c; committed flow
+top_route_1d,galago_pea,route,2026-12-21,32474,4887.0,14.5,0.0,1.8,0,0,as top_cts_1d; tile pins 322 to 341 ps and registers 482 to 518 ps after extraction
+tile_place_5,galago_tile,place,2026-12-21,50605,8958.0,9.4,0.0,11.0,0,,outline 97.2 x 145.8 for seven tiles; two scan chains stitched by clock gate and location
+tile_cts_1,galago_tile,cts,2026-12-21,51917,9210.0,30.8,0.0,8.4,,,SLVT tree; insertion 198.8 ps and spread 14.3 ps at SS; hold repaired at SS and FF
+tile_route_1,galago_tile,route,2026-12-21,52196,9235.0,77.2,0.0,1.7,0,0,extracted by the flow at SS and FF; 4688 scripted registers on their sites
+tile_signoff_1,galago_tile,signoff,2026-12-21,52196,9180.4,38.3,0.0,9.3,0,0,sign-off extraction; failed only structure (reserved inputs) and record
+tile_signoff_2,galago_tile,signoff,2026-12-21,52196,9180.4,38.3,0.0,9.3,0,0,SIGNOFF PASS after the reserved inputs were listed; figures recorded

@@ -49,4 +49,15 @@ load_ff = 5.0
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "flops are swapped for scan flops after the floorplan and stitched by location after global placement, and the RTL ties scan_out low"
+reason = "flops are swapped for scan flops after the floorplan and stitched by clock gate and location after global placement, and the RTL ties scan_out low"
+
+# ----------------------------------------------------------------------------
+# Reserved operand bits
+# ----------------------------------------------------------------------------
+# The activation and weight beat formats leave these bits reserved and zero,
+# so the tile reads none of them.
+[[allow]]
+what   = "unread_input"
+names  = ["act_data[53]", "act_data[54]", "act_data[55]", "act_data[56]", "act_data[57]", "act_data[58]", "act_data[59]", "act_data[60]", "act_data[61]", "act_data[62]", "act_data[63]",
+          "wgt_data[52]", "wgt_data[53]", "wgt_data[54]", "wgt_data[55]", "wgt_data[56]", "wgt_data[57]", "wgt_data[58]", "wgt_data[59]", "wgt_data[60]", "wgt_data[61]", "wgt_data[62]", "wgt_data[63]"]
+reason = "reserved bits of the activation beat (63:53) and the weight beat (63:52)"

@@ -3,6 +3,7 @@
 # -----------------------------------------------------------------------------
 # read_kit_lefs             technology LEF, then the cell LEFs of every Vt
 # read_kit_liberty CORNER   Liberty of every Vt at ss, ff or tt
+# read_kit_corners LIST     several corners in one session
 # set_kit_parasitics        layer and wire RC for estimates
 # kit_file NAME             path of a file of the kit's platform folder
 
@@ -48,15 +49,28 @@ proc read_kit_lefs {} {
   }
 }
 
-proc read_kit_liberty {corner} {
+proc read_kit_liberty {corner {scene ""}} {
   if {![info exists ::kit_corner($corner)]} {
     error "unknown corner '$corner', expected one of [array names ::kit_corner]"
   }
   set kit_name $::kit_corner($corner)
+  set scene_option {}
+  if {$scene ne ""} {
+    set scene_option [list -corner $scene]
+  }
   foreach vt $::kit_vts {
     foreach {group date suffix} $::kit_lib_groups {
-      read_liberty [kit_file lib NLDM asap7sc7p5t_${group}_${vt}VT_${kit_name}_nldm_${date}${suffix}]
+      read_liberty {*}$scene_option \
+        [kit_file lib NLDM asap7sc7p5t_${group}_${vt}VT_${kit_name}_nldm_${date}${suffix}]
     }
+  }
+}
+
+# Several corners in one session, each under its own name
+proc read_kit_corners {corners} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    read_kit_liberty $corner $corner
   }
 }
 

@@ -6,6 +6,9 @@
 # report_stage_congestion NAME          global route overflow estimate
 # report_register_loop NAME REGISTERS   worst path among REGISTERS and its
 #                                       longest net
+# report_corner_slack NAME              setup and hold slack of each corner
+# report_stage_clock NAME CLOCK         insertion delay and skew by corner
+# read_register_list PATH               instances named in a list file
 # Reports go to $report_dir/NAME_*.rpt; summary lines start with "FLOW:".
 
 proc report_file {name kind} {
@@ -39,6 +42,9 @@ proc report_stage_area {name} {
     set master [$inst getMaster]
     if {[$master getType] eq "CORE_WELLTAP"} {
       incr tap_cells
+      continue
+    }
+    if {[$master getType] eq "CORE_SPACER"} {
       continue
     }
     incr cells
@@ -84,9 +90,10 @@ proc report_register_loop {name registers} {
   set dbu   [$block getDbUnitsPerMicron]
   set longest_net ""
   set longest_um  0.0
-  # Nets are taken at their cell drivers, so the clock port's net is skipped
+  # Nets are taken at their cell drivers, so the clock port's net is skipped,
+  # and gated clock nets are left out as well
   foreach pin [[$worst path] pins] {
-    if {[get_property $pin direction] ne "output"} {
+    if {[get_property $pin direction] ne "output" || [sta::is_clock $pin]} {
       continue
     }
     set net [get_nets -quiet -of_objects $pin]
@@ -108,4 +115,57 @@ proc report_register_loop {name registers} {
 
   report_checks -from $clock_pins -to $data_pins -path_delay max -group_path_count 5 \
     -fields {cap fanout} -digits 1 > [report_file $name loop]
+}
+
+# Setup and hold slack of each corner, where a session has several
+proc report_corner_slack {name} {
+  foreach scene [sta::scenes] {
+    set corner [$scene name]
+    foreach {kind min_max} {setup max hold min} {
+      set paths [find_timing_paths -path_delay $min_max -scenes $corner -group_path_count 1 -sort_by_slack]
+      if {[llength $paths] == 0} {
+        error "report_corner_slack $name: no $kind path at $corner"
+      }
+      stage_log "$name $corner ${kind}_ps [slack_ps [[lindex $paths 0] slack]]"
+    }
+  }
+}
+
+# Insertion delay and skew of the tree at every corner
+proc report_stage_clock {name clock} {
+  set latencies [::clock_arrival::sinks $clock]
+  if {[dict size $latencies] == 0} {
+    error "report_stage_clock $name: no clock latency at the registers of $clock"
+  }
+  dict for {corner pins} $latencies {
+    set values [dict values $pins]
+    set lowest  [tcl::mathfunc::min {*}$values]
+    set highest [tcl::mathfunc::max {*}$values]
+    set mean    [::clock_arrival::mean $pins]
+    stage_log [format "%s %s insertion_max_ps %.1f insertion_mean_ps %.1f spread_ps %.1f sinks %d" \
+      $name $corner $highest $mean [expr {$highest - $lowest}] [llength $values]]
+  }
+  set report [report_file $name clock]
+  report_clock_skew -clocks $clock -digits 1 > $report
+  report_clock_skew -hold -clocks $clock -digits 1 >> $report
+  report_clock_latency -clocks $clock -digits 1 >> $report
+}
+
+# Instances named one a line in a file of the placement stage
+proc read_register_list {path} {
+  if {![file exists $path]} {
+    error "register list $path missing"
+  }
+  set channel [open $path]
+  set names [split [string trim [read $channel]] \n]
+  close $channel
+  set registers {}
+  foreach name $names {
+    set register [sta::find_instance $name]
+    if {$register eq "NULL" || $register eq ""} {
+      error "register $name of $path not found"
+    }
+    lappend registers $register
+  }
+  return $registers
 }

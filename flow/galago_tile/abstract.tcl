@@ -8,6 +8,10 @@ set_thread_count $thread_count
 # slow corner's clock-to-output into every view
 set corner [setting_from_env ABSTRACT_CORNER ss]
 set source_stage [setting_from_env ABSTRACT_STAGE 4_place]
+set abstract_dir [setting_from_env ABSTRACT_DIR $abstract_dir]
+
+# The views keep the SDC's case analysis on scan_en
+set flow_free_ports {}
 
 # =============================================================================
 # Constraints for the views
@@ -36,8 +40,16 @@ set sdc_file $view_sdc
 # =============================================================================
 # Views
 # =============================================================================
+# A routed stage is timed with its extracted parasitics and its tree
+set routed [expr {$source_stage eq "7_final"}]
+set ::clock_tree_built $routed
 load_stage $source_stage $corner
-estimate_parasitics -placement
+if {$routed} {
+  read_spef [file join $stage_dir final.spef]
+  read_sdc $sdc_file
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name galago_tile_$corner -cell_name $design \
   [file join $abstract_dir galago_tile_$corner.lib]

@@ -56,14 +56,27 @@ foreach name $slice_bank_registers {
 }
 stage_log "slices: [llength $bank_registers] bank registers in the loop report"
 
+# The later stages report the loop from this list
+set loop_list [open [file join $stage_dir loop_registers.txt] w]
+puts $loop_list [join $slice_bank_registers \n]
+close $loop_list
+
 # =============================================================================
 # Global placement
 # =============================================================================
 global_placement -timing_driven -density $place_density -skip_io
 
 # =============================================================================
+# Scan chains
+# =============================================================================
+source [file join $flow_dir galago_tile scan_stitch.tcl]
+
+# =============================================================================
 # Design repair
 # =============================================================================
+# Every switching port gets its own buffer. repair_design then builds the
+# scan_en tree, which the flow leaves free of case analysis.
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 

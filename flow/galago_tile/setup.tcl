@@ -4,6 +4,7 @@
 set design    galago_tile
 set root_dir  [file normalize [file join [file dirname [info script]] .. ..]]
 set flow_dir  [file join $root_dir flow]
+set hook_dir  [file join $root_dir tools hooks]
 
 foreach library {kit stage reports} {
   source [file join $flow_dir common $library.tcl]
@@ -30,12 +31,17 @@ set thread_count 6
 # =============================================================================
 # Floorplan
 # =============================================================================
-# Die from the first synthesis (7,908 um2, 13,154 flops) with every flop
-# counted as its scan twin (8,866 um2). At 68% with 5% margin that needs
-# 13,690 um2 of core. Both sides are multiples of the 5.4 um strap pitch, and
-# so of the site and the row, and the core below (14,235 um2) gives 62.3%.
-set die_width    124.2
-set die_height   118.8
+# Die from synthesis (7,688 um2, 13,154 flops). Each flop swapped for its
+# scan twin adds 0.0729 um2 (SDFHx1 against DFFHQNx1), so the scan netlist
+# holds 8,647 um2. At 68% with a 5% margin that needs 13,352 um2 of core.
+# Seven tiles sit in two rows of four, so the tile is narrow and tall to keep
+# the block near 1.3:1. With 1.08 um of margin on each side, a width of
+# 97.2 um (18 strap pitches) leaves 95.04 um of core and needs 140.5 um of
+# core height. The next strap pitch above that is 145.8 um (27 pitches, 532
+# rows), which gives 13,652 um2 of core: 63.3% for the scan netlist, a 7.4%
+# margin over 68%.
+set die_width    97.2
+set die_height   145.8
 set core_margin  1.08
 
 # Taps in a checkerboard every 25 um keep every cell within about 13 um of a
@@ -72,6 +78,18 @@ set strap_pitch 5.4
 # Scan
 # =============================================================================
 set scan_enable_port scan_en
+set scan_chains      2
+
+# Strip height of the chain order, four rows of cells
+set scan_strip_height 1.08
+
+# First stage of the sync_2ff wrapper
+set sync_first_stage {*stage1*}
+
+# scan_en is left free in the layout flow, so that setup and hold of the
+# shift paths are repaired with the functional ones. Sign-off holds it by
+# case analysis in each mode.
+set flow_free_ports $scan_enable_port
 
 # =============================================================================
 # Placement
@@ -83,3 +101,30 @@ set place_density 0.70
 # the west and drain_pack in the east.
 set multiplier_region {0.00 0.27 0.24 1.00}
 set bank_region       {0.28 0.27 1.00 1.00}
+
+# =============================================================================
+# Clock tree
+# =============================================================================
+# Clock wires are estimated on M5, where the tree runs, instead of the kit's
+# mean of all layers, which overstates their resistance by 2.7 times.
+set clock_wire_layer M5
+
+# SLVT buffers keep the insertion delay within the 220 ps budget at SS
+set clock_buffers    {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root       BUFx16f_ASAP7_75t_SL
+set clock_max_skew   50
+
+# Hold is repaired at SS and FF with this margin, because flat timing at the
+# top reads hold inside the tile 4 to 6 ps worse than the tile alone.
+set hold_margin      8
+set post_cts_corners {ss ff}
+
+# =============================================================================
+# Routing
+# =============================================================================
+# Detailed routing may reach M1 for pin access, never above M6
+set route_bottom_layer M1
+set route_top_layer    M6
+
+# Fillers of each Vt, so that each gap takes the implant of its neighbours
+set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
