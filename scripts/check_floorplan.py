@@ -38,6 +38,7 @@ PLAIN_FLOP   = re.compile(r"^(DFF|ASYNC_DFF)")
 SCAN_FLOP    = re.compile(r"^SDF")
 LATCH        = re.compile(r"^(DHL|DLL)")
 CHAIN_BUFFER = re.compile(r"^(BUF|HB|INV)")
+CHAIN_BUFFER_DEPTH = 12
 
 
 class InputError(Exception):
@@ -505,6 +506,31 @@ def trace_chains(design, library):
     for (inst, pin), net in drivers.items():
         outputs_of.setdefault(inst, []).append(net)
 
+    # Scan paths may pass repair buffers that share a net with functional
+    # buffers, so each hop searches every buffer path for the next SI pin.
+    def next_hop(start_net):
+        flops_found = set()
+        ends_found = set()
+        frontier = [start_net]
+        visited = {start_net}
+        depth = 0
+        while frontier and depth <= CHAIN_BUFFER_DEPTH:
+            following = []
+            for hop_net in frontier:
+                ends_found.update(pin for inst, pin in design.nets[hop_net]
+                                  if inst == "PIN" and pin.startswith("scan_out"))
+                for inst, pin, master in loads.get(hop_net, []):
+                    if pin == "SI" and SCAN_FLOP.match(master):
+                        flops_found.add(inst)
+                    elif CHAIN_BUFFER.match(master) and len(outputs_of.get(inst, [])) == 1:
+                        out_net = outputs_of[inst][0]
+                        if out_net not in visited:
+                            visited.add(out_net)
+                            following.append(out_net)
+            frontier = following
+            depth += 1
+        return flops_found, ends_found
+
     chains = []
     faults = []
     for port in sorted(name for name in design.pins if name.startswith("scan_in")):
@@ -514,23 +540,22 @@ def trace_chains(design, library):
         seen = set()
         while net is not None and net not in seen:
             seen.add(net)
-            ends = [pin for inst, pin in design.nets[net] if inst == "PIN" and pin.startswith("scan_out")]
-            if ends:
-                end = ends[0]
+            flops_found, ends_found = next_hop(net)
+            if len(flops_found) + len(ends_found) > 1:
+                faults.append(f"{port}: net {net} leads to {len(flops_found)} SI pins and "
+                              f"{len(ends_found)} scan outputs")
                 break
-            steps = [(inst, master) for inst, pin, master in loads.get(net, [])
-                     if (pin == "SI" and SCAN_FLOP.match(master))
-                     or (CHAIN_BUFFER.match(master) and len(outputs_of.get(inst, [])) == 1)]
-            flop_steps = [step for step in steps if SCAN_FLOP.match(step[1])]
-            if len(flop_steps) > 1:
-                faults.append(f"{port}: net {net} feeds {len(flop_steps)} SI pins")
+            if ends_found:
+                end = ends_found.pop()
                 break
-            step = flop_steps[0] if flop_steps else (steps[0] if steps else None)
-            if step is None:
+            if not flops_found:
                 break
-            inst, master = step
-            if SCAN_FLOP.match(master):
-                flops += 1
+            inst = flops_found.pop()
+            if inst in seen:
+                faults.append(f"{port}: chain loops back to {inst}")
+                break
+            seen.add(inst)
+            flops += 1
             outputs = outputs_of.get(inst, [])
             net = outputs[0] if len(outputs) == 1 else None
         chains.append((port, flops, end))
