@@ -112,3 +112,25 @@ check-floorplan-top: build/galago_pea/3_place.odb
 # Landing checks; signoff/pending lists the misses that may stand
 ci:
 	scripts/ci.sh
+
+# ----------------------------------------------------------------------------
+# Checks on the final layouts
+# ----------------------------------------------------------------------------
+STA ?= sta
+
+.PHONY: eqcheck-tile eqcheck-top vt-mix flat-timing flat-timing-ss flat-timing-ff \
+        flat-timing-tile-ss flat-timing-tile-ff
+
+eqcheck-tile: build/galago_tile/7_final.odb
+	$(EQCHECK_RUN) galago_tile
+eqcheck-top: build/galago_pea/7_final.odb
+	$(EQCHECK_RUN) galago_pea
+
+vt-mix: build/galago_tile/7_final.odb build/galago_pea/7_final.odb
+	$(PYTHON) scripts/vt_mix.py build/galago_tile/final.v build/galago_pea/final.v
+
+flat-timing: flat-timing-ss flat-timing-ff
+flat-timing-%: build/galago_tile/7_final.odb build/galago_pea/7_final.odb
+	FLAT_CORNER=$* FLAT_TOP=galago_pea $(STA) -no_init -no_splash -threads 3 -exit scripts/flat_timing.tcl
+flat-timing-tile-%: build/galago_tile/7_final.odb
+	FLAT_CORNER=$* FLAT_TOP=galago_tile $(STA) -no_init -no_splash -threads 3 -exit scripts/flat_timing.tcl
