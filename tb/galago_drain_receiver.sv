@@ -35,7 +35,7 @@ module galago_drain_receiver
     int lane_beats;
     int index;
 
-    if (tile >= TILES || !layer.tile_enable[tile]) begin
+    if (tile >= N_TILES || !layer.tile_enable[tile]) begin
       fail($sformatf("drain beat from tile %0d, which is not enabled", tile));
       return;
     end
@@ -59,6 +59,9 @@ module galago_drain_receiver
         fail($sformatf("tile %0d slot %0d: reserved bits set (%08h)", tile, j, slot));
       end
       if (!slot[31]) begin
+        if (slot != 32'h0) begin
+          fail($sformatf("tile %0d slot %0d: invalid slot is not zero (%08h)", tile, j, slot));
+        end
         continue;
       end
       position = 8 * int'(slot[26:24]) + j;
@@ -67,16 +70,16 @@ module galago_drain_receiver
                        tile, j, slot[26:24], position));
         continue;
       end
-      if (last && slot[28:27] != 2'd3) begin
-        fail($sformatf("tile %0d: step's last beat carries kernel %0d in slot %0d", tile, slot[28:27], j));
-      end
+      drain_slot(tile, step, j, slot);
       index = sum_index(tile, step, int'(slot[28:27]), position);
       received[index] += longint'(signed'(slot[23:0]));
       drain_sums++;
     end
 
+    drain_beat_seen(tile, beat);
     if (last) begin
       check_step(tile, step);
+      check_drain(tile, step);
       step_done[tile]++;
       if (step_done[tile] == layer.steps) begin
         tiles_finished++;

@@ -5,7 +5,7 @@ module galago_pea_tb;
 
   import galago_tb_pkg::*;
 
-  localparam int SCAN_CHAINS = 2 * TILES + 3;
+  localparam int SCAN_CHAINS = 2 * N_TILES + 3;
 
   // ==========================================================================
   // Clocks and resets
@@ -61,9 +61,9 @@ module galago_pea_tb;
   // Design
   // ==========================================================================
 
-  wire  [TILES-1:0]       act_valid;
-  wire  [TILES-1:0]       act_ready;
-  wire  [64*TILES-1:0]    act_data;
+  wire  [N_TILES-1:0]     act_valid;
+  wire  [N_TILES-1:0]     act_ready;
+  wire  [64*N_TILES-1:0]  act_data;
   wire                    wgt_valid;
   wire                    wgt_ready;
   wire  [63:0]            wgt_data;
@@ -123,7 +123,7 @@ module galago_pea_tb;
   logic [STREAMS-1:0] offer_junk = '0;
   logic               drop       = 1'b0;
 
-  for (genvar lane = 0; lane < TILES; lane++) begin : g_lane
+  for (genvar lane = 0; lane < N_TILES; lane++) begin : g_lane
     galago_stream_driver #(.STREAM(lane)) u_driver (
       .clk        (clk),
       .port_check (port_check),
@@ -262,7 +262,7 @@ module galago_pea_tb;
     u_ahb.write(REG_CHANNELS, 32'(settings.channels));
     u_ahb.write(REG_STEPS, 32'(settings.steps));
     u_ahb.write(REG_CHUNK, 32'(settings.phase) << 16 | 32'(settings.chunk));
-    u_ahb.write(REG_TILE_EN, {20'h0, settings.tile_enable});
+    u_ahb.write(REG_TILE_EN, 32'(settings.tile_enable));
     u_ahb.write(REG_CTRL, {30'h0, irq_enable, 1'b0});
   endtask
 
@@ -276,14 +276,14 @@ module galago_pea_tb;
   endtask
 
   function automatic layer_t settings(bit kernel3, int channels, int steps, int chunk, int phase,
-                                      bit [11:0] tile_enable);
+                                      bit [11:0] tile_pattern);
     layer_t value;
     value.kernel3 = kernel3;
     value.channels = channels;
     value.steps = steps;
     value.chunk = chunk;
     value.phase = phase;
-    value.tile_enable = tile_enable;
+    value.tile_enable = tile_set(tile_pattern);
     return value;
   endfunction
 
@@ -431,6 +431,20 @@ module galago_pea_tb;
     wait_status(ST_COMPUTE_RESET, 1'b0, 100, "compute reset event");
   endtask
 
+  task automatic check_tile_count();
+    logic [31:0] value;
+    u_ahb.read(REG_CONFIG, value);
+    if (value !== 32'(N_TILES)) begin
+      abort_run($sformatf("CONFIG reads %0d tiles, the testbench is built for %0d", value, N_TILES));
+    end
+  endtask
+
+  task automatic compute_reset_pulse(int cycles);
+    compute_reset_assert();
+    clk_cycles(cycles);
+    compute_reset_release();
+  endtask
+
   // Takes back a beat left on offer before new streams are built
   task automatic withdraw();
     drop = 1'b1;
@@ -445,7 +459,7 @@ module galago_pea_tb;
   task automatic test_workload();
     real utilization;
     longint span;
-    random_layer(settings(1'b1, 256, 1, 504, 42, 12'hFFF), 40, 100);
+    random_layer(settings(1'b1, 256, 1, 504, 42, 12'(ALL_TILES)), 40, 100);
     run_layer(layer);
     span = last_drain_cycle - first_handshake_cycle + 1;
     utilization = 100.0 * real'(mac_count) / (real'(PEAK_MACS) * real'(span));
@@ -461,22 +475,16 @@ module galago_pea_tb;
     end
     u_drain.mode = READY_RANDOM;
     u_drain.high_percent = 80;
-    random_layer(settings(1'b0, 14, 2, 9, 3, 12'hFFF), 50, 80);
+    random_layer(settings(1'b0, 7, 4, 9, 3, 12'hFFF), 50, 80);
     run_layer(layer);
 
-    offer_junk = 13'h0A5C;
     random_layer(settings(1'b0, 5, 1, 3, 1, 12'h5A3), 60, 70);
+    offer_junk = STREAMS'(~layer.tile_enable);
     run_layer(layer);
     offer_junk = '0;
   endtask
 
   task automatic test_drain_stall();
-    u_drain.mode = READY_PERIODIC;
-    u_drain.high_cycles = 3;
-    u_drain.low_cycles = 6;
-    random_layer(settings(1'b1, 2, 1, 10, 1, 12'h0F0), 50, 100);
-    run_layer(layer);
-
     u_drain.mode = READY_STALLS;
     u_drain.high_percent = 70;
     random_layer(settings(1'b1, 2, 1, 9, 0, 12'h00F), 70, 90);
@@ -569,18 +577,18 @@ module galago_pea_tb;
       fail($sformatf("first transfer after hresetn: STEPS read %08h", u_ahb.op_rdata[1]));
     end
     u_ahb.write(REG_STEPS, 32'h1);
+    check_tile_count();
     wait_compute_ready();
 
     // Defaults
     u_ahb.expect_read(REG_ID, 32'hFFFF_FFFF, 32'h4750_4541, "ID");
-    u_ahb.expect_read(REG_CONFIG, 32'hF, 32'd12, "CONFIG");
     u_ahb.expect_read(REG_CTRL, 32'h3, 32'h0, "CTRL default");
     u_ahb.expect_read(REG_STATUS, 32'h3F, 32'h0, "STATUS default");
     u_ahb.expect_read(REG_KERNEL, 32'h1, 32'h1, "KERNEL default");
     u_ahb.expect_read(REG_CHANNELS, 32'hFFF, 32'h1, "CHANNELS default");
     u_ahb.expect_read(REG_STEPS, 32'hFFFF, 32'h1, "STEPS default");
     u_ahb.expect_read(REG_CHUNK, 32'h01FF_01FF, 32'd504, "CHUNK default");
-    u_ahb.expect_read(REG_TILE_EN, 32'hFFF, 32'hFFF, "TILE_EN default");
+    u_ahb.expect_read(REG_TILE_EN, 32'hFFF, 32'(ALL_TILES), "TILE_EN default");
     u_ahb.expect_read(REG_LATENCY, 32'hFF, 32'h0, "LATENCY default");
     u_ahb.expect_read(REG_CYCLES, 32'hFFFF_FFFF, 32'h0, "CYCLES default");
 
@@ -594,7 +602,7 @@ module galago_pea_tb;
     u_ahb.write(REG_CHUNK, 32'h00A5_015A);
     u_ahb.expect_read(REG_CHUNK, 32'h01FF_01FF, 32'h00A5_015A, "CHUNK write");
     u_ahb.write(REG_TILE_EN, 32'h0000_05A6);
-    u_ahb.expect_read(REG_TILE_EN, 32'hFFF, 32'h5A6, "TILE_EN write");
+    u_ahb.expect_read(REG_TILE_EN, 32'hFFF, 32'h5A6 & 32'(ALL_TILES), "TILE_EN write");
     u_ahb.write(REG_CTRL, 32'h2);
     u_ahb.expect_read(REG_CTRL, 32'h3, 32'h2, "CTRL IRQ_EN write");
     u_ahb.write(REG_CTRL, 32'h0);
@@ -605,7 +613,7 @@ module galago_pea_tb;
     u_ahb.write(REG_LATENCY, 32'hFF);
     u_ahb.write(REG_CYCLES, 32'hFFFF);
     u_ahb.expect_read(REG_ID, 32'hFFFF_FFFF, 32'h4750_4541, "ID after write");
-    u_ahb.expect_read(REG_CONFIG, 32'hF, 32'd12, "CONFIG after write");
+    u_ahb.expect_read(REG_CONFIG, 32'hF, 32'(N_TILES), "CONFIG after write");
     u_ahb.expect_read(REG_LATENCY, 32'hFF, 32'h0, "LATENCY after write");
     u_ahb.expect_read(REG_CYCLES, 32'hFFFF_FFFF, 32'h0, "CYCLES after write");
 
@@ -769,6 +777,50 @@ module galago_pea_tb;
     configure(layer);
     start_layer();
     finish_layer();
+
+    // COMPUTE_RESET reads 1 through a reset, then START at once after it clears
+    compute_reset_assert();
+    wait_status(ST_COMPUTE_RESET, 1'b1, 10, "compute reset seen");
+    for (int i = 0; i < 4; i++) begin
+      read_status(status);
+      if (status[ST_COMPUTE_RESET] !== 1'b1 || status[ST_START_DROPPED] !== 1'b0) begin
+        fail($sformatf("STATUS %08h while the compute domain is in reset", status));
+      end
+    end
+    compute_reset_release();
+    random_layer(settings(1'b1, 1, 1, 504, 0, 12'h003), 40, 100);
+    configure(layer);
+    wait_status(ST_COMPUTE_RESET, 1'b0, 40, "end of a compute reset");
+    start_layer();
+    read_status(status);
+    if (status[ST_START_DROPPED] !== 1'b0 || status[ST_COMPUTE_RESET] !== 1'b0) begin
+      fail($sformatf("STATUS %08h after a START that followed the reset's end", status));
+    end
+    finish_layer();
+
+    // A second short reset while the first one's event is just acknowledged
+    compute_reset_pulse(1);
+    wait_status(ST_COMPUTE_RESET, 1'b1, 10, "short compute reset seen");
+    wait_status(ST_COMPUTE_RESET, 1'b0, 40, "end of a short compute reset");
+    random_layer(settings(1'b1, 2, 1, 504, 0, 12'hFFF), 40, 100);
+    layer_open = 1'b1;
+    start_cycle = cycle;
+    u_ahb.write(REG_CTRL, 32'h3);
+    compute_reset_pulse(1);
+    offer_without_start(40);
+    wait_status(ST_PENDING, 1'b0, 40, "start handshake after a short compute reset");
+    wait_status(ST_COMPUTE_RESET, 1'b0, 40, "end of the second short compute reset");
+    wait_status(ST_BUSY, 1'b0, 20, "busy after the second short compute reset");
+    offer_without_start(40);
+    read_status(status);
+    if (status[ST_DONE] || status[ST_PENDING]) begin
+      fail($sformatf("STATUS %08h after a compute reset during the start handshake", status));
+    end
+    u_ahb.write(REG_STATUS, 32'h1 << ST_START_DROPPED);
+    random_layer(settings(1'b1, 1, 1, 504, 0, 12'h00F), 40, 100);
+    configure(layer);
+    start_layer();
+    finish_layer();
   endtask
 
   task automatic test_fabric_reset();
@@ -779,7 +831,7 @@ module galago_pea_tb;
     // Mid-layer after one start and after two starts
     round = 0;
     while (round < 2) begin
-      random_layer(settings(1'b1, 3, 1, 15, 1, 12'hFFF), 40, 100);
+      random_layer(settings(1'b1, 2, 1, 11, 1, 12'hFFF), 40, 100);
       configure(layer);
       start_layer();
       while (accepted[WEIGHT_STREAM] < tuples / 2) begin
@@ -836,20 +888,21 @@ module galago_pea_tb;
   task automatic test_bank_conflict();
     int pattern[$];
 
-    // Four products of a group in one bank, and such groups back to back
-    layer_begin(settings(1'b1, 8, 1, 36, 1, 12'hFFF));
+    // Four products of a group in one bank, and such groups back to back.
+    // The drain is held back, so slot queues fill and banks hold their heads
+    // while the bank queues keep taking two products a cycle.
+    u_drain.mode = READY_PERIODIC;
+    u_drain.high_cycles = 2;
+    u_drain.low_cycles = 6;
+    layer_begin(settings(1'b1, 4, 1, 18, 1, 12'hFFF));
     fill_weights(100);
     for (int t = 0; t < tile_count; t++) begin
       for (int s = 0; s < layer.steps; s++) begin
         for (int c = 0; c < layer.channels; c++) begin
-          case ((c + s) % 8)
+          case ((c + t) % 4)
             0, 1: pattern = '{3, 9, 15, 21};
-            2: pattern = '{4, 10, 16, 22};
-            3: pattern = '{5, 11, 17, 23};
-            4: pattern = '{6, 12, 18, 24};
-            5: pattern = '{3, 9, 15, 21, 4, 10, 16, 22};
-            6: pattern = '{0, 20, 26};
-            default: pattern = '{1, 2, 7, 8, 14, 15};
+            2: pattern = '{1, 2, 7, 8, 14, 15};
+            default: pattern = '{3, 9, 15, 21, 4, 10, 16, 22};
           endcase
           set_channel_pixels(t, s, c, pattern);
         end
@@ -857,9 +910,10 @@ module galago_pea_tb;
     end
     layer_build();
     run_layer(layer);
+    u_drain.mode = READY_ALWAYS;
 
     // Random stress with dense, split groups
-    layer_begin(settings(1'b1, 4, 1, 20, 2, 12'hFFF));
+    layer_begin(settings(1'b1, 3, 1, 20, 2, 12'hFFF));
     fill_pixels(75);
     fill_weights(95);
     split_percent = 25;
@@ -901,7 +955,7 @@ module galago_pea_tb;
     logic [31:0] status;
 
     // Operands on offer before START are not taken
-    offer_junk = 13'h0FFF;
+    offer_junk = STREAMS'(ALL_TILES);
     clk_cycles(40);
     offer_junk = '0;
     withdraw();
@@ -946,7 +1000,8 @@ module galago_pea_tb;
     int i;
     i = 0;
     while (i < 3) begin
-      value = settings(1'(below(2)), 1 + below(6), 1 + below(2), 1 + below(40), below(4), 12'(1 + below(4095)));
+      value = settings(1'(below(2)), 1 + below(6), 1 + below(2), 1 + below(40), below(4),
+                       12'(1 + below((1 << N_TILES) - 1)));
       for (int s = 0; s < stream_count; s++) begin
         offer_gap_percent[s] = below(30);
       end
@@ -983,6 +1038,7 @@ module galago_pea_tb;
     power_on();
     if (test_name != "ahb") begin
       release_fabric();
+      check_tile_count();
       wait_compute_ready();
     end
 

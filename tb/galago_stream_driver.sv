@@ -30,7 +30,7 @@ module galago_stream_driver
                        layer_open, accepted[STREAM], tuples));
       end else begin
         fail($sformatf("act_ready[%0d] high with no beat due (open %0d, enabled %0d, last beats %0d of %0d)",
-                       STREAM, layer_open, layer.tile_enable[STREAM % TILES], last_accepted[STREAM], tuples));
+                       STREAM, layer_open, layer.tile_enable[STREAM % N_TILES], last_accepted[STREAM], tuples));
       end
     end
 

@@ -7,18 +7,26 @@ package galago_tb_pkg;
   // Sizes
   // ==========================================================================
 
-  localparam int TILES         = 12;
+  // Must equal the default N_TILES of galago_pea. Every run reads CONFIG
+  // and fails on a difference, because port widths follow this value.
+  localparam int N_TILES       = 12;
+
   localparam int KERNELS       = 4;
   localparam int PIXELS        = 28;
   localparam int POSITIONS     = 56;
   localparam int SLOTS         = 8;
-  localparam int STREAMS       = TILES + 1;
-  localparam int WEIGHT_STREAM = TILES;
-  localparam int PEAK_MACS     = 192;
+  localparam int BANKS         = 32;
+  localparam int ENTRIES       = 4;
+  localparam int FLUSH_BEATS   = 16;
+  localparam int STREAMS       = N_TILES + 1;
+  localparam int WEIGHT_STREAM = N_TILES;
+  localparam int PEAK_MACS     = 16 * N_TILES;
+
+  localparam bit [N_TILES-1:0] ALL_TILES = '1;
 
   // Loop bounds are variables so that the simulator does not unroll
   // these loops at every call site
-  int tile_count     = TILES;
+  int tile_count     = N_TILES;
   int kernel_count   = KERNELS;
   int pixel_count    = PIXELS;
   int position_count = POSITIONS;
@@ -26,6 +34,9 @@ package galago_tb_pkg;
   int stream_count   = STREAMS;
   int value_count    = 4;
   int run_count      = 3;
+  int bank_count     = BANKS;
+  int entry_count    = ENTRIES;
+  int flush_beat_count = FLUSH_BEATS;
 
   // Register addresses
   localparam logic [11:0] REG_ID       = 12'h000;
@@ -58,12 +69,17 @@ package galago_tb_pkg;
     int          steps;
     int          chunk;
     int          phase;
-    bit [11:0]   tile_enable;
+    bit [N_TILES-1:0] tile_enable;
   } layer_t;
 
   layer_t layer;
   int     taps;
   int     tuples;
+
+  // Folds a twelve-tile pattern onto the tiles present, keeping it nonzero
+  function automatic bit [N_TILES-1:0] tile_set(bit [11:0] pattern);
+    return N_TILES'(24'(pattern) | (24'(pattern) >> N_TILES));
+  endfunction
 
   // ==========================================================================
   // Random numbers
@@ -144,7 +160,7 @@ package galago_tb_pkg;
     layer = settings;
     taps = settings.kernel3 ? 9 : 1;
     tuples = settings.steps * taps * settings.channels;
-    pixels = new[TILES * settings.steps * settings.channels * PIXELS];
+    pixels = new[N_TILES * settings.steps * settings.channels * PIXELS];
     weight_value = new[tuples * KERNELS];
     weight_valid = new[tuples * KERNELS];
     foreach (pixels[i]) begin
@@ -291,7 +307,7 @@ package galago_tb_pkg;
   int        stream_base[STREAMS];
   int        stream_length[STREAMS];
   int        stream_next[STREAMS];
-  int        step_start[TILES][];
+  int        step_start[N_TILES][];
   longint    expected[];
   longint    received[];
   longint    mac_count;
@@ -310,12 +326,13 @@ package galago_tb_pkg;
 
     beats.delete();
     mac_count = 0;
-    expected = new[TILES * layer.steps * KERNELS * POSITIONS];
-    received = new[TILES * layer.steps * KERNELS * POSITIONS];
+    expected = new[N_TILES * layer.steps * KERNELS * POSITIONS];
+    received = new[N_TILES * layer.steps * KERNELS * POSITIONS];
     foreach (expected[i]) begin
       expected[i] = 0;
       received[i] = 0;
     end
+    drain_expect_begin();
 
     // Activation lanes
     for (int t = 0; t < tile_count; t++) begin
@@ -352,30 +369,49 @@ package galago_tb_pkg;
       end
     end
 
-    // Plain convolution over every enabled tile
+    // Convolution in stream order, through the bank reference
     for (int t = 0; t < tile_count; t++) begin
+      int first;
+      int chunk_left;
+      int tuple;
       if (!layer.tile_enable[t]) begin
         continue;
       end
+      first = layer.chunk - t * layer.phase;
+      if (first < 1) begin
+        first = 1;
+      end
       for (int s = 0; s < layer.steps; s++) begin
+        chunk_left = first;
+        tuple = 0;
         for (int tap = 0; tap < taps; tap++) begin
           for (int c = 0; c < layer.channels; c++) begin
             for (int q = 0; q < pixel_count; q++) begin
               byte value;
+              int position;
               value = pixels[pixel_index(t, s, c, q)];
               if (value == 0) begin
                 continue;
               end
+              position = footprint(q, tap);
               for (int k = 0; k < kernel_count; k++) begin
                 index = weight_index(s, tap, c, k);
                 if (!weight_valid[index]) begin
                   continue;
                 end
                 product = longint'(value) * longint'(weight_value[index]);
-                index = sum_index(t, s, k, footprint(q, tap));
-                expected[index] += product;
+                expected[sum_index(t, s, k, position)] += product;
+                bank_update(t, s, k, position, product);
                 mac_count++;
               end
+            end
+
+            // Chunk and step flushes
+            tuple++;
+            chunk_left--;
+            if (tuple == taps * layer.channels || chunk_left == 0) begin
+              bank_flush(t, s);
+              chunk_left = layer.chunk;
             end
           end
         end
@@ -391,10 +427,10 @@ package galago_tb_pkg;
 
   bit      layer_open = 0;
   int      accepted[STREAMS];
-  int      last_accepted[TILES];
+  int      last_accepted[N_TILES];
   longint  first_handshake_cycle;
   longint  last_drain_cycle;
-  int      step_done[TILES];
+  int      step_done[N_TILES];
   int      drain_beats;
   int      drain_sums;
   int      tiles_finished;
@@ -426,6 +462,7 @@ package galago_tb_pkg;
     for (int t = 0; t < tile_count; t++) begin
       step_done[t] = layer.steps;
     end
+    drain_expect_begin();
   endfunction
 
   function automatic int enabled_tiles();
@@ -487,6 +524,210 @@ package galago_tb_pkg;
     if (mismatches > 4) begin
       fail($sformatf("tile %0d step %0d: %0d sums differ in all", tile, step, mismatches));
     end
+  endfunction
+
+  // ==========================================================================
+  // Bank reference
+  // ==========================================================================
+
+  // Each bank holds four tagged entries. A miss takes the first free entry,
+  // else evicts the least recently used one, so the slots that a step drains
+  // follow from the operand streams alone.
+  bit     bank_valid[BANKS][ENTRIES];
+  int     bank_tag[BANKS][ENTRIES];
+  longint bank_sum[BANKS][ENTRIES];
+  longint bank_used[BANKS][ENTRIES];
+  longint use_count;
+
+  // Expected drain slots, counted per {tile step, slot index, slot word}
+  int     slot_balance[longint];
+  int     unmatched[];
+  int     flush_count[];
+  int     evict_total[];
+  int     evict_slot[];
+
+  // Received beats of the current step of each tile
+  int          step_beats[N_TILES];
+  logic [23:0] recent_kernels[N_TILES][FLUSH_BEATS];
+
+  function automatic int step_index(int tile, int step);
+    return tile * layer.steps + step;
+  endfunction
+
+  function automatic longint slot_key(int tile, int step, int slot, logic [31:0] word);
+    return (longint'(step_index(tile, step)) << 35) | (longint'(slot) << 32) | longint'(word);
+  endfunction
+
+  function automatic logic [31:0] slot_word(int kernel, int tag, longint sum);
+    return {1'b1, 2'b00, 2'(kernel), 3'(tag), 24'(sum)};
+  endfunction
+
+  function automatic void balance_add(int tile, int step, int slot, logic [31:0] word, int change);
+    longint key;
+    int previous;
+    int index;
+    key = slot_key(tile, step, slot, word);
+    index = step_index(tile, step);
+    previous = slot_balance.exists(key) ? slot_balance[key] : 0;
+    slot_balance[key] = previous + change;
+    if (previous == 0) begin
+      unmatched[index]++;
+    end else if (previous + change == 0) begin
+      unmatched[index]--;
+    end
+  endfunction
+
+  function automatic void drain_expect_begin();
+    int steps_total;
+    steps_total = N_TILES * layer.steps;
+    slot_balance.delete();
+    unmatched = new[steps_total];
+    flush_count = new[steps_total];
+    evict_total = new[steps_total];
+    evict_slot = new[steps_total * SLOTS];
+    foreach (unmatched[i]) begin
+      unmatched[i] = 0;
+      flush_count[i] = 0;
+      evict_total[i] = 0;
+    end
+    foreach (evict_slot[i]) begin
+      evict_slot[i] = 0;
+    end
+    for (int t = 0; t < tile_count; t++) begin
+      step_beats[t] = 0;
+    end
+    for (int b = 0; b < bank_count; b++) begin
+      for (int e = 0; e < entry_count; e++) begin
+        bank_valid[b][e] = 1'b0;
+      end
+    end
+    use_count = 0;
+  endfunction
+
+  function automatic void bank_update(int tile, int step, int kernel, int position, longint product);
+    int bank;
+    int tag;
+    int target;
+    longint oldest;
+    bank = 8 * kernel + position % 8;
+    tag = position / 8;
+    target = -1;
+
+    // Hit, else first free entry, else least recently used
+    for (int e = 0; e < entry_count; e++) begin
+      if (bank_valid[bank][e] && bank_tag[bank][e] == tag) begin
+        target = e;
+      end
+    end
+    if (target < 0) begin
+      for (int e = entry_count - 1; e >= 0; e--) begin
+        if (!bank_valid[bank][e]) begin
+          target = e;
+        end
+      end
+      if (target < 0) begin
+        oldest = bank_used[bank][0];
+        target = 0;
+        for (int e = 1; e < entry_count; e++) begin
+          if (bank_used[bank][e] < oldest) begin
+            oldest = bank_used[bank][e];
+            target = e;
+          end
+        end
+        balance_add(tile, step, position % 8, slot_word(kernel, bank_tag[bank][target], bank_sum[bank][target]), 1);
+        evict_total[step_index(tile, step)]++;
+        evict_slot[step_index(tile, step) * SLOTS + position % 8]++;
+      end
+      bank_valid[bank][target] = 1'b1;
+      bank_tag[bank][target] = tag;
+      bank_sum[bank][target] = 0;
+    end
+
+    bank_sum[bank][target] += product;
+    use_count++;
+    bank_used[bank][target] = use_count;
+  endfunction
+
+  function automatic void bank_flush(int tile, int step);
+    for (int b = 0; b < bank_count; b++) begin
+      for (int e = 0; e < entry_count; e++) begin
+        if (bank_valid[b][e]) begin
+          balance_add(tile, step, b % 8, slot_word(b / 8, bank_tag[b][e], bank_sum[b][e]), 1);
+          bank_valid[b][e] = 1'b0;
+        end
+      end
+    end
+    flush_count[step_index(tile, step)]++;
+  endfunction
+
+  // ==========================================================================
+  // Drain slot checks
+  // ==========================================================================
+
+  // Received slots
+  function automatic void drain_slot(int tile, int step, int slot, logic [31:0] word);
+    balance_add(tile, step, slot, word, -1);
+  endfunction
+
+  // Keeps the kernels of the step's last sixteen beats for the flush order check
+  function automatic void drain_beat_seen(int tile, logic [255:0] beat);
+    logic [23:0] kernels;
+    for (int j = 0; j < slot_count; j++) begin
+      kernels[16 + j] = beat[32*j + 31];
+      kernels[2*j +: 2] = beat[32*j + 27 +: 2];
+    end
+    recent_kernels[tile][step_beats[tile] % FLUSH_BEATS] = kernels;
+    step_beats[tile]++;
+  endfunction
+
+  // Slot multiset, beat count and flush order of one finished step
+  function automatic void check_drain(int tile, int step);
+    int index;
+    int fewest;
+    int most;
+    int reported;
+    int beat;
+    logic [23:0] kernels;
+
+    index = step_index(tile, step);
+    if (unmatched[index] != 0) begin
+      reported = 0;
+      foreach (slot_balance[key]) begin
+        if ((key >> 35) == longint'(index) && slot_balance[key] != 0 && reported < 4) begin
+          fail($sformatf("tile %0d step %0d slot %0d word %08h: %0d more expected than received",
+                         tile, step, int'(key[34:32]), key[31:0], slot_balance[key]));
+          reported++;
+        end
+      end
+      fail($sformatf("tile %0d step %0d: %0d drain slot words differ from the bank reference",
+                     tile, step, unmatched[index]));
+    end
+
+    fewest = 0;
+    for (int j = 0; j < slot_count; j++) begin
+      if (evict_slot[index * SLOTS + j] > fewest) begin
+        fewest = evict_slot[index * SLOTS + j];
+      end
+    end
+    fewest += FLUSH_BEATS * flush_count[index];
+    most = FLUSH_BEATS * flush_count[index] + evict_total[index];
+    if (step_beats[tile] < fewest || step_beats[tile] > most) begin
+      fail($sformatf("tile %0d step %0d: %0d drain beats, expected %0d to %0d (%0d flushes, %0d evictions)",
+                     tile, step, step_beats[tile], fewest, most, flush_count[index], evict_total[index]));
+    end
+
+    // The step flush is the last sixteen beats, kernel group first
+    for (int b = 0; b < flush_beat_count && step_beats[tile] >= FLUSH_BEATS; b++) begin
+      beat = (step_beats[tile] + b) % FLUSH_BEATS;
+      kernels = recent_kernels[tile][beat];
+      for (int j = 0; j < slot_count; j++) begin
+        if (kernels[16 + j] && kernels[2*j +: 2] != 2'(b / 4)) begin
+          fail($sformatf("tile %0d step %0d: step flush beat %0d carries kernel %0d in slot %0d",
+                         tile, step, b, kernels[2*j +: 2], j));
+        end
+      end
+    end
+    step_beats[tile] = 0;
   endfunction
 
 endpackage
