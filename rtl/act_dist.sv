@@ -4,7 +4,7 @@
 module act_dist
   import galago_pkg::*;
 #(
-  parameter int N_TILES = 12
+  parameter int N_TILES = 7
 ) (
   input  logic                    clk,
   input  logic                    rst_n,

@@ -2,7 +2,7 @@
 // ahb_regs.sv : AHB-Lite slave and register map
 // ----------------------------------------------------------------------------
 module ahb_regs #(
-  parameter int N_TILES = 12
+  parameter int N_TILES = 7
 ) (
   input  logic                    hclk,
   input  logic                    hresetn,

@@ -2,7 +2,7 @@
 // config_cdc.sv : start, reset and done handshakes between clocks
 // ----------------------------------------------------------------------------
 module config_cdc #(
-  parameter int N_TILES = 12
+  parameter int N_TILES = 7
 ) (
   // Fabric side
   input  logic                    hclk,

@@ -4,7 +4,7 @@
 module drain_arbiter
   import galago_pkg::*;
 #(
-  parameter int N_TILES    = 12,
+  parameter int N_TILES    = 7,
   parameter int SKID_DEPTH = 8
 ) (
   input  logic                                 clk,

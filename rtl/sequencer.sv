@@ -2,7 +2,7 @@
 // sequencer.sv : layer settings, tile configuration, done and counters
 // ----------------------------------------------------------------------------
 module sequencer #(
-  parameter int N_TILES = 12
+  parameter int N_TILES = 7
 ) (
   input  logic                    clk,
   input  logic                    rst_n,

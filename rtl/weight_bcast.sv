@@ -4,7 +4,7 @@
 module weight_bcast
   import galago_pkg::*;
 #(
-  parameter int N_TILES = 12
+  parameter int N_TILES = 7
 ) (
   input  logic                    clk,
   input  logic                    rst_n,

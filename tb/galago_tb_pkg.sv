@@ -9,7 +9,7 @@ package galago_tb_pkg;
 
   // Must equal the default N_TILES of galago_pea. Every run reads CONFIG
   // and fails on a difference, because port widths follow this value.
-  localparam int N_TILES       = 12;
+  localparam int N_TILES       = 7;
 
   localparam int KERNELS       = 4;
   localparam int PIXELS        = 28;
