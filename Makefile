@@ -106,8 +106,8 @@ xprop-top:
 check-floorplan: check-floorplan-tile check-floorplan-top
 check-floorplan-tile: build/galago_tile/4_place.odb
 	$(PYTHON) scripts/check_floorplan.py galago_tile build/galago_tile/4_place.def
-check-floorplan-top: build/galago_pea/3_place.odb
-	$(PYTHON) scripts/check_floorplan.py galago_pea build/galago_pea/3_place.def
+check-floorplan-top: build/galago_pea/4_place.odb
+	$(PYTHON) scripts/check_floorplan.py galago_pea build/galago_pea/4_place.def
 
 # Landing checks; signoff/pending lists the misses that may stand
 ci:
@@ -134,3 +134,31 @@ flat-timing-%: build/galago_tile/7_final.odb build/galago_pea/7_final.odb
 	FLAT_CORNER=$* FLAT_TOP=galago_pea $(STA) -no_init -no_splash -threads 3 -exit scripts/flat_timing.tcl
 flat-timing-tile-%: build/galago_tile/7_final.odb
 	FLAT_CORNER=$* FLAT_TOP=galago_tile $(STA) -no_init -no_splash -threads 3 -exit scripts/flat_timing.tcl
+
+# ----------------------------------------------------------------------------
+# Sign-off of every level
+# ----------------------------------------------------------------------------
+# make signoff builds both levels to GDS from the committed sources, runs the
+# sign-off command whole on the tile and then on the top (which reads the
+# tile's report), and then the project's own checks on the final layouts.
+# Each level's verdict is recorded in runs/signoff.csv. SIGNOFF_JOBS sets the
+# command's parallel jobs.
+SIGNOFF_JOBS ?= 6
+TILE_REPORT  := build/tile_signoff/report.json
+TOP_REPORT   := build/top_signoff/report.json
+
+.PHONY: signoff signoff-tile signoff-top signoff-own
+
+signoff: signoff-top signoff-own
+signoff-tile: $(TILE_REPORT)
+signoff-top: $(TOP_REPORT)
+
+$(TILE_REPORT): build/galago_tile/7_final.odb build/galago_tile/final.gds \
+                $(TILE_VIEW_LIBS) $(RTL_FILES) $(BENCH_FILES) signoff/galago_tile.toml
+	$(SIGNOFF) run signoff/galago_tile.toml -j $(SIGNOFF_JOBS) --record --out $(@D)
+
+$(TOP_REPORT): $(TILE_REPORT) build/galago_pea/7_final.odb build/galago_pea/final.gds \
+               $(RTL_FILES) $(BENCH_FILES) signoff/galago_pea.toml
+	$(SIGNOFF) run signoff/galago_pea.toml -j $(SIGNOFF_JOBS) --record --out $(@D)
+
+signoff-own: tile_scan_check top_scan_check eqcheck-tile eqcheck-top flat-timing vt-mix xprop

@@ -132,7 +132,8 @@ tile_picture_final: $(TILE_DIR)/galago_tile_final.png doc/images/galago_tile.png
 # galago_pea
 # =============================================================================
 # The tile count comes from the netlist, so a netlist synthesized with
-# another N_TILES runs through the same rules.
+# another N_TILES runs through the same rules. No rule here builds the tile:
+# its views and GDS are read where they stand.
 TOP_FLOW      := flow/galago_pea
 TOP_NETLIST   ?= build/synth/galago_pea/synth.v
 TOP_SDC       ?= constraints/galago_pea_func.sdc
@@ -142,7 +143,9 @@ TOP_SETTINGS  := $(TOP_FLOW)/setup.tcl $(FLOW_COMMON)
 # The top's tree is balanced against the tile's own, so it takes the views
 # of the routed tile.
 TOP_TILE_VIEWS ?= $(TILE_DIR)/views
-TOP_TILE_VIEW  := $(TOP_TILE_VIEWS)/galago_tile.lef $(TOP_TILE_VIEWS)/galago_tile_ss.lib
+TOP_TILE_VIEW  := $(TOP_TILE_VIEWS)/galago_tile.lef $(TOP_TILE_VIEWS)/galago_tile_ss.lib \
+                  $(TOP_TILE_VIEWS)/galago_tile_ff.lib
+TOP_TILE_GDS   ?= $(TILE_GDS)
 
 TOP_ENV       := TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) TOP_STAGES=$(TOP_STAGES) \
                  TILE_ABSTRACT=$(TOP_TILE_VIEWS)
@@ -160,23 +163,66 @@ $(TOP_STAGES)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(TOP_TILE_VIEW) $(TOP_
 $(TOP_STAGES)/2_pdn.odb: $(TOP_STAGES)/1_floorplan.odb $(TOP_FLOW)/pdn.tcl $(TOP_SETTINGS)
 	$(call run_top_stage,pdn,2_pdn)
 
-$(TOP_STAGES)/3_place.odb: $(TOP_STAGES)/2_pdn.odb $(TOP_FLOW)/place.tcl $(TOP_SETTINGS) \
-                           $(wildcard tools/hooks/galago_pea_place.tcl)
-	$(call run_top_stage,place,3_place)
+$(TOP_STAGES)/3_scan.odb: $(TOP_STAGES)/2_pdn.odb $(TOP_FLOW)/scan_swap.tcl $(TOP_SETTINGS)
+	$(call run_top_stage,scan_swap,3_scan)
 
-$(TOP_STAGES)/4_cts.odb: $(TOP_STAGES)/3_place.odb $(TOP_FLOW)/cts.tcl $(TOP_SETTINGS) \
+$(TOP_STAGES)/4_place.odb: $(TOP_STAGES)/3_scan.odb $(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan_stitch.tcl \
+                           $(TOP_SETTINGS) $(wildcard tools/hooks/galago_pea_place.tcl)
+	$(call run_top_stage,place,4_place)
+
+$(TOP_STAGES)/5_cts.odb: $(TOP_STAGES)/4_place.odb $(TOP_FLOW)/cts.tcl $(TOP_SETTINGS) \
                          $(wildcard tools/hooks/galago_pea_cts.tcl)
-	$(call run_top_stage,cts,4_cts)
+	$(call run_top_stage,cts,5_cts)
 
-$(TOP_STAGES)/5_route.odb: $(TOP_STAGES)/4_cts.odb $(TOP_FLOW)/route.tcl $(TOP_SETTINGS)
-	$(call run_top_stage,route,5_route)
+$(TOP_STAGES)/6_route.odb: $(TOP_STAGES)/5_cts.odb $(TOP_FLOW)/route.tcl $(TOP_SETTINGS) \
+                           $(wildcard tools/hooks/galago_pea_route.tcl)
+	$(call run_top_stage,route,6_route)
 
-$(TOP_STAGES)/6_final.odb: $(TOP_STAGES)/5_route.odb $(TOP_FLOW)/final.tcl $(TOP_SETTINGS)
-	$(call run_top_stage,final,6_final)
+# Fill, final DEF and netlist, extracted timing at SS and FF
+$(TOP_STAGES)/7_final.odb: $(TOP_STAGES)/6_route.odb $(TOP_FLOW)/final.tcl $(TOP_SETTINGS)
+	$(call run_top_stage,final,7_final)
+
+# GDS merged by KLayout from the final DEF, the kit's cells and the tile's
+# GDS. The tile's GDS is no prerequisite, so that this rule never streams
+# the tile again.
+TOP_GDS := $(TOP_STAGES)/final.gds
+$(TOP_GDS): $(TOP_STAGES)/7_final.odb $(TOP_FLOW)/merge_gds.py flow/scripts/def_to_gds.py
+	@test -f $(TOP_TILE_GDS) || { echo "tile GDS $(TOP_TILE_GDS) missing"; exit 1; }
+	$(KLAYOUT_PYTHON) $(TOP_FLOW)/merge_gds.py --def $(TOP_STAGES)/final.def --gds $@ \
+	  --top galago_pea --kit $(ASAP7_DIR) \
+	  --macro galago_tile $(TOP_TILE_VIEWS)/galago_tile.lef $(TOP_TILE_GDS) \
+	  > $(TOP_STAGES)/gds.log 2>&1 || { tail -20 $(TOP_STAGES)/gds.log; rm -f $@; exit 1; }
+
+# ECO on the routed database, with the sign-off command's parasitics. Its
+# DEF, netlist and GDS replace the final ones under eco/.
+TOP_ECO_DIR       := $(TOP_STAGES)/eco
+TOP_ECO_PARASITICS ?= build/top_signoff/parasitics
+$(TOP_ECO_DIR)/8_eco.odb: $(TOP_STAGES)/7_final.odb $(TOP_FLOW)/eco.tcl $(TOP_SETTINGS)
+	@mkdir -p $(TOP_ECO_DIR)
+	$(TOP_ENV) TOP_ECO_PARASITICS=$(TOP_ECO_PARASITICS) TOP_ECO_DIR=$(TOP_ECO_DIR) \
+	  $(PNR_RUN) $(TOP_FLOW)/eco.tcl > $(TOP_ECO_DIR)/8_eco.log 2>&1 \
+	  || { tail -20 $(TOP_ECO_DIR)/8_eco.log; rm -f $@; exit 1; }
+
+$(TOP_ECO_DIR)/final.gds: $(TOP_ECO_DIR)/8_eco.odb $(TOP_FLOW)/merge_gds.py flow/scripts/def_to_gds.py
+	@test -f $(TOP_TILE_GDS) || { echo "tile GDS $(TOP_TILE_GDS) missing"; exit 1; }
+	$(KLAYOUT_PYTHON) $(TOP_FLOW)/merge_gds.py --def $(TOP_ECO_DIR)/final.def --gds $@ \
+	  --top galago_pea --kit $(ASAP7_DIR) \
+	  --macro galago_tile $(TOP_TILE_VIEWS)/galago_tile.lef $(TOP_TILE_GDS) \
+	  > $(TOP_ECO_DIR)/gds.log 2>&1 || { tail -20 $(TOP_ECO_DIR)/gds.log; rm -f $@; exit 1; }
+
+# Shift through the top's own chains of the routed netlist, with the tiles
+# as stubs that hold their scan outputs low
+$(TOP_STAGES)/scan_shift.log: $(TOP_STAGES)/7_final.odb scripts/top_scan_shift_check.py \
+                              $(wildcard tests/scan/*)
+	$(PYTHON) scripts/top_scan_shift_check.py --netlist $(TOP_STAGES)/final.v \
+	  --chains $(TOP_STAGES)/scan_chains.txt --work $(TOP_STAGES)/scan_shift > $@.tmp 2>&1 \
+	  || { tail -30 $@.tmp; exit 1; }
+	mv $@.tmp $@
+	@tail -5 $@
 
 # Layout picture, drawn by the open OpenROAD from the final DEF, and the
 # copy in the documents
-$(TOP_STAGES)/galago_pea.png: $(TOP_STAGES)/6_final.odb $(TOP_FLOW)/picture.tcl
+$(TOP_STAGES)/galago_pea.png: $(TOP_STAGES)/7_final.odb $(TOP_FLOW)/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_STAGES)/final.def PICTURE_PNG=$@ \
 	  TILE_ABSTRACT=$(TOP_TILE_VIEWS) \
 	  $(OPENROAD) -no_init -exit $(TOP_FLOW)/picture.tcl > $(TOP_STAGES)/picture.log 2>&1 \
@@ -185,12 +231,17 @@ $(TOP_STAGES)/galago_pea.png: $(TOP_STAGES)/6_final.odb $(TOP_FLOW)/picture.tcl
 doc/images/galago_pea.png: $(TOP_STAGES)/galago_pea.png
 	cp $< $@
 
-.PHONY: top_floorplan top_pdn top_place top_cts top_route top_final top_picture
+.PHONY: top_floorplan top_pdn top_scan top_place top_cts top_route top_final top_gds
+.PHONY: top_eco top_scan_check top_picture
 
-top_floorplan: $(TOP_STAGES)/1_floorplan.odb
-top_pdn:       $(TOP_STAGES)/2_pdn.odb
-top_place:     $(TOP_STAGES)/3_place.odb
-top_cts:       $(TOP_STAGES)/4_cts.odb
-top_route:     $(TOP_STAGES)/5_route.odb
-top_final:     $(TOP_STAGES)/6_final.odb
-top_picture:   doc/images/galago_pea.png
+top_floorplan:  $(TOP_STAGES)/1_floorplan.odb
+top_pdn:        $(TOP_STAGES)/2_pdn.odb
+top_scan:       $(TOP_STAGES)/3_scan.odb
+top_place:      $(TOP_STAGES)/4_place.odb
+top_cts:        $(TOP_STAGES)/5_cts.odb
+top_route:      $(TOP_STAGES)/6_route.odb
+top_final:      $(TOP_STAGES)/7_final.odb
+top_gds:        $(TOP_GDS)
+top_eco:        $(TOP_ECO_DIR)/8_eco.odb $(TOP_ECO_DIR)/final.gds
+top_scan_check: $(TOP_STAGES)/scan_shift.log
+top_picture:    doc/images/galago_pea.png

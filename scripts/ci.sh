@@ -49,16 +49,29 @@ run_check model        python3 model/test_model.py
 run_check lock         signoff lock
 run_check bench_top    signoff run signoff/galago_pea.toml  --only lock,design,bench --out "$log_dir/bench_top"
 run_check bench_tile   signoff run signoff/galago_tile.toml --only lock,design,bench --out "$log_dir/bench_tile"
+run_check coverage     signoff run signoff/galago_pea.toml  --only coverage -j 4 --out "$log_dir/coverage"
 run_check mutants      signoff run signoff/galago_pea.toml  --only mutants -j 8 --out "$log_dir/mutants"
 run_check xprop        make xprop
 
-# Implementation at full size
+# Implementation at full size: each level is placed, held to its floorplan
+# and judged early on the placed database, then routed to GDS, gated on its
+# routed slack and router violations, shifted through its chains and
+# compared with the RTL.
 run_check synth        make synth
-run_check place_tile   make tile_place tile_abstract
-run_check place_top    make top_place
-run_check floorplan    make check-floorplan
+run_check place_tile   make tile_place
+run_check floorplan_tile make check-floorplan-tile
 run_check early_tile   make early-tile EARLY_TILE=build/galago_tile/4_place.def
-run_check early_top    make early-top  EARLY_TOP=build/galago_pea/3_place.def
+run_check route_tile   make tile_final tile_gds tile_views
+run_check gate_tile    python3 scripts/route_gate.py galago_tile
+run_check scan_tile    make tile_scan_check
+run_check eqcheck_tile make eqcheck-tile
+run_check place_top    make top_place
+run_check floorplan_top make check-floorplan-top
+run_check early_top    make early-top  EARLY_TOP=build/galago_pea/4_place.def
+run_check route_top    make top_final top_gds
+run_check gate_top     python3 scripts/route_gate.py galago_pea
+run_check scan_top     make top_scan_check
+run_check eqcheck_top  make eqcheck-top
 
 echo "$listed listed misses"
 echo "$passed passed, $failed failed"

@@ -4,8 +4,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 set_thread_count $thread_count
 
-read_liberty $tile_lib_ss
-load_stage 3_place ss
+load_top_stage 4_place ss
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_estimate_layer
@@ -397,7 +396,7 @@ stage_log "$delay_count delay buffers"
 
 # Port budgets follow the balanced tree from here on.
 set ::clock_tree_built 1
-read_sdc $sdc_file
+read_top_sdc
 set_propagated_clock [all_clocks]
 estimate_clock_wires
 
@@ -433,12 +432,12 @@ check_placement
 # Checks and results
 # =============================================================================
 estimate_clock_wires
-report_stage_timing 4_cts
-report_stage_area 4_cts
-report_clock_skew -digits 1 > [report_file 4_cts skew]
+report_stage_timing 5_cts
+report_stage_area 5_cts
+report_clock_skew -digits 1 > [report_file 5_cts skew]
 foreach index [lsort -integer [dict keys $tiles]] {
   set pin [clock_leaves [get_nets clk_tap_tile$index]]
   stage_log [format "insertion tile%s_ps %.1f" $index [clock_arrival_ps $pin]]
 }
 
-save_stage 4_cts
+save_stage 5_cts

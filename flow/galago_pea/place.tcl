@@ -4,8 +4,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 set_thread_count $thread_count
 
-read_liberty $tile_lib_ss
-load_stage 2_pdn ss
+load_top_stage 3_scan ss
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 apply_kit_dont_use
@@ -14,16 +13,24 @@ apply_kit_dont_use
 # Global placement
 # =============================================================================
 global_placement -timing_driven -density $place_density
-report_stage_timing 3_global_place
+report_stage_timing 4_global_place
+
+# =============================================================================
+# Scan chains
+# =============================================================================
+source [file join $flow_dir galago_pea scan_stitch.tcl]
 
 # =============================================================================
 # Electrical repair and legalization
 # =============================================================================
+# Every switching port gets its own buffer. repair_design then builds the
+# scan_en tree, which the flow leaves free of case analysis.
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 detailed_placement
 check_placement
-report_stage_timing 3_repair_design
+report_stage_timing 4_repair_design
 
 # =============================================================================
 # Setup repair
@@ -37,8 +44,8 @@ check_placement
 # Checks and results
 # =============================================================================
 estimate_parasitics -placement
-report_stage_timing 3_place
-report_stage_area 3_place
+report_stage_timing 4_place
+report_stage_area 4_place
 
 # The router's own failing-path listing stands in tools/hooks.
 set hook [file join $root_dir tools hooks galago_pea_place.tcl]
@@ -47,6 +54,6 @@ if {[file exists $hook]} {
   stage_log "sourced [file tail $hook]"
 }
 
-save_stage 3_place
+save_stage 4_place
 
-report_stage_congestion 3_place
+report_stage_congestion 4_place

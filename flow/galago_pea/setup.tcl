@@ -30,7 +30,7 @@ set tile_lef     [file join $tile_dir galago_tile.lef]
 set tile_lib_ss  [file join $tile_dir galago_tile_ss.lib]
 set tile_lib_ff  [file join $tile_dir galago_tile_ff.lib]
 
-set thread_count 4
+set thread_count 6
 
 # =============================================================================
 # Floorplan
@@ -110,8 +110,11 @@ set tap_balance_ps         10.0
 set delay_step_ps          24.0
 set balance_rounds         5
 
-# Hold repair margin at SS in ps
-set hold_margin            0.0
+# Hold is repaired at SS and FF after the tree and again on the routes.
+# The 5 ps margin covers the step from the global-route estimate to the
+# extracted wires.
+set hold_margin            5.0
+set post_cts_corners       {ss ff}
 
 # =============================================================================
 # Routing
@@ -139,6 +142,74 @@ set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
 
 # =============================================================================
+# Scan
+# =============================================================================
+# The top's own chains follow the tiles' chains on the scan ports: two on
+# clk (2N and 2N+1) and one on hclk (2N+2), N being the tile count.
+set scan_enable_port scan_en
+set scan_clock_chains {clk 2 hclk 1}
+
+# Strip height of the chain order, four rows of cells
+set scan_strip_height 1.08
+
+# First stage of the sync_2ff and reset_sync wrappers
+set sync_first_stage {*stage1*}
+
+# scan_en is left free in the layout flow, so that setup and hold of the
+# shift paths are repaired with the functional ones and the enable gets its
+# buffer tree. Sign-off holds it by case analysis in each mode.
+set flow_free_ports $scan_enable_port
+
+# =============================================================================
 # Placement
 # =============================================================================
 set place_density 0.60
+
+# =============================================================================
+# Stage loading
+# =============================================================================
+# The SDC times scan_en against both clocks. With the enable left free, its
+# hclk budget would reach the clk flops and its clk budget the hclk flops,
+# and the 800 ps crossing bound would then bind on both. The flow cuts these
+# two paths, because sign-off holds scan_en by case analysis in the
+# functional mode and times shift in its own mode. Within a domain the
+# enable gets the 5 ns of a shift cycle for setup, six clk periods and two
+# hclk periods, with hold kept on the launching edge.
+proc read_top_sdc {} {
+  read_sdc $::sdc_file
+  free_flow_ports
+  set scan_enable [get_ports $::scan_enable_port]
+  set_false_path -from [get_clocks hclk] -through $scan_enable -to [get_clocks clk]
+  set_false_path -from [get_clocks clk] -through $scan_enable -to [get_clocks hclk]
+  foreach {clock cycles} {clk 6 hclk 2} {
+    set_multicycle_path -setup $cycles -from [get_clocks $clock] -through $scan_enable -to [get_clocks $clock]
+    set_multicycle_path -hold [expr {$cycles - 1}] -from [get_clocks $clock] -through $scan_enable \
+      -to [get_clocks $clock]
+  }
+}
+
+# As load_stage, with the tile's view of each corner read beside the kit's
+proc load_top_stage {name corners} {
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+    foreach corner $corners {
+      read_kit_liberty $corner $corner
+      read_liberty -corner $corner [file join $::tile_dir galago_tile_$corner.lib]
+    }
+  } else {
+    read_kit_liberty $corners
+    read_liberty [file join $::tile_dir galago_tile_$corners.lib]
+  }
+  set database [file join $::stage_dir $name.odb]
+  if {![file exists $database]} {
+    error "stage $name has not been run: $database missing"
+  }
+  read_db $database
+  read_top_sdc
+  set_kit_parasitics
+  apply_kit_dont_use
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+  stage_log "loaded $name at [join $corners { and }]"
+}
