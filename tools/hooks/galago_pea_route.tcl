@@ -1,0 +1,7 @@
+# -----------------------------------------------------------------------------
+# galago_pea_route.tcl : router's own repair on extracted wires
+# -----------------------------------------------------------------------------
+# repair_routed_timing extracts, repairs, routes the changed nets and extracts
+# again, and takes back a round that made timing worse.
+repair_routed_timing -hold_margin $::hold_margin \
+  -extract_args [list -ext_model_file [kit_file rcx_patterns.rules]]
