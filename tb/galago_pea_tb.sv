@@ -453,6 +453,75 @@ module galago_pea_tb;
   endtask
 
   // ==========================================================================
+  // Bank queue stress
+  // ==========================================================================
+
+  // Steps through drain ready patterns while a layer runs. The pattern sets
+  // how long a bank head waits for room in its slot queue, and so the queue
+  // depth at which the next products arrive.
+  bit drain_cycling = 1'b0;
+
+  task automatic drain_pattern_cycle(int period);
+    int highs[4] = '{2, 1, 1, 3};
+    int lows[4] = '{1, 1, 2, 1};
+    int index;
+    int waited;
+    index = 0;
+    waited = 0;
+    u_drain.mode = READY_PERIODIC;
+    while (drain_cycling) begin
+      if (waited == 0) begin
+        u_drain.high_cycles = highs[index % 4];
+        u_drain.low_cycles = lows[index % 4];
+        index++;
+      end
+      @(posedge clk);
+      waited = (waited + 1) % period;
+    end
+    u_drain.mode = READY_ALWAYS;
+  endtask
+
+  // Groups on one diagonal send two products at a time to a single bank, and
+  // masks that leave kernels out make the banks of one class evict at
+  // different times. Heads that wait for slot queue room then fill their bank
+  // queues to the depth of six.
+  task automatic run_queue_stress(int channels, int period);
+    int pick;
+    int turn;
+
+    layer_begin(settings(1'b1, channels, 1, 504, 0, 12'(ALL_TILES)));
+    fill_pixels(60);
+    for (int t = 0; t < tile_count; t++) begin
+      for (int c = 0; c < layer.channels; c++) begin
+        if (chance(70)) begin
+          set_channel_diagonal(t, 0, c, 3 + below(4));
+        end
+      end
+    end
+    fill_weights(100);
+    for (int tap = 0; tap < taps; tap++) begin
+      for (int c = 0; c < layer.channels; c++) begin
+        pick = below(100);
+        turn = (tap + c) % KERNELS;
+        if (pick < 30) begin
+          set_tuple_kernels(0, tap, c, KERNELS'(1) << turn);
+        end else if (pick < 60) begin
+          set_tuple_kernels(0, tap, c, ~(KERNELS'(1) << turn));
+        end
+      end
+    end
+    layer_build();
+
+    drain_cycling = 1'b1;
+    fork
+      drain_pattern_cycle(period);
+    join_none
+    run_layer(layer);
+    drain_cycling = 1'b0;
+    clk_cycles(2);
+  endtask
+
+  // ==========================================================================
   // Tests
   // ==========================================================================
 
@@ -467,6 +536,13 @@ module galago_pea_tb;
              mac_count, span, drain_beats, drain_sums);
     $display("FIGURE mac_utilization_pct %.2f", utilization);
     $display("FIGURE cycles %0d", span);
+    $display("workload window %.1f ns to %.1f ns", real'(first_handshake_cycle) * period_ns,
+             real'(last_drain_cycle + 1) * period_ns);
+
+    // Deep bank queues after the measured layer. The generator restarts so
+    // that this layer does not depend on the workload's draws.
+    random_seed(seed);
+    run_queue_stress(3, 23);
   endtask
 
   task automatic test_conv1x1();
@@ -920,6 +996,32 @@ module galago_pea_tb;
     layer_build();
     split_percent = 0;
     run_layer(layer);
+
+    // One kernel for the taps of equal r + s and one diagonal for each tile,
+    // so a tile works a single bank at a time. With the drain open one cycle
+    // in three, a head that must evict waits with five products queued, and
+    // the credit of one release brings a pair of products that lands with
+    // the next release, at four queued entries.
+    u_drain.mode = READY_PERIODIC;
+    u_drain.high_cycles = 1;
+    u_drain.low_cycles = 2;
+    layer_begin(settings(1'b1, 2, 2, 504, 0, 12'hFFF));
+    fill_weights(100);
+    for (int s = 0; s < layer.steps; s++) begin
+      for (int tap = 0; tap < taps; tap++) begin
+        for (int c = 0; c < layer.channels; c++) begin
+          set_tuple_kernels(s, tap, c, KERNELS'(1) << ((tap / 3 + tap % 3 + s) % KERNELS));
+        end
+      end
+      for (int t = 0; t < tile_count; t++) begin
+        for (int c = 0; c < layer.channels; c++) begin
+          set_channel_diagonal(t, s, c, 3 + (t + s) % 4);
+        end
+      end
+    end
+    layer_build();
+    run_layer(layer);
+    u_drain.mode = READY_ALWAYS;
   endtask
 
   task automatic test_tap_evict();

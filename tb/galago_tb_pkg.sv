@@ -195,6 +195,24 @@ package galago_tb_pkg;
     end
   endfunction
 
+  // Pixels with x + y = diagonal share a bank class, so every product of the
+  // channel for one kernel lands in a single bank, two at a time.
+  function automatic void set_channel_diagonal(int tile, int step, int channel, int diagonal);
+    int pixel_list[$];
+    for (int y = 0; y < 4; y++) begin
+      if (diagonal - y >= 0 && diagonal - y < 7) begin
+        pixel_list.push_back(7 * y + diagonal - y);
+      end
+    end
+    set_channel_pixels(tile, step, channel, pixel_list);
+  endfunction
+
+  function automatic void set_tuple_kernels(int step, int tap, int channel, bit [KERNELS-1:0] mask);
+    for (int k = 0; k < kernel_count; k++) begin
+      weight_valid[weight_index(step, tap, channel, k)] = mask[k];
+    end
+  endfunction
+
   // ==========================================================================
   // Beat formats
   // ==========================================================================
