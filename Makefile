@@ -130,10 +130,14 @@ vt-mix: build/galago_tile/7_final.odb build/galago_pea/7_final.odb
 	$(PYTHON) scripts/vt_mix.py build/galago_tile/final.v build/galago_pea/final.v
 
 flat-timing: flat-timing-ss flat-timing-ff
-flat-timing-%: build/galago_tile/7_final.odb build/galago_pea/7_final.odb
-	FLAT_CORNER=$* FLAT_TOP=galago_pea $(STA) -no_init -no_splash -threads 3 -exit scripts/flat_timing.tcl
-flat-timing-tile-%: build/galago_tile/7_final.odb
-	FLAT_CORNER=$* FLAT_TOP=galago_tile $(STA) -no_init -no_splash -threads 3 -exit scripts/flat_timing.tcl
+# Phony targets take no pattern rule, so each corner has its own.
+define flat_timing_rules
+flat-timing-$(1): build/galago_tile/7_final.odb build/galago_pea/7_final.odb
+	FLAT_CORNER=$(1) FLAT_TOP=galago_pea $$(STA) -no_init -no_splash -threads 3 -exit scripts/flat_timing.tcl
+flat-timing-tile-$(1): build/galago_tile/7_final.odb
+	FLAT_CORNER=$(1) FLAT_TOP=galago_tile $$(STA) -no_init -no_splash -threads 3 -exit scripts/flat_timing.tcl
+endef
+$(foreach corner,ss ff,$(eval $(call flat_timing_rules,$(corner))))
 
 # ----------------------------------------------------------------------------
 # Sign-off of every level

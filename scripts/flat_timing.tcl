@@ -44,7 +44,7 @@ set max_block_skew [setting FLAT_MAX_BLOCK_SKEW_PS 120]
 set tile_netlist [file join $tile_dir final.v]
 set tile_spef    [file join $tile_dir final.spef]
 set top_netlist  [file join $top_dir final.v]
-set top_spef     [file join $top_dir 6_final.spef]
+set top_spef     [file join $top_dir final.spef]
 set sdc_file     [file join constraints ${top}_func.sdc]
 
 if {$top ni {galago_pea galago_tile}} {

@@ -42,6 +42,11 @@ report = "build/tile_signoff/report.json"
 # 50 um pitch, as flow/galago_pea/pdn.tcl writes them for this outline
 # (build/galago_pea/power_sources.toml).
 [power]
+# The sustained layer of test=workload, first handshake to last drain beat
+# as the bench prints it. The queue stress that follows it in the same run
+# is left out of the power figure.
+from_ns = 87.5
+to_ns   = 6454.9
 # VDD: 567 points
 sources.VDD = [
   ["M9", 19.980, 4.300], ["M9", 19.980, 10.300], ["M9", 19.980, 16.300], ["M9", 9.180, 4.300],
@@ -347,12 +352,6 @@ modes  = ["func"]
 reason = "asynchronous compute reset, taken only by the two-stage reset synchronizer u_reset_sync"
 
 [[crossing]]
-scheme = "other"
-from   = ["rst_n"]
-modes  = ["shift"]
-reason = "held inactive by the tester during shift, and the synchronizer's stages are shifted like any other flop of the clk chain"
-
-[[crossing]]
 scheme = "synchroniser"
 from   = ["u_config_cdc.start_req", "u_config_cdc.reset_ack", "u_config_cdc.done_ack"]
 reason = "four-phase start request, reset event acknowledge and done acknowledge from hclk to clk, each through a sync_2ff"
@@ -371,3 +370,13 @@ reason = "layer settings held in the transfer registers while the start request 
 scheme = "qualified"
 from   = ["u_config_cdc.ignored", "u_sequencer.latency_result", "u_sequencer.cycles_result"]
 reason = "ignored flag and result counters held on the compute side while their acknowledge or done request is high, and taken on the fabric side only on the synchronized level"
+
+# ----------------------------------------------------------------------------
+# Unread inputs
+# ----------------------------------------------------------------------------
+# The slave tells IDLE from BUSY and NONSEQ from SEQ by htrans[1] alone, and
+# no register is wider than 25 bits (PHASE in CHUNK, bits 24:16).
+[[allow]]
+what   = "unread_input"
+names  = ["htrans[0]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "htrans[0] does not change the slave's response, and hwdata bits 31:25 fall outside every register"

@@ -61,3 +61,13 @@ what   = "unread_input"
 names  = ["act_data[53]", "act_data[54]", "act_data[55]", "act_data[56]", "act_data[57]", "act_data[58]", "act_data[59]", "act_data[60]", "act_data[61]", "act_data[62]", "act_data[63]",
           "wgt_data[52]", "wgt_data[53]", "wgt_data[54]", "wgt_data[55]", "wgt_data[56]", "wgt_data[57]", "wgt_data[58]", "wgt_data[59]", "wgt_data[60]", "wgt_data[61]", "wgt_data[62]", "wgt_data[63]"]
 reason = "reserved bits of the activation beat (63:53) and the weight beat (63:52)"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# The sustained layer of test=workload, first handshake to last drain beat
+# as the bench prints it. The queue stress that follows it in the same run
+# is left out of the power figure.
+[power]
+from_ns = 87.5
+to_ns   = 6454.9

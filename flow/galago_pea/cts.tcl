@@ -167,18 +167,41 @@ foreach iterm $sinks {
   dict lappend band_sinks $column $iterm
 }
 
+# The clock gates of each part hang on a tap of their own beside the
+# register tap, with no tree below it. On the register tap they sat at the
+# leaves of a tree up to 240 ps deep, and with their own trees below them
+# they came 130 ps after every other group, which set the balance target
+# and pushed the tiles past the insertion limit.
 set register_nets {}
 dict for {column column_sinks} $band_sinks {
   set left  [lindex $spine_x $column]
   set right [expr {$column + 1 < $tile_columns ? [lindex $spine_x [expr {$column + 1}]] : [lindex $spine_x end] + $channel_x + $tile_width}]
+  set gate_pins {}
+  set register_pins {}
+  foreach iterm $column_sinks {
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend gate_pins $iterm
+    } else {
+      lappend register_pins $iterm
+    }
+  }
+  if {[llength $gate_pins] > 0} {
+    set gate_net [clock_buffer clk_gates$column $clock_buffer_cell [expr {($left + $right) / 2}] $trunk_y \
+                    [dict get $spine_nets $column]]
+    foreach iterm $gate_pins {
+      move_sink $iterm $gate_net
+    }
+    dict set tap_buffers gates$column u_clk_gates$column
+    stage_log [format "gate tap %d: %d clock gates" $column [llength $gate_pins]]
+  }
   set net [clock_buffer clk_band$column $clock_buffer_cell [expr {($left + $right) / 2}] $trunk_y \
              [dict get $spine_nets $column]]
-  foreach iterm $column_sinks {
+  foreach iterm $register_pins {
     move_sink $iterm $net
   }
   lappend register_nets [$net getName]
   dict set tap_buffers band$column u_clk_band$column
-  stage_log [format "band tap %d: %d sinks from %.1f to %.1f um" $column [llength $column_sinks] $left $right]
+  stage_log [format "band tap %d: %d sinks from %.1f to %.1f um" $column [llength $register_pins] $left $right]
 }
 
 if {[llength [$clock_net getITerms]] != 1} {
@@ -344,6 +367,10 @@ proc add_delay {pins cells} {
 set delay_count 0
 set arrivals    [group_arrivals $groups]
 set target      [tcl::mathfunc::max {*}[dict values $arrivals]]
+set latest [lrange [lsort -real -decreasing -stride 2 -index 1 $arrivals] 0 5]
+foreach {name arrival} $latest {
+  stage_log [format "latest group %s %.1f ps" $name $arrival]
+}
 set step_ps     $delay_step_ps
 for {set round 1} {$round <= $balance_rounds} {incr round} {
   set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]

@@ -26,6 +26,27 @@ source [file join $flow_dir galago_pea scan_stitch.tcl]
 # Every switching port gets its own buffer. repair_design then builds the
 # scan_en tree, which the flow leaves free of case analysis.
 buffer_ports -inputs -outputs
+
+# buffer_ports leaves alone a port that synthesis has already buffered, and
+# setup repair then took out such a buffer (hwdata[3]), which sign-off
+# wants between every switching port and the logic. Every buffer on a port
+# net is therefore kept as it is, and hold buffers go behind it.
+set block [ord::get_db_block]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      incr port_buffers
+    }
+  }
+}
+stage_log "$port_buffers port buffers kept"
 estimate_parasitics -placement
 repair_design
 detailed_placement

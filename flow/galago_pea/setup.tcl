@@ -119,7 +119,8 @@ set post_cts_corners       {ss ff}
 # =============================================================================
 # Routing
 # =============================================================================
-set route_bottom_layer     M1
+# M2 and above, as in the tile, so that no M1 wire meets a cell's V0
+set route_bottom_layer     M2
 set route_top_layer        M7
 set route_iterations       64
 

@@ -122,8 +122,10 @@ set post_cts_corners {ss ff}
 # =============================================================================
 # Routing
 # =============================================================================
-# Detailed routing may reach M1 for pin access, never above M6
-set route_bottom_layer M1
+# Detailed routing stays on M2 and above. With M1 open to it, the router
+# laid M1 over cell pins in a way that breaks the kit's V0.M1.AUX.3 rule
+# (runs/top_signoff_1.rst), so pins are reached from M2 through V1 alone.
+set route_bottom_layer M2
 set route_top_layer    M6
 
 # Fillers of each Vt, so that each gap takes the implant of its neighbours
