@@ -193,6 +193,31 @@ $(TOP_GDS): $(TOP_STAGES)/7_final.odb $(TOP_FLOW)/merge_gds.py flow/scripts/def_
 	  --macro galago_tile $(TOP_TILE_VIEWS)/galago_tile.lef $(TOP_TILE_GDS) \
 	  > $(TOP_STAGES)/gds.log 2>&1 || { tail -20 $(TOP_STAGES)/gds.log; rm -f $@; exit 1; }
 
+# Views for integration, one session a corner
+TOP_VIEWS     := $(TOP_STAGES)/views
+TOP_VIEW_LIBS := $(foreach corner,$(TILE_CORNERS),$(TOP_VIEWS)/galago_pea_$(corner).lib)
+
+$(TOP_VIEWS)/galago_pea_%.lib: $(TOP_STAGES)/7_final.odb $(TOP_FLOW)/views.tcl $(TOP_SETTINGS)
+	@mkdir -p $(TOP_VIEWS)
+	VIEW_CORNER=$* VIEW_DIR=$(TOP_VIEWS) $(TOP_ENV) $(PNR_RUN) $(TOP_FLOW)/views.tcl \
+	  > $(TOP_VIEWS)/$*.log 2>&1 || { tail -20 $(TOP_VIEWS)/$*.log; rm -f $@; exit 1; }
+
+$(TOP_VIEWS)/galago_pea.lef: $(TOP_VIEWS)/galago_pea_ss.lib
+
+# Hand-off: GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, with
+# the tile's placement script, copied into one folder
+HANDOFF := build/handoff
+.PHONY: handoff
+handoff: $(TOP_GDS) $(TOP_VIEW_LIBS) $(TOP_VIEWS)/galago_pea.lef $(TILE_GDS) $(TILE_VIEW_LIBS) \
+         $(TILE_VIEWS)/galago_tile.lef
+	@mkdir -p $(HANDOFF)/galago_pea $(HANDOFF)/galago_tile
+	cp $(TOP_GDS) $(TOP_VIEW_LIBS) $(TOP_VIEWS)/galago_pea.lef $(TOP_STAGES)/final.v \
+	  $(TOP_STAGES)/final.spef $(TOP_STAGES)/final.def constraints/galago_pea_*.sdc $(HANDOFF)/galago_pea/
+	cp $(TILE_GDS) $(TILE_VIEW_LIBS) $(TILE_VIEWS)/galago_tile.lef $(TILE_DIR)/final.v \
+	  $(TILE_DIR)/final.spef $(TILE_DIR)/final.def $(TILE_DIR)/slices.tcl constraints/galago_tile_*.sdc \
+	  flow/scripts/place_slices.py $(HANDOFF)/galago_tile/
+	@ls $(HANDOFF)/galago_pea $(HANDOFF)/galago_tile
+
 # ECO on the routed database, with the sign-off command's parasitics. Its
 # DEF, netlist and GDS replace the final ones under eco/.
 TOP_ECO_DIR       := $(TOP_STAGES)/eco
@@ -232,7 +257,7 @@ doc/images/galago_pea.png: $(TOP_STAGES)/galago_pea.png
 	cp $< $@
 
 .PHONY: top_floorplan top_pdn top_scan top_place top_cts top_route top_final top_gds
-.PHONY: top_eco top_scan_check top_picture
+.PHONY: top_eco top_scan_check top_picture top_views
 
 top_floorplan:  $(TOP_STAGES)/1_floorplan.odb
 top_pdn:        $(TOP_STAGES)/2_pdn.odb
@@ -245,3 +270,4 @@ top_gds:        $(TOP_GDS)
 top_eco:        $(TOP_ECO_DIR)/8_eco.odb $(TOP_ECO_DIR)/final.gds
 top_scan_check: $(TOP_STAGES)/scan_shift.log
 top_picture:    doc/images/galago_pea.png
+top_views:      $(TOP_VIEW_LIBS) $(TOP_VIEWS)/galago_pea.lef

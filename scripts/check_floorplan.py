@@ -26,10 +26,12 @@ TOP_RATIO_RANGE         = (1.2, 1.4)
 TOP_TILE_COLUMNS        = 4
 TOP_TILES_RANGE         = (6, 12)
 TOP_CHANNEL_MAX         = 12.0
-TOP_SOUTH_BAND_MIN      = 40.0
+# The plan's south band is about 40 um tall
+TOP_SOUTH_BAND_RANGE    = (38.0, 42.0)
 TOP_WEST_BAND_MIN       = 14.0
 TOP_CLOCK_CORNER_MAX    = 20.0
 TOP_TOP_LAYER           = "M7"
+TOP_SCAN_CHAINS         = 3
 TILE_MASTER             = "galago_tile"
 
 # Physical-only cells left out of utilization
@@ -718,8 +720,9 @@ def check_top(report, design, library, settings, settings_path):
                      f"{min(gaps):.3f} to {max(gaps):.3f} um", f"0 to {TOP_CHANNEL_MAX} um")
     south_band = min(box[1] for box in boxes.values()) - microns(design, y0)
     west_band = min(box[0] for box in boxes.values()) - microns(design, x0)
-    report.check(south_band >= TOP_SOUTH_BAND_MIN, "south band", f"{south_band:.3f} um",
-                 f"at least {TOP_SOUTH_BAND_MIN} um")
+    low, high = TOP_SOUTH_BAND_RANGE
+    report.check(low <= south_band <= high, "south band", f"{south_band:.3f} um",
+                 f"{low} to {high} um")
     report.check(west_band >= TOP_WEST_BAND_MIN, "west band", f"{west_band:.3f} um",
                  f"at least {TOP_WEST_BAND_MIN} um")
 
@@ -771,6 +774,27 @@ def check_top(report, design, library, settings, settings_path):
 
     check_pin_layers(report, design, library, TOP_TOP_LAYER)
     check_routing_setting(report, settings, settings_path, TOP_TOP_LAYER)
+    check_top_scan(report, design, library, len(placed))
+
+
+def check_top_scan(report, design, library, tile_count):
+    """The top's own chains follow the tiles' chains on the scan ports."""
+    masters = [master for master, _ in design.components.values()]
+    scan = sum(1 for master in masters if SCAN_FLOP.match(master))
+    plain_count = sum(1 for master in masters if PLAIN_FLOP.match(master) or LATCH.match(master))
+    report.check(scan > 0 and plain_count == 0, "scan flops", f"{scan} SDF*, {plain_count} other",
+                 "every flop SDF*")
+
+    chains, faults = trace_chains(design, library)
+    first = 2 * tile_count
+    own = [chain for chain in chains if int(chain[0].split("[")[1].rstrip("]")) >= first]
+    complete = [chain for chain in own if chain[1] > 0 and chain[2] is not None]
+    on_chains = sum(chain[1] for chain in complete)
+    lengths = ", ".join(f"{port} {flops}" + ("" if end else " open") for port, flops, end in own)
+    report.check(not faults and len(complete) == TOP_SCAN_CHAINS == len(own), "top scan chains",
+                 f"{len(complete)} complete ({lengths})" + (f", {faults[0]}" if faults else ""),
+                 f"{TOP_SCAN_CHAINS} chains from scan_in[{first}]")
+    report.check(on_chains == scan, "flops on top chains", f"{on_chains} of {scan}", "all scan flops")
 
 
 # ============================================================================
@@ -783,7 +807,7 @@ def main():
     parser.add_argument("--settings", help="settings file, flow/LEVEL/setup.tcl by default")
     parser.add_argument("--lef", action="append", default=[],
                         help="extra LEF; the kit LEFs are read from the platform, and the tile "
-                             "LEF from build/galago_tile/abstract for the top")
+                             "LEF from build/galago_tile/views for the top")
     arguments = parser.parse_args()
 
     report = Report()
@@ -794,14 +818,14 @@ def main():
         library = Library()
         lefs = kit_lefs() + arguments.lef
         if arguments.level == "galago_pea" and not arguments.lef:
-            lefs.append(str(ROOT / "build" / "galago_tile" / "abstract" / "galago_tile.lef"))
+            lefs.append(str(ROOT / "build" / "galago_tile" / "views" / "galago_tile.lef"))
         for lef in lefs:
             library.read(lef)
         if not library.routing_layers:
             raise InputError("no routing layers in the LEFs")
 
         tile_level = arguments.level == "galago_tile"
-        design = read_def(arguments.def_file, want_nets=tile_level)
+        design = read_def(arguments.def_file, want_nets=True)
         if design.name != arguments.level:
             raise InputError(f"DEF holds design {design.name}, not {arguments.level}")
         if tile_level:

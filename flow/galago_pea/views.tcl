@@ -1,0 +1,47 @@
+# -----------------------------------------------------------------------------
+# views.tcl : galago_pea LEF and Liberty views for integration
+# -----------------------------------------------------------------------------
+source [file join [file dirname [info script]] setup.tcl]
+set_thread_count $thread_count
+
+# One corner a session, because a session with several corners writes the
+# slow corner's clock-to-output into every view
+set corner    [setting_from_env VIEW_CORNER ss]
+set views_dir [setting_from_env VIEW_DIR [file join $stage_dir views]]
+file mkdir $views_dir
+
+# =============================================================================
+# Constraints for the views
+# =============================================================================
+# The port driver is left out, because it would be counted into every arc
+# of the view and the core adds its own driver. scan_en keeps its case
+# analysis.
+set view_sdc [file join $views_dir galago_pea_views_$corner.sdc]
+set input  [open $sdc_file]
+set output [open $view_sdc w]
+foreach line [split [read $input] \n] {
+  if {![regexp {^\s*set_driving_cell\M} $line]} {
+    puts $output $line
+  }
+}
+close $input
+close $output
+
+# =============================================================================
+# Views
+# =============================================================================
+read_kit_liberty $corner
+read_liberty [file join $tile_dir galago_tile_$corner.lib]
+read_db [file join $stage_dir 7_final.odb]
+set ::clock_tree_built 1
+read_spef [file join $stage_dir final.spef]
+read_sdc $view_sdc
+set_propagated_clock [all_clocks]
+
+write_timing_model -library_name galago_pea_$corner -cell_name $design \
+  [file join $views_dir galago_pea_$corner.lib]
+
+if {$corner eq "ss"} {
+  write_abstract_lef -bloat_occupied_layers [file join $views_dir galago_pea.lef]
+}
+stage_log "views: $corner from 7_final"
