@@ -19,9 +19,11 @@ slave on the west edge. Ports, formats and registers are specified in
 doc/interface.rst, and the floorplan and clock tree in doc/plan.rst,
 sections 9 and 10.
 
-The block is not signed off. The top has been routed with views of an
-intermediate routed tile, and neither level has yet been through the
-sign-off command (runs/top_route_1.rst, section 4).
+Both levels pass a whole run of the sign-off command (runs/tile_signoff_3.rst,
+run 3b, and runs/top_signoff_2.rst). The project's own flat timing across
+the hierarchy misses setup at SS by 3.3 ps on the ``drain_ready`` input
+(runs/top_route_3.rst, section 4), so the block is not yet signed off, and
+the miss is listed in ``signoff/pending``.
 
 
 2. Views
@@ -41,9 +43,14 @@ Tile netlist                ``build/galago_tile/final.v``                       
 Tile SPEF                   ``build/galago_tile/final.spef``                    ``tile_final``
 Tile DEF                    ``build/galago_tile/final.def``                     ``tile_final``
 Tile scan chains            ``build/galago_tile/scan_chains.txt``               ``tile_place``
+Top GDS                     ``build/galago_pea/final.gds``                      ``top_gds``
+Top LEF                     ``build/galago_pea/views/galago_pea.lef``           ``top_views``
+Top Liberty, SS, FF, TT     ``build/galago_pea/views/galago_pea_ss.lib``,
+                            ``_ff.lib``, ``_tt.lib``                            ``top_views``
 Top netlist                 ``build/galago_pea/final.v``                        ``top_final``
-Top SPEF                    ``build/galago_pea/6_final.spef``                   ``top_final``
+Top SPEF                    ``build/galago_pea/final.spef``                     ``top_final``
 Top DEF                     ``build/galago_pea/final.def``                      ``top_final``
+Top scan chains             ``build/galago_pea/scan_chains.txt``                ``top_place``
 Bump feed points            ``build/galago_pea/power_sources.toml``             ``top_pdn``
 Synthesized netlists        ``build/synth/galago_tile/synth.v``,
                             ``build/synth/galago_pea/synth.v``                  ``synth``
@@ -66,10 +73,11 @@ port registers. The placement script writes the scripted slices of the
 multiplier output, bank queue head and bank entry registers
 (``build/galago_tile/slices.tcl``), which stay FIXED through routing.
 
-The Makefile does not yet build the top's GDS, LEF or Liberty. The tile's
-GDS and the merge rule for the top are not in place (runs/top_route_1.rst,
-section 4), so the integrator receives the top as DEF, netlist and SPEF
-until those rules are added.
+``make handoff`` copies all of these into ``build/handoff/``, one folder
+for each level. The top's Liberty views are written like the tile's, one
+corner a session from the routed top with its SPEF and an SDC without
+``set_driving_cell``, with the tiles timed by their own views. The top's
+GDS is merged from its final DEF, the kit's cells and the tile's GDS.
 
 
 3. Pins
@@ -123,35 +131,33 @@ yet been analyzed.
 
 ``clk`` enters at the south-west corner and ``hclk`` on the west edge. The
 top's scripted trunk runs east along the south band, with a spine per
-column and a tap at each tile's clock pin. The clock figures at SS that the
-integrator needs are given below, as read from the extracted routed top
-(runs/top_route_1.rst, variant 1d).
+column and a tap at each tile's clock pin. The clock figures that the
+integrator needs are given below, from the top's sign-off run
+(runs/top_signoff_2.rst) and from flat timing (runs/top_route_3.rst).
 
-==========================================  ==============
-Figure                                      Value
-==========================================  ==============
-``clk`` pin to far tile clock pin (tile 6)  336.9 ps
-Spread of the seven tile clock pins         19.2 ps
-Top registers, range of arrival             482 to 518 ps
-Top registers, mean arrival                 497.4 ps
-Tile clock pin to tile registers (view)     178.0 ps
-==========================================  ==============
+==============================================  ==============  ==============
+Figure                                          SS              FF
+==============================================  ==============  ==============
+``clk`` pin to tile clock pins, late            351.1 to 391.0  n/a
+Mean arrival at the top's ``clk`` port          519.4 ps        311.5 ps
+registers
+Top registers, late arrival                     520.4 to 573.7  314.9 to 340.6
+Latest flop (tile 0)                            598.2 ps        371.7 ps
+==============================================  ==============  ==============
 
 The port budgets of doc/plan.rst, section 8, count from the mean clock
 arrival at each interface's port registers, not from the clock pin. The
 buffer partition's registers that face these ports must therefore be
-clocked at about 497 ps after ``clk`` reaches the block's pin for the
-320 ps and 360 ps port budgets to hold. The exact mean for each interface is reported
-by the sign-off command's ``clocks`` check in
-``build/signoff/galago_pea/report.json``, which has not yet run at the top.
-The figures above rest on views of an intermediate tile and were analyzed
-at SS only, so they are to be read again on the final tile.
+clocked about 519 ps after ``clk`` reaches the block's pin at SS (312 ps at
+FF) for the 320 ps and 360 ps port budgets to hold. The sign-off command's
+``clocks`` check reports that mean for each corner in
+``build/top_signoff/report.json``.
 
-The minimum input delay of 0 ps against that mean leaves every lane and
-weight input bit with a hold buffer (about 7,200 in all), because the path
-gets no common-path credit under the 5% derate (runs/top_route_1.rst,
-section 3). A minimum input delay agreed with the buffer partition would
-remove most of them.
+The minimum input delay of 0 ps against that mean leaves every lane, weight
+and drain input bit with hold buffers, because the path gets no
+common-path credit under the 5% derate. The routed top holds 16,129 BUFx2
+cells, most of them on these inputs. A minimum input delay agreed with the
+buffer partition would remove most of them.
 
 
 5. Resets

@@ -539,8 +539,12 @@ In the RTL the top's own ``scan_out`` bits are tied low and the tile scan
 ports pass straight through to the top ports. One ``scan_en`` serves both
 domains. Both clocks run at 200 MHz in ``shift``. The routed tile shifts
 128 bits through both chains without a mismatch (runs/tile_route_1.rst,
-section 5). The top's own flops are not yet swapped to their scan twins or
-stitched (runs/top_route_1.rst).
+section 5). The top's 7,232 flops are swapped to their scan twins after
+the power grid and stitched by location after global placement, west to
+east in strips of four rows, into two ``clk`` chains of 3,524 and 3,525
+flops and one ``hclk`` chain of 183. No chain ends on a synchronizer's
+first stage. The routed top shifts 128 bits through its own three chains
+without a mismatch (runs/top_route_2.rst).
 
 Clock gates are ICG cells behind the ``clock_gate`` wrapper, whose test
 enable is ``scan_en``. Bank entries, bank and slot queue storage, buffer
@@ -580,9 +584,9 @@ clock insertion delay and skew are given with the clock tree in section
 The minimum input delay of 0 ps is also taken against the mean register
 arrival, and that path gets no common-path credit under the 5% derate on
 both clock paths. Every lane and weight input bit therefore needs hold
-delay, and about 7,200 hold buffers go onto the top's input ports in every
-routed variant (runs/top_route_1.rst, section 3). A minimum input delay
-that allows for the derate would remove most of them.
+delay. With hold repaired at FF as well as SS, the routed top holds 17,176
+BUFx2 cells, most of them on these inputs (runs/top_route_3.rst). A minimum
+input delay that allows for the derate would remove most of them.
 
 
 9. Floorplan
@@ -650,6 +654,23 @@ edge the far tiles missed the 40% scan budget by up to 149.3 ps
 tiles on M7 and horizontally in the channels and the south band. All
 top-to-tile and tile-to-top signals are registered on both sides.
 
+9.3 Outline at RTL freeze
+-------------------------
+
+The RTL was frozen at commit ``86070d3``, which set ``N_TILES`` to 7. The
+outlines below hold from then on, and each later RTL change names the
+report, review or failing test that calls for it. The utilizations are
+those of the routed layouts of runs/tile_route_1.rst and
+runs/top_route_3.rst.
+
+===========  ====================  ========  ===========================================
+Level        Die (um)              Ratio     Utilization
+===========  ====================  ========  ===========================================
+Tile         97.2 x 145.8          1:1.50    68% of 13,652 um2 of rows (9,235 um2 of cells)
+Block        453.6 x 345.6         1.31:1    18.9% of 36,892 um2 of rows outside the tiles
+                                             (6,969 um2 of cells), seven tiles of 14,172 um2
+===========  ====================  ========  ===========================================
+
 
 10. Clock Tree and Power Grid
 =============================
@@ -661,35 +682,33 @@ A scripted trunk runs from a root buffer beside the corner pin east along
 the south band, with a buffer at each spine and none more than 100 um
 apart. A spine runs north in the west band for column 0 and in the channel
 west of each other column, with a tap buffer beside each tile's clock pin.
-Each column also has a register tap at its spine's trunk node, and the tree
-builder makes the register trees below the taps and the ``hclk`` tree. The
-script balances groups of sinks (a tile pin counted with the tile's own
-insertion, the registers behind one gate, the registers of one leaf buffer)
-with delay buffers, judged on global routes.
+Each column also has a register tap and a gate tap at its spine's trunk
+node. The tree builder makes the register trees below the register taps,
+the trees behind each clock gate and the ``hclk`` tree. The gate tap drives
+the column's clock gates (2 to 17) without a tree, so that a gate's own
+tree does not stack on the register tree (runs/top_route_3.rst, section 2).
+The script balances groups of sinks (a tile pin counted with the tile's
+own insertion, the registers behind one gate, the registers of one leaf
+buffer) with delay buffers, judged on global routes.
 
-The clock figures at SS are given below. The top's figures were read from
-the extracted routed layout with views of an intermediate routed tile
-(runs/top_route_1.rst, variant 1d), and the tile's own from the final tile
-(runs/tile_route_1.rst).
+The clock figures below come from the final layouts, the tile's from
+runs/tile_route_1.rst and the block's from flat timing at SS with all
+seven tiles' netlists and parasitics (runs/top_route_3.rst).
 
 =========================================  =================  =========  =========
 Item                                       Measured           Plan       Limit
 =========================================  =================  =========  =========
-Pin to far tile clock pin (tile 6)         336.9 ps           380 ps
-Spread of the seven tile clock pins        19.2 ps            20 ps
-Spread of the top's registers              36 ps
-Top registers, mean arrival                497.4 ps
-Tile pin to flop, tile view                178.0 ps           220 ps
-Tile pin to flop, final tile, mean, max    143.0, 151.8 ps
-Skew in a tile, tree builder's timer       50.3 ps            50 ps      60 ps
-Insertion delay                                               600 ps     650 ps
-Skew in the block                                             100 ps     120 ps
+Pin to tile clock pins, late, SS           351.1 to 391.0 ps  380 ps
+Tile pin to flop, final tile, mean, max    143.0, 151.8 ps    220 ps
+Top registers, late arrival, SS            520.4 to 573.7 ps
+Insertion delay, any flop, SS              598.2 ps (tile 0)  600 ps     650 ps
+Skew within a tile, SS                     21.1 ps            50 ps      60 ps
+Skew across the block, SS                  77.8 ps            100 ps     120 ps
 =========================================  =================  =========  =========
 
-The sink groups were balanced to between 515.1 and 541.3 ps, which covers
-the tile pins with the tile view's 178.0 ps. The insertion delay and the
-skew across the block are measured by sign-off, which has not yet run at
-the top.
+The sink groups were balanced to between 531.4 and 562.6 ps with 280 delay
+buffers. The far north-east tile (tile 6) is not the latest: tile 0,
+whose spine is the west band, takes 598.2 ps, and tile 6 591.7 ps.
 
 10.2 Power grid
 ---------------
@@ -743,19 +762,21 @@ The tile halo and the core margin at the east and north edges take the
 rest of the 453.6 x 345.6 um outline. Both sides are whole multiples of the 10.8 um mesh pitch, and the ratio is
 1.31:1, near the specification's 1.3:1. The channels are the largest gaps
 under the specification's 12 um maximum that keep every tile origin on the
-common grid of the routing tracks. The top's cells and taps take 4,343 um2
-of 36,892 um2 of rows (11.8%), so the area margin is far above 5%
-(runs/top_place_6.rst). The routed top has no gcell edge over capacity and
-no router DRC violation (runs/top_route_1.rst).
+common grid of the routing tracks. The routed top's cells take 6,969 um2
+of 36,892 um2 of rows (18.9%), so the area margin is far above 5%. The
+routed top has no router DRC violation, and the sign-off deck none either
+(runs/top_route_3.rst, runs/top_signoff_2.rst).
 
 11.3 Clock budget
 -----------------
 
 The farthest clock pin is that of tile 6, in row 1 and column 2. The plan
 gave the trunk 380 ps and the tile's own tree 220 ps, which left 50 ps of
-the 650 ps cap for placement and extraction. The trunk reaches tile 6 in
-336.9 ps and the final tile's own tree takes 151.8 ps at most
-(section 10.1), so the sum is 488.7 ps.
+the 650 ps cap for placement and extraction. The balance of the top's
+groups holds every tile pin near the latest top register group, so the tile
+pins arrive at 351.1 to 391.0 ps and the final tile's own tree adds
+151.8 ps at most. Flat timing gives 598.2 ps to the latest flop, 51.8 ps
+under the cap (section 10.1).
 
 11.4 IR drop
 ------------
@@ -764,8 +785,11 @@ The drops of the two levels add, because a tile's cells are fed through its
 own grid from the top's mesh. The top takes 2.0%, because its mesh carries
 the current of all seven tiles from the bumps to the tiles' M6 pins. The
 tile takes 1.0% from its M6 pins to its cells. Together they use the whole
-3% per rail, so neither share can grow without shrinking the other. Static
-IR drop has not yet been analyzed at either level.
+3% per rail, so neither share can grow without shrinking the other. The
+sign-off command's static analysis gives 0.36% (VDD) and 0.38% (VSS) in
+the tile, fed at its M6 pins, and 0.77% and 0.81% at the top, fed at the
+bump pads' points on M9 (runs/tile_signoff_3.rst, runs/top_signoff_2.rst),
+so the worst rail drops 1.19% in all.
 
 11.5 Throughput
 ---------------
@@ -799,12 +823,11 @@ Reference model, seed 1            82.61%       12       runs/model.rst, section
 Reference model, seeds 1 to 6      80.59% to    12       runs/model.rst, section 3
                                    82.75%
 Testbench, ``+test=workload``      81.57%       12       bench run on the twelve-tile RTL
+Testbench, ``+test=workload``      84.23%       7        runs/bench_1.rst, runs/bench_2.rst
 =================================  ===========  =======  ================================
 
-Both exceed the specification's 75%. The workload has not yet been run with
-seven tiles, in the model or in the testbench, and that figure is to be
-recorded when the bench is run on the seven-tile RTL. The testbench's
-workload run prints ``FIGURE mac_utilization_pct``.
+All exceed the specification's 75%. The testbench's workload run prints
+``FIGURE mac_utilization_pct``, and the sign-off command records it.
 
 11.6 Cell and area budget
 -------------------------
@@ -819,16 +842,19 @@ Cells, planned       27,000                               20,000 own
 Cells, synthesized   49,947 (synth-2)                     15,062 at 7 tiles (synth-n7),
                                                           16,141 after the drain merge
                                                           change (synth-n7b)
-Cells, routed        52,196 (runs/tile_route_1.rst)       32,474 with the clock tree and hold
-                                                          buffers (runs/top_route_1.rst, 1d)
+Cells, routed        52,196 (runs/tile_route_1.rst)       46,733 with the clock tree and hold
+                                                          buffers (runs/top_route_3.rst)
 Cells, limit         54,000                               40,000
 Cell area            7,909.5 um2 synthesized,             2,989.1 um2 synthesized (synth-n7b)
                      9,235 um2 routed
 IR drop share        1.0%                                 2.0%
 Routing layers       M1 to M6                             M1 to M7
-SLVT share           7.2% routed                          0.2% synthesized at 12 tiles
+SLVT share           7.2% routed                          5.4% routed (runs/top_route_3.rst)
 ===================  ===================================  ====================================
 
 Synthesis figures are from runs/synthesis.rst and runs/runs.csv. The SLVT
-limit is 32% of cells at either level. The routed tile stands 1,804 cells
-under its limit before any sign-off repair.
+limit is 32% of cells at either level. The cell limits bound the
+synthesized cells without buffers and ties, which the sign-off command
+counts as 48,095 in the tile and 16,145 in the top. With the routed top,
+the block holds 7 x 52,196 + 46,733 = 412,105 cells, 20% over the planned
+344,000, mostly hold buffers on the top's inputs (section 8).

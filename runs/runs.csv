@@ -31,3 +31,10 @@ tile_cts_1,galago_tile,cts,2026-12-21,51917,9210.0,30.8,0.0,8.4,,,SLVT tree; ins
 tile_route_1,galago_tile,route,2026-12-21,52196,9235.0,77.2,0.0,1.7,0,0,extracted by the flow at SS and FF; 4688 scripted registers on their sites
 tile_signoff_1,galago_tile,signoff,2026-12-21,52196,9180.4,38.3,0.0,9.3,0,0,sign-off extraction; failed only structure (reserved inputs) and record
 tile_signoff_2,galago_tile,signoff,2026-12-21,52196,9180.4,38.3,0.0,9.3,0,0,SIGNOFF PASS after the reserved inputs were listed; figures recorded
+tile_signoff_3a,galago_tile,signoff,2026-12-21,52196,9180.4,38.3,0.0,9.3,0,0,clean rebuild from an empty build folder; SIGNOFF PASS
+top_route_2,galago_pea,route,2026-12-21,43979,6474.7,13.1,0.0,9.3,0,0,top scan chains stitched; final tile views; GDS merged; flat timing passes at SS and FF
+top_signoff_1,galago_pea,signoff,2026-12-21,43979,6161.5,33.0,0.0,9.6,0,6,SIGNOFF FAIL on unread AHB inputs; hwdata[3] without port buffer; V0.M1.AUX.3 where M1 stubs cover cell pins
+tile_route_2,galago_tile,route,2026-12-21,52196,9235.0,77.2,0.0,1.7,0,0,detailed routing from M2 up; no M1 wire left
+tile_signoff_3b,galago_tile,signoff,2026-12-21,52196,9180.4,39.4,0.0,8.8,0,0,SIGNOFF PASS with M2 routing and the bench of bench_2; 29 of 30 and 20 of 20 mutants caught
+top_route_3,galago_pea,route,2026-12-21,46733,6969.0,9.3,0.0,5.0,0,0,gate taps beside each register tap; port buffers kept; routing from M2; 15 ps setup margin on the routes; flat timing -3.3 ps at SS
+top_signoff_2,galago_pea,signoff,2026-12-21,46733,6655.9,23.2,0.0,4.0,0,0,SIGNOFF PASS with the tile's report; IR 0.77 and 0.81 percent; 146.4 mW on the sustained workload
