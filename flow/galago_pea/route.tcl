@@ -17,7 +17,7 @@ report_stage_timing 6_global_route
 report_corner_slack 6_global_route
 
 global_route -start_incremental
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

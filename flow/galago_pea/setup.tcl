@@ -114,6 +114,11 @@ set balance_rounds         5
 # The 5 ps margin covers the step from the global-route estimate to the
 # extracted wires.
 set hold_margin            5.0
+
+# Setup is repaired on the routes with 15 ps in hand, because the detailed
+# routes of the drain_ready input came 17 ps slower than their global-route
+# estimate.
+set setup_margin           15.0
 set post_cts_corners       {ss ff}
 
 # =============================================================================
