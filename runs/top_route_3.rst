@@ -122,3 +122,22 @@ was cut from its net in a copy of the placed DEF::
 
   FAIL  top scan chains                    2 complete (scan_in[14] 0 open, scan_in[15] 3525, scan_in[16] 183)
   FAIL  flops on top chains                3708 of 7232
+
+6. Routed-layout gate
+=====================
+
+The final stage of each level now counts signal nets of two or more pins
+without a wire and supply pins without a net, and ``scripts/route_gate.py``
+fails CI on either, beside router violations and negative slack. Both
+levels give 0 and 0. On a copy of the routed tile with the wire of one net
+destroyed and one cell's VDD pin disconnected, the count read::
+
+  FLOW: broken_copy unrouted_nets 1 unconnected_supply_pins 1
+
+and the gate, given a log with three unrouted nets, failed::
+
+  FAIL  galago_pea unrouted nets                   3.0  == 0
+  route_gate galago_pea: 5 PASS, 1 FAIL
+
+The stage was rerun on both levels after the change, and the final DEF of
+each is byte for byte the one that sign-off judged.

@@ -47,12 +47,14 @@ def main():
         ("setup WNS (ps)", figure(final, final_stage, "wns_ps", final_log), ">= 0"),
         ("setup TNS (ps)", figure(final, final_stage, "tns_ps", final_log), ">= 0"),
         ("hold WNS (ps)", figure(final, final_stage, "hold_ps", final_log), ">= 0"),
+        ("unrouted nets", figure(final, final_stage, "unrouted_nets", final_log), "== 0"),
+        ("unconnected supply pins", figure(final, final_stage, "unconnected_supply_pins", final_log), "== 0"),
     ]
     failed = 0
     for name, value, rule in items:
         good = value == 0 if rule == "== 0" else value >= 0
         failed += not good
-        print(f"{'PASS' if good else 'FAIL'}  {level} {name:<20} {value:>10.1f}  {rule}")
+        print(f"{'PASS' if good else 'FAIL'}  {level} {name:<24} {value:>10.1f}  {rule}")
     print(f"route_gate {level}: {len(items) - failed} PASS, {failed} FAIL")
     return 1 if failed else 0
 

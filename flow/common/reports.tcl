@@ -169,3 +169,28 @@ proc read_register_list {path} {
   }
   return $registers
 }
+
+# Signal nets with two or more pins and no wire, and instances whose supply
+# pins reach no net, for the routed-layout gate
+proc report_connectivity {name} {
+  set block [ord::get_db_block]
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {$pins >= 2 && [$net getWire] eq "NULL"} {
+      incr unrouted
+    }
+  }
+  set unconnected 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        incr unconnected
+      }
+    }
+  }
+  stage_log "$name unrouted_nets $unrouted unconnected_supply_pins $unconnected"
+}

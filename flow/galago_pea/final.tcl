@@ -23,6 +23,7 @@ check_placement
 set antenna_nets [check_antennas -report_file [report_file 7_final antenna]]
 stage_log "7_final antenna_nets $antenna_nets"
 
+report_connectivity 7_final
 save_stage 7_final
 write_def [file join $stage_dir final.def]
 write_verilog -remove_cells [concat $fill_cells $kit_tap_master] [file join $stage_dir final.v]

@@ -17,6 +17,7 @@ check_placement -verbose
 # Final database, DEF and netlist
 # =============================================================================
 # These are written before extraction, which drops the router's patches.
+report_connectivity 7_final
 save_stage 7_final
 write_def [file join $stage_dir final.def]
 write_verilog -remove_cells [concat $fill_cells $kit_tap_master] [file join $stage_dir final.v]
