@@ -47,6 +47,21 @@ mean clock arrival over the tiles' flops too and the top's sign-off reads
 +23.2 ps on the same layout. That miss is listed in `signoff/pending`
 with its figure.
 
+The following weaknesses are known and recorded in runs/.
+
+- The sign-off DRC deck runs on a sample of windows (36 of 150 in the tile,
+  322 of 1,610 in the top). A rule broken at one spot of every tile was
+  first seen at the top (runs/top_signoff_1.rst). The full deck has not
+  been run on either level.
+- Three mutants of the top's draw survive the bench (runs/bench_2.rst).
+- Hold repair on the top's inputs adds about 17,000 buffers, because the
+  minimum input delay of 0 ps against the mean clock arrival gets no
+  common-path credit. The block holds 412,105 cells, 20% over the planned
+  344,000 (doc/plan.rst, section 11.6).
+- `make signoff` has been run as its parts (the two sign-off runs, flat
+  timing, scan shift, equivalence, Vt mix and the reset check), each on
+  the same layouts, not yet as one command from a clean checkout.
+
 ## Required tools
 
 The `signoff` command installed on the build machine is the project's
@@ -68,8 +83,9 @@ The test command is
 It runs the reference model's test, the testbench at both levels, coverage
 and mutants under the sign-off command, the four-state reset check, both
 levels through synthesis, placement, the floorplan check, the early
-sign-off, routing, the routed-slack gate, the scan shift check and
-equivalence. A check whose key stands in `signoff/pending` may fail as a
+sign-off on the placed database, detailed routing, a gate on the routed
+layout (negative slack, router violations, unrouted nets and unconnected
+supply pins), the scan shift check and equivalence of the final netlists. A check whose key stands in `signoff/pending` may fail as a
 listed miss, and one that passes while still listed fails CI.
 `.ci/run` installs what CI needs and calls `make ci`.
 
