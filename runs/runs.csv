@@ -39,3 +39,4 @@ tile_signoff_3b,galago_tile,signoff,2026-12-21,52196,9180.4,39.4,0.0,8.8,0,0,SIG
 top_route_3,galago_pea,route,2026-12-21,46733,6969.0,9.3,0.0,5.0,0,0,gate taps beside each register tap; port buffers kept; routing from M2; 15 ps setup margin on the routes; flat timing -3.3 ps at SS
 top_signoff_2,galago_pea,signoff,2026-12-21,46733,6655.9,23.2,0.0,4.0,0,0,SIGNOFF PASS with the tile's report; IR 0.77 and 0.81 percent; 146.4 mW on the sustained workload
 ci_1,both,ci,2026-12-21,,,,,,,,clean clone with empty HOME; 21 steps passed in 29.9 minutes; final DEFs identical to the signed-off ones
+make_signoff_1,both,signoff,2026-12-21,,,,,,,,make -k signoff in the clean clone; SIGNOFF PASS at both levels; flat timing at SS -3.3 ps

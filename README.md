@@ -58,9 +58,9 @@ The following weaknesses are known and recorded in runs/.
   minimum input delay of 0 ps against the mean clock arrival gets no
   common-path credit. The block holds 412,105 cells, 20% over the planned
   344,000 (doc/plan.rst, section 11.6).
-- `make signoff` has been run as its parts (the two sign-off runs, flat
-  timing, scan shift, equivalence, Vt mix and the reset check), each on
-  the same layouts, not yet as one command from a clean checkout.
+- `make -k signoff` in a clean clone gives SIGNOFF PASS at both levels and
+  passes every own check but flat timing at SS (runs/make_signoff_1.rst).
+  There the lock item is N/A, because the clone has no lock folder.
 
 ## Required tools
 
@@ -99,7 +99,7 @@ The other main targets are listed below.
 | `make top_final top_gds` | routed block and its GDS, merged with the tile's |
 | `make top_views` | the top's LEF and one Liberty view per corner |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF, DEF and SDC of both levels in `build/handoff/` |
-| `make signoff` | both levels rebuilt to GDS, the sign-off command on each, and the project's own checks |
+| `make -k signoff` | both levels rebuilt to GDS, the sign-off command on each, and the project's own checks, each run past any failure |
 | `make flat-timing` | flat timing of the block with all tiles' netlists and parasitics, at SS and FF |
 | `make tile_scan_check top_scan_check` | shift through every chain of the routed netlists |
 | `make eqcheck-tile eqcheck-top` | equivalence of the final netlists to the RTL |
