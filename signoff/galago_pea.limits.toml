@@ -79,3 +79,14 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_mac_utilization_pct"
 min = 75.0
+
+# Outline fixed at RTL freeze: 453.6 x 345.6 um, about 1.3:1
+[[goal]]
+figure = "die_area_um2"
+max = 156765
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.25
+max = 1.35

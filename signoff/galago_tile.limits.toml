@@ -23,3 +23,8 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.020]
+
+# Outline fixed at RTL freeze: 97.2 x 145.8 um, 68% utilization of the rows
+[[goal]]
+figure = "die_area_um2"
+max = 14172
