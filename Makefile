@@ -162,7 +162,7 @@ $(TILE_REPORT): build/galago_tile/7_final.odb build/galago_tile/final.gds \
 	$(SIGNOFF) run signoff/galago_tile.toml -j $(SIGNOFF_JOBS) --record --out $(@D)
 
 $(TOP_REPORT): $(TILE_REPORT) build/galago_pea/7_final.odb build/galago_pea/final.gds \
-               $(RTL_FILES) $(BENCH_FILES) signoff/galago_pea.toml
+               $(TOP_SOURCES_CHECK) $(RTL_FILES) $(BENCH_FILES) signoff/galago_pea.toml
 	$(SIGNOFF) run signoff/galago_pea.toml -j $(SIGNOFF_JOBS) --record --out $(@D)
 
 signoff-own: tile_scan_check top_scan_check eqcheck-tile eqcheck-top flat-timing vt-mix xprop

@@ -178,6 +178,18 @@ $(TOP_STAGES)/6_route.odb: $(TOP_STAGES)/5_cts.odb $(TOP_FLOW)/route.tcl $(TOP_S
                            $(wildcard tools/hooks/galago_pea_route.tcl)
 	$(call run_top_stage,route,6_route)
 
+# The sign-off configuration's feed points must be the ones that the grid
+# stage writes for this outline. make power-sources rewrites them.
+TOP_SOURCES_CHECK := $(TOP_STAGES)/power_sources.check
+$(TOP_SOURCES_CHECK): $(TOP_STAGES)/2_pdn.odb signoff/galago_pea.toml scripts/power_sources.py
+	$(PYTHON) scripts/power_sources.py check signoff/galago_pea.toml $(TOP_STAGES)/power_sources.toml \
+	  > $@.tmp || { cat $@.tmp; rm -f $@.tmp; exit 1; }
+	@mv $@.tmp $@
+
+.PHONY: power-sources
+power-sources: $(TOP_STAGES)/2_pdn.odb
+	$(PYTHON) scripts/power_sources.py update signoff/galago_pea.toml $(TOP_STAGES)/power_sources.toml
+
 # Fill, final DEF and netlist, extracted timing at SS and FF
 $(TOP_STAGES)/7_final.odb: $(TOP_STAGES)/6_route.odb $(TOP_FLOW)/final.tcl $(TOP_SETTINGS)
 	$(call run_top_stage,final,7_final)
@@ -265,7 +277,7 @@ top_scan:       $(TOP_STAGES)/3_scan.odb
 top_place:      $(TOP_STAGES)/4_place.odb
 top_cts:        $(TOP_STAGES)/5_cts.odb
 top_route:      $(TOP_STAGES)/6_route.odb
-top_final:      $(TOP_STAGES)/7_final.odb
+top_final:      $(TOP_STAGES)/7_final.odb $(TOP_SOURCES_CHECK)
 top_gds:        $(TOP_GDS)
 top_eco:        $(TOP_ECO_DIR)/8_eco.odb $(TOP_ECO_DIR)/final.gds
 top_scan_check: $(TOP_STAGES)/scan_shift.log

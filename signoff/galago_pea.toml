@@ -39,8 +39,9 @@ report = "build/tile_signoff/report.json"
 # Power
 # ----------------------------------------------------------------------------
 # Feed points on the M9 straps under each rail's bump pads, 16 um wide at a
-# 50 um pitch, as flow/galago_pea/pdn.tcl writes them for this outline
-# (build/galago_pea/power_sources.toml).
+# 50 um pitch. The two lists are generated: make power-sources writes them
+# from build/galago_pea/power_sources.toml, which flow/galago_pea/pdn.tcl
+# writes for this outline, and the build stops where the two differ.
 [power]
 # The sustained layer of test=workload, first handshake to last drain beat
 # as the bench prints it. The queue stress that follows it in the same run
