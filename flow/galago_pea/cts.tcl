@@ -451,7 +451,6 @@ set_dont_touch $clock_cells
 set_dont_touch $clock_nets
 stage_log "[llength $clock_cells] cells in the clk network kept"
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 

@@ -44,7 +44,7 @@ remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_cells -hold_margin $hold_margin {*}$hold_args
 
 # Only new and resized cells may move in legalization
 set changed {}

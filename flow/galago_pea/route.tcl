@@ -18,7 +18,7 @@ report_corner_slack 6_global_route
 
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_cells -hold_margin $hold_margin {*}$hold_args
 detailed_placement
 check_placement
 global_route -end_incremental -verbose -congestion_report_file [report_file 6_global_route congestion_after_repair]

@@ -110,10 +110,25 @@ set tap_balance_ps         10.0
 set delay_step_ps          24.0
 set balance_rounds         5
 
-# Hold is repaired at SS and FF after the tree and again on the routes.
-# The 5 ps margin covers the step from the global-route estimate to the
-# extracted wires.
+# Hold is repaired at SS and FF on the global routes and again on the
+# extracted wires, not after the tree, whose estimated clock wires misjudged
+# the skew between gated branches by tens of ps. The 5 ps margin covers the
+# step from the global-route estimate to the extracted wires. The routed
+# rounds price most nets by a quick estimate, which read hold up to 7 ps
+# better than the final extraction, so they aim at 10 ps.
 set hold_margin            5.0
+set routed_hold_margin     10.0
+
+# Hold repair takes the kit's hold buffers, each worth two to three BUFx2,
+# and pads no end that already meets the margin.
+set hold_cells             {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set hold_args              {-hold_missed_only}
+
+proc repair_hold {cells args} {
+  unset_dont_use $cells
+  repair_timing -hold {*}$args
+  set_dont_use $cells
+}
 
 # Setup is repaired on the routes with 15 ps in hand, because the detailed
 # routes of the drain_ready input came 17 ps slower than their global-route
