@@ -190,8 +190,19 @@ $(TOP_SOURCES_CHECK): $(TOP_STAGES)/2_pdn.odb signoff/galago_pea.toml scripts/po
 power-sources: $(TOP_STAGES)/2_pdn.odb
 	$(PYTHON) scripts/power_sources.py update signoff/galago_pea.toml $(TOP_STAGES)/power_sources.toml
 
+# Extraction of the routes by the open OpenROAD, with the kit's rules and
+# via resistances, for the ECO stage
+$(TOP_STAGES)/6_route_rcx.spef: $(TOP_STAGES)/6_route.odb $(TOP_FLOW)/extract.tcl $(TOP_SETTINGS)
+	$(TOP_ENV) $(OPENROAD) -no_init -no_splash -threads 4 -exit $(TOP_FLOW)/extract.tcl \
+	  > $(TOP_STAGES)/6_route_rcx.log 2>&1 || { tail -20 $(TOP_STAGES)/6_route_rcx.log; rm -f $@; exit 1; }
+
+# Timing ECO on the routed database with those parasitics
+$(TOP_STAGES)/6_eco.odb: $(TOP_STAGES)/6_route.odb $(TOP_STAGES)/6_route_rcx.spef $(TOP_FLOW)/eco.tcl \
+                         $(TOP_SETTINGS)
+	$(call run_top_stage,eco,6_eco)
+
 # Fill, final DEF and netlist, extracted timing at SS and FF
-$(TOP_STAGES)/7_final.odb: $(TOP_STAGES)/6_route.odb $(TOP_FLOW)/final.tcl $(TOP_SETTINGS)
+$(TOP_STAGES)/7_final.odb: $(TOP_STAGES)/6_eco.odb $(TOP_FLOW)/final.tcl $(TOP_SETTINGS)
 	$(call run_top_stage,final,7_final)
 
 # GDS merged by KLayout from the final DEF, the kit's cells and the tile's
@@ -209,43 +220,20 @@ $(TOP_GDS): $(TOP_STAGES)/7_final.odb $(TOP_FLOW)/merge_gds.py flow/scripts/def_
 TOP_VIEWS     := $(TOP_STAGES)/views
 TOP_VIEW_LIBS := $(foreach corner,$(TILE_CORNERS),$(TOP_VIEWS)/galago_pea_$(corner).lib)
 
-$(TOP_VIEWS)/galago_pea_%.lib: $(TOP_STAGES)/7_final.odb $(TOP_FLOW)/views.tcl $(TOP_SETTINGS)
+$(TOP_STAGES)/7_final_rcx.spef: $(TOP_STAGES)/7_final.odb $(TOP_FLOW)/extract.tcl $(TOP_SETTINGS)
+	TOP_EXTRACT_SOURCE=7_final $(TOP_ENV) $(OPENROAD) -no_init -no_splash -threads 4 -exit \
+	  $(TOP_FLOW)/extract.tcl > $(TOP_STAGES)/7_final_rcx.log 2>&1 \
+	  || { tail -20 $(TOP_STAGES)/7_final_rcx.log; rm -f $@; exit 1; }
+
+$(TOP_VIEWS)/galago_pea_%.lib: $(TOP_STAGES)/7_final.odb $(TOP_STAGES)/7_final_rcx.spef $(TOP_FLOW)/views.tcl \
+                               $(TOP_SETTINGS)
 	@mkdir -p $(TOP_VIEWS)
 	VIEW_CORNER=$* VIEW_DIR=$(TOP_VIEWS) $(TOP_ENV) $(PNR_RUN) $(TOP_FLOW)/views.tcl \
 	  > $(TOP_VIEWS)/$*.log 2>&1 || { tail -20 $(TOP_VIEWS)/$*.log; rm -f $@; exit 1; }
 
 $(TOP_VIEWS)/galago_pea.lef: $(TOP_VIEWS)/galago_pea_ss.lib
 
-# Hand-off: GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, with
-# the tile's placement script, copied into one folder
-HANDOFF := build/handoff
-.PHONY: handoff
-handoff: $(TOP_GDS) $(TOP_VIEW_LIBS) $(TOP_VIEWS)/galago_pea.lef $(TILE_GDS) $(TILE_VIEW_LIBS) \
-         $(TILE_VIEWS)/galago_tile.lef
-	@mkdir -p $(HANDOFF)/galago_pea $(HANDOFF)/galago_tile
-	cp $(TOP_GDS) $(TOP_VIEW_LIBS) $(TOP_VIEWS)/galago_pea.lef $(TOP_STAGES)/final.v \
-	  $(TOP_STAGES)/final.spef $(TOP_STAGES)/final.def constraints/galago_pea_*.sdc $(HANDOFF)/galago_pea/
-	cp $(TILE_GDS) $(TILE_VIEW_LIBS) $(TILE_VIEWS)/galago_tile.lef $(TILE_DIR)/final.v \
-	  $(TILE_DIR)/final.spef $(TILE_DIR)/final.def $(TILE_DIR)/slices.tcl constraints/galago_tile_*.sdc \
-	  flow/scripts/place_slices.py $(HANDOFF)/galago_tile/
-	@ls $(HANDOFF)/galago_pea $(HANDOFF)/galago_tile
-
-# ECO on the routed database, with the sign-off command's parasitics. Its
-# DEF, netlist and GDS replace the final ones under eco/.
-TOP_ECO_DIR       := $(TOP_STAGES)/eco
-TOP_ECO_PARASITICS ?= build/top_signoff/parasitics
-$(TOP_ECO_DIR)/8_eco.odb: $(TOP_STAGES)/7_final.odb $(TOP_FLOW)/eco.tcl $(TOP_SETTINGS)
-	@mkdir -p $(TOP_ECO_DIR)
-	$(TOP_ENV) TOP_ECO_PARASITICS=$(TOP_ECO_PARASITICS) TOP_ECO_DIR=$(TOP_ECO_DIR) \
-	  $(PNR_RUN) $(TOP_FLOW)/eco.tcl > $(TOP_ECO_DIR)/8_eco.log 2>&1 \
-	  || { tail -20 $(TOP_ECO_DIR)/8_eco.log; rm -f $@; exit 1; }
-
-$(TOP_ECO_DIR)/final.gds: $(TOP_ECO_DIR)/8_eco.odb $(TOP_FLOW)/merge_gds.py flow/scripts/def_to_gds.py
-	@test -f $(TOP_TILE_GDS) || { echo "tile GDS $(TOP_TILE_GDS) missing"; exit 1; }
-	$(KLAYOUT_PYTHON) $(TOP_FLOW)/merge_gds.py --def $(TOP_ECO_DIR)/final.def --gds $@ \
-	  --top galago_pea --kit $(ASAP7_DIR) \
-	  --macro galago_tile $(TOP_TILE_VIEWS)/galago_tile.lef $(TOP_TILE_GDS) \
-	  > $(TOP_ECO_DIR)/gds.log 2>&1 || { tail -20 $(TOP_ECO_DIR)/gds.log; rm -f $@; exit 1; }
+include flow/handoff.mk
 
 # Shift through the top's own chains of the routed netlist, with the tiles
 # as stubs that hold their scan outputs low
@@ -279,7 +267,7 @@ top_cts:        $(TOP_STAGES)/5_cts.odb
 top_route:      $(TOP_STAGES)/6_route.odb
 top_final:      $(TOP_STAGES)/7_final.odb $(TOP_SOURCES_CHECK)
 top_gds:        $(TOP_GDS)
-top_eco:        $(TOP_ECO_DIR)/8_eco.odb $(TOP_ECO_DIR)/final.gds
+top_eco:        $(TOP_STAGES)/6_eco.odb
 top_scan_check: $(TOP_STAGES)/scan_shift.log
 top_picture:    doc/images/galago_pea.png
 top_views:      $(TOP_VIEW_LIBS) $(TOP_VIEWS)/galago_pea.lef

@@ -8,7 +8,7 @@ from pathlib import Path
 
 STAGES = {
     "galago_tile": ("build/galago_tile", "6_route", "7_final"),
-    "galago_pea":  ("build/galago_pea",  "6_route", "7_final"),
+    "galago_pea":  ("build/galago_pea",  "6_eco",   "7_final"),
 }
 
 

@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] setup.tcl]
 set_thread_count $thread_count
 
 set ::clock_tree_built 1
-set source_stage [setting_from_env TOP_FINAL_SOURCE 6_route]
+set source_stage [setting_from_env TOP_FINAL_SOURCE 6_eco]
 load_top_stage $source_stage $post_cts_corners
 
 # =============================================================================

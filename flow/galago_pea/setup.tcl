@@ -119,6 +119,11 @@ set balance_rounds         5
 set hold_margin            5.0
 set routed_hold_margin     10.0
 
+# The ECO stage repairs hold at FF on the sign-off extraction. Its timer
+# takes another register as the port budgets' reference than sign-off's
+# does, 7 ps later at FF on the scan inputs, so the ECO aims at 12 ps.
+set eco_hold_margin        12.0
+
 # Hold repair takes the kit's hold buffers, each worth two to three BUFx2,
 # and pads no end that already meets the margin.
 set hold_cells             {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}

@@ -34,7 +34,8 @@ read_kit_liberty $corner
 read_liberty [file join $tile_dir galago_tile_$corner.lib]
 read_db [file join $stage_dir 7_final.odb]
 set ::clock_tree_built 1
-read_spef [file join $stage_dir final.spef]
+# The final routes as extract.tcl extracted them, as sign-off does
+read_spef [file join $stage_dir 7_final_rcx.spef]
 read_sdc $view_sdc
 set_propagated_clock [all_clocks]
 
