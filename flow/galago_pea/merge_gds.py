@@ -75,7 +75,10 @@ def main():
         raise SystemExit(f"merge_gds: {len(missing)} cells without a layout: "
                          + ", ".join(sorted(missing)[:5]))
 
-    layout.write(args.gds)
+    # No time stamps, so that a layout streamed again has the same checksum
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.gds, options)
     vias = sum(1 for index in top.each_child_cell()
                if layout.cell(index).name.upper().startswith("VIA"))
     print(f"merge_gds: {args.gds}: {len(list(top.each_child_cell()))} child cells, "

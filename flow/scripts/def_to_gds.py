@@ -88,7 +88,10 @@ def main():
                          + ", ".join(sorted(missing)[:5]))
 
     Path(args.work).mkdir(parents=True, exist_ok=True)
-    layout.write(args.gds)
+    # No time stamps, so that a layout streamed again has the same checksum
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.gds, options)
 
     vias = sum(1 for index in top.each_child_cell()
                if layout.cell(index).name.upper().startswith("VIA"))
