@@ -118,6 +118,10 @@ ci:
 # ----------------------------------------------------------------------------
 STA ?= sta
 
+# Whole sign-off runs, whose parasitics the flat timing reads
+TILE_REPORT  := build/tile_signoff/report.json
+TOP_REPORT   := build/top_signoff/report.json
+
 .PHONY: eqcheck-tile eqcheck-top vt-mix flat-timing flat-timing-ss flat-timing-ff \
         flat-timing-tile-ss flat-timing-tile-ff
 
@@ -132,9 +136,9 @@ vt-mix: build/galago_tile/7_final.odb build/galago_pea/7_final.odb
 flat-timing: flat-timing-ss flat-timing-ff
 # Phony targets take no pattern rule, so each corner has its own.
 define flat_timing_rules
-flat-timing-$(1): build/galago_tile/7_final.odb build/galago_pea/7_final.odb
+flat-timing-$(1): $(TOP_REPORT)
 	FLAT_CORNER=$(1) FLAT_TOP=galago_pea $$(STA) -no_init -no_splash -threads 3 -exit scripts/flat_timing.tcl
-flat-timing-tile-$(1): build/galago_tile/7_final.odb
+flat-timing-tile-$(1): $(TILE_REPORT)
 	FLAT_CORNER=$(1) FLAT_TOP=galago_tile $$(STA) -no_init -no_splash -threads 3 -exit scripts/flat_timing.tcl
 endef
 $(foreach corner,ss ff,$(eval $(call flat_timing_rules,$(corner))))
@@ -148,8 +152,6 @@ $(foreach corner,ss ff,$(eval $(call flat_timing_rules,$(corner))))
 # Each level's verdict is recorded in runs/signoff.csv. SIGNOFF_JOBS sets the
 # command's parallel jobs.
 SIGNOFF_JOBS ?= 6
-TILE_REPORT  := build/tile_signoff/report.json
-TOP_REPORT   := build/top_signoff/report.json
 
 .PHONY: signoff signoff-tile signoff-top signoff-own
 

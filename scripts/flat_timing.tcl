@@ -41,11 +41,16 @@ set max_insertion  [setting FLAT_MAX_INSERTION_PS 650]
 set max_tile_skew  [setting FLAT_MAX_TILE_SKEW_PS 60]
 set max_block_skew [setting FLAT_MAX_BLOCK_SKEW_PS 120]
 
+# Parasitics come from each level's sign-off run, one file a corner, because
+# the layout flow's own extraction read clock arrivals at FF up to 16 ps
+# earlier than the sign-off extraction of the same layout.
+set spef_name    [string toupper $corner].spef
 set tile_netlist [file join $tile_dir final.v]
-set tile_spef    [file join $tile_dir final.spef]
+set tile_spef    [setting FLAT_TILE_SPEF [file join build tile_signoff parasitics $spef_name]]
 set top_netlist  [file join $top_dir final.v]
-set top_spef     [file join $top_dir final.spef]
-set sdc_file     [file join constraints ${top}_func.sdc]
+set top_spef     [setting FLAT_TOP_SPEF [file join build top_signoff parasitics $spef_name]]
+set sdc_file     [setting FLAT_SDC [file join constraints ${top}_func.sdc]]
+set work_dir     [setting FLAT_WORK_DIR [file join build flat_timing]]
 
 if {$top ni {galago_pea galago_tile}} {
   stop "unknown level $top"
@@ -195,15 +200,81 @@ foreach name [lrange $unannotated 0 9] {
 }
 
 # =============================================================================
+# Clock arrival reference
+# =============================================================================
+# The port budgets count from the mean clock arrival of the top's own
+# registers, as in the top's sign-off session, where the tiles are macros,
+# and as doc/integration.rst gives it to the integrator. Flat, the SDC's
+# helper would take the tiles' flops into the mean too, so the session reads
+# a copy of the SDC that leaves them out right after the helper is sourced.
+set tile_register {^g_tile\\?\[[0-9]+\\?\]\.u_tile/}
+set reference_counts {kept 0 dropped 0}
+
+proc top_registers_only {} {
+  if {[info commands ::clock_arrival::latencies] eq ""} {
+    error "the SDC helper has no ::clock_arrival::latencies"
+  }
+  catch {rename ::clock_arrival::all_latencies {}}
+  rename ::clock_arrival::latencies ::clock_arrival::all_latencies
+  proc ::clock_arrival::latencies {{skip {}}} {
+    set found {}
+    dict for {clock pins} [::clock_arrival::all_latencies $skip] {
+      dict for {pin corners} $pins {
+        if {[regexp $::tile_register [sta::get_full_name $pin]]} {
+          dict incr ::reference_counts dropped
+        } else {
+          dict incr ::reference_counts kept
+          dict set found $clock $pin $corners
+        }
+      }
+    }
+    return $found
+  }
+}
+
+file mkdir $work_dir
+set session_sdc $sdc_file
+if {$top eq "galago_pea"} {
+  set session_sdc [file join $work_dir ${top}_func_$corner.sdc]
+  set input  [open $sdc_file]
+  set output [open $session_sdc w]
+  set hooked 0
+  foreach line [split [read $input] \n] {
+    puts $output $line
+    if {[regexp {^\s*source\s+\S*sdc\.tcl\s*$} $line]} {
+      puts $output top_registers_only
+      incr hooked
+    }
+  }
+  close $input
+  close $output
+  if {$hooked != 1} {
+    stop "$sdc_file sources the clock arrival helper $hooked times, expected once"
+  }
+}
+
+# =============================================================================
 # Constraints
 # =============================================================================
 # The SDC places the port budgets on the propagated tree, so the tree is
 # marked as built before it is read.
 set ::clock_tree_built 1
-if {[catch {read_sdc $sdc_file} message]} {
+if {[catch {read_sdc $session_sdc} message]} {
   stop "constraints: $message"
 }
 set_propagated_clock [all_clocks]
+
+if {$top eq "galago_pea"} {
+  if {[dict get $reference_counts kept] == 0 || [dict get $reference_counts dropped] == 0} {
+    stop "clock arrival reference: $reference_counts register pins kept and dropped"
+  }
+  foreach clock {clk hclk} {
+    puts [format "reference %-5s mean arrival %.1f ps" $clock [mean_clock_arrival $clock]]
+  }
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    puts "reference pin $key"
+  }
+}
 
 # =============================================================================
 # Setup and hold
