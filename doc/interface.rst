@@ -371,10 +371,44 @@ ranges and give an undefined layer.
 -------------------
 
 The operand readies of a layer follow the rules of doc/plan.rst, section
-5.4. Operands offered outside those windows are not taken. A ready also
-falls for one cycle whenever the top holds only one credit for its tile or
-tiles, because the credit test counts the beat that a high ready may
-admit.
+5.4. Operands offered outside those windows are not taken.
+
+From edge ``a + 5`` (section 7.3), at which the layer's readies rise, to
+the end of the layer, ``act_ready[t]`` is set at every ``clk`` edge from the
+top's credit count for lane ``t``. All 8 credits of section 4.3 are back at
+edge ``a + 5``, because a layer ends only after its tiles have taken every
+beat and a compute reset restores them. The terms of the rule for edge ``n``
+are listed below, each counted over the edges of the layer.
+
+==========  ================================================================
+Term        Meaning
+==========  ================================================================
+``B(n)``    beats taken on lane ``t`` before edge ``n``
+``L(n)``    beats among them with bit 51 or bit 52 set
+``K(n)``    ``act_credit`` pulses of tile ``t`` captured by the top before
+            edge ``n``
+``R(n)``    ``act_ready[t]`` in the cycle before edge ``n``
+``T``       tuples of the layer, ``STEPS * taps * C``
+==========  ================================================================
+
+After edge ``n``, ``act_ready[t]`` is high exactly when tile ``t`` is
+enabled, no compute reset holds it low (section 8), and the following
+hold:
+
+#. ``L(n) < T``, and ``R(n)`` is low whenever ``L(n) = T - 1``.
+#. ``8 - B(n) + K(n) - R(n) >= 1``.
+
+A high ready counts as a beat taken at edge ``n``, so that the ready
+register never waits on ``act_valid``. The ready therefore falls for one
+cycle when only one credit is left and no beat arrives, and it is high at
+most every other cycle while the lane's final beat marked last is due.
+
+The top captures each ``act_credit`` pulse one edge after the tile raises
+it. A beat taken at edge ``h`` that finds the tile's lane buffer and
+decoder empty counts in ``K(n)`` from edge ``h + 4``, and no beat counts
+sooner. The first beat of every layer finds the tile empty, and without a
+tuple the tile frees no further beat, so a lane takes at most nine beats
+before the layer's first tuple is taken.
 
 7.3 Start timing
 ----------------
@@ -407,9 +441,8 @@ running level falls.
 with ``clk`` running. ``act_ready``, ``wgt_ready`` and ``drain_valid`` are
 cleared at the third ``clk`` edge after ``rst_n`` falls (the fourth when
 the synchronizer's first stage goes metastable) and stay low until the
-reset ends. STATUS.COMPUTE_RESET stays 1 for at least 7 ``clk`` cycles
-after the reset ends and until the fabric side has acknowledged the reset
-event. The compute reset
+reset ends. STATUS.COMPUTE_RESET reads 1 through the reset and its settle
+time, as given in section 8.1. The compute reset
 discards all partial sums and in-flight beats and ends a running layer
 without DONE. AHB-Lite accesses still complete. After the reset ends the
 readies stay low until a layer starts.
@@ -419,6 +452,45 @@ reset values, so ``irq`` is low, and lowers the start request. A running
 layer finishes on its own copy of the settings and sets DONE when it ends.
 The compute ports are not affected. A reset of either domain alone does not
 start a layer, and DONE is set only by a layer that completes.
+
+
+8.1 Compute reset event
+-----------------------
+
+STATUS.COMPUTE_RESET shows a flag of the compute side through a two-flop
+synchronizer on ``hclk``, and a STATUS read returns it as it stands in the
+read's data phase. Let edge ``A`` be the first ``clk`` edge at which
+``rst_n`` is sampled low and edge ``E`` the first at which it is sampled
+high again, each one edge later when the reset synchronizer's first stage
+goes metastable. The flag is set at edge ``A + 3``. It is cleared at edge
+``E + 12``, or at the first later edge at which the fabric side's
+acknowledge has arrived. The 12 edges are the two synchronizer stages, the
+two stages that hold the top's units in reset after the tiles, each unit's
+own reset register and 7 settle cycles. COMPUTE_RESET follows the flag at
+the second ``hclk`` edge after it changes, the third when the fabric
+synchronizer's first stage goes metastable.
+
+The bounds that follow from these edges are given below, with ``t_A`` and
+``t_E`` the times of edges ``A`` and ``E``. Each applies to a STATUS read
+whose data phase begins at the time given.
+
+=========================  ================================  ==============
+COMPUTE_RESET              Data phase begins                 Nominal clocks
+=========================  ================================  ==============
+reads 1 from               ``t_A + 3 T_clk + 2 T_hclk``      7.5 ns
+reads 1 until at least     ``t_E + 12 T_clk + T_hclk``       12.5 ns
+reads 0 from               ``t_E + 12 T_clk + 2 T_hclk``     15.0 ns
+=========================  ================================  ==============
+
+The second bound holds for any reset. The first moves one ``hclk`` cycle
+later when the fabric synchronizer goes metastable on the rising flag, and
+the last likewise on the falling flag. The last bound also needs
+COMPUTE_RESET to have read 0 before ``rst_n`` fell and ``rst_n`` to stay
+low for at least eight ``clk`` cycles with ``hresetn`` high. The
+acknowledge then arrives before edge ``E + 12`` even when every
+synchronizer on its path goes metastable. Otherwise the flag waits for it.
+Note that the synchronizer's uncertainty of one ``hclk`` cycle equals three
+``clk`` cycles at the nominal clocks.
 
 
 9. Concurrent Requests

@@ -16,6 +16,8 @@ from galago_formats import (PIXELS, bank_and_tag, decode_beat, decode_channel,
                             encode_tuple, footprint_position)
 from galago_layers import Layer, assemble_image, convolve_image, image_layer, workload_layer
 from galago_model import simulate
+from galago_ports import (LANE_CREDITS, acknowledge_in_time, compute_reset_window,
+                          first_beat_only, run_lane)
 from galago_tile_model import ModelError, Sizes
 
 failures = []
@@ -242,6 +244,67 @@ def test_bad_sizes():
     check("slot queue under four entries refused", refused)
 
 
+# ============================================================================
+# Port timing
+# ============================================================================
+
+
+def test_lane_ready():
+    edges = run_lane([True] * 20, [False] * 20, 18, first_beat_only)
+    taken = [edge for edge, state in enumerate(edges) if state.handshake]
+    check("lane fill with no tuple takes nine beats on nine edges", taken == list(range(9)),
+          "%s" % taken)
+    check("ready falls after the ninth beat and stays low",
+          not any(state.ready for state in edges[9:]))
+
+    offers = [True] * 8 + [False] * 12
+    edges = run_lane(offers, [False] * 20, 18, first_beat_only)
+    pattern = "".join("1" if state.ready else "0" for state in edges[8:16])
+    check("one credit left and no beat offered: ready high every other cycle",
+          pattern in ("01010101", "10101010"), pattern)
+
+    generator = np.random.default_rng(31)
+    most = 0
+    for _ in range(200):
+        delays = generator.integers(4, 30, size=200)
+        offers = (generator.random(200) < 0.7).tolist()
+        edges = run_lane(offers, [False] * 200, 200,
+                         lambda beat, taken_at: taken_at + int(delays[beat]))
+        taken_at = [edge for edge, state in enumerate(edges) if state.handshake]
+        for edge in range(len(edges)):
+            held = sum(1 for beat, at in enumerate(taken_at)
+                       if at <= edge and at + int(delays[beat]) > edge)
+            most = max(most, held)
+    check("no lane ever holds more beats than its credits", most <= LANE_CREDITS,
+          "at most %d" % most)
+
+    marks = [True, False, True, False, False, True] + [False] * 10
+    edges = run_lane([True] * 30, marks, 3, lambda beat, taken_at: taken_at + 4)
+    taken = sum(state.handshake for state in edges)
+    twice = any(edges[n].ready and edges[n + 1].ready for n in range(3, 29))
+    check("lane ends at its last beat marked last, ready every other cycle while it is due",
+          taken == 6 and not twice, "%d beats" % taken)
+
+
+def test_compute_reset_timing():
+    clk_ns = 1.0 / 1.2
+    hclk_ns = 2.5
+    window = compute_reset_window(clk_ns, hclk_ns)
+    check("COMPUTE_RESET window at nominal clocks is 7.5, 12.5 and 15 ns",
+          [round(value, 3) for value in (window.set_by, window.kept_until, window.cleared_by)]
+          == [7.5, 12.5, 15.0])
+
+    short = compute_reset_window(clk_ns, hclk_ns, settle=4)
+    check("a settle count of 4 clears no later than the earliest bound of 7",
+          round(short.cleared_by, 6) <= round(window.kept_until, 6),
+          "%.3f and %.3f ns" % (short.cleared_by, window.kept_until))
+
+    check("acknowledge in time after eight clk cycles of reset, synchronizers metastable",
+          acknowledge_in_time(8, clk_ns, hclk_ns) and acknowledge_in_time(8, clk_ns, hclk_ns * 1.01))
+    check("six clk cycles of reset are not enough when the synchronizers go metastable",
+          not acknowledge_in_time(6, clk_ns, hclk_ns))
+
+
 def main():
     test_formats()
     test_addressing()
@@ -253,6 +316,8 @@ def main():
     test_tap_evictions()
     test_drain_stall()
     test_bad_sizes()
+    test_lane_ready()
+    test_compute_reset_timing()
     test_workload()
     print("%d failed" % len(failures) if failures else "all passed")
     return 1 if failures else 0

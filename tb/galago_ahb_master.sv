@@ -28,6 +28,14 @@ module galago_ahb_master
   logic [31:0] op_rdata[$];
   bit          op_error[$];
   int          op_waits[$];
+  realtime     op_data_ns[$];
+
+  // Edge that ends an address phase and starts its data phase
+  realtime     rise_ns = 0.0;
+
+  always @(posedge hclk) begin
+    rise_ns = $realtime;
+  end
 
   initial begin
     hsel = 1'b0;
@@ -46,6 +54,7 @@ module galago_ahb_master
     op_rdata.delete();
     op_error.delete();
     op_waits.delete();
+    op_data_ns.delete();
   endfunction
 
   function automatic void add(bit write, logic [11:0] addr, logic [31:0] wdata, logic [2:0] size = 3'd2);
@@ -56,6 +65,7 @@ module galago_ahb_master
     op_rdata.push_back('0);
     op_error.push_back(1'b0);
     op_waits.push_back(0);
+    op_data_ns.push_back(0.0);
   endfunction
 
   // One engine serves every caller, so that callers stay small after inlining
@@ -113,6 +123,7 @@ module galago_ahb_master
         in_data = in_address;
         if (in_data >= 0) begin
           hwdata = op_write[in_data] ? op_wdata[in_data] : 32'h0;
+          op_data_ns[in_data] = rise_ns;
         end
         present(next, in_address);
       end else begin

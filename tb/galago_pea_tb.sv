@@ -57,6 +57,22 @@ module galago_pea_tb;
 
   assign port_check = !(reset_pending && reset_edges < 3);
 
+  // First clk edges that sample rst_n low and high, which bound when
+  // COMPUTE_RESET reads 1
+  realtime assert_edge_ns  = 0.0;
+  realtime release_edge_ns = 0.0;
+  logic    rst_n_sampled   = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0 && rst_n_sampled === 1'b1) begin
+      assert_edge_ns = $realtime;
+    end
+    if (rst_n === 1'b1 && rst_n_sampled !== 1'b1) begin
+      release_edge_ns = $realtime;
+    end
+    rst_n_sampled = rst_n;
+  end
+
   // ==========================================================================
   // Design
   // ==========================================================================
@@ -172,6 +188,24 @@ module galago_pea_tb;
   );
 
   // ==========================================================================
+  // Layer readies rise together
+  // ==========================================================================
+
+  bit readies_up = 1'b0;
+
+  always @(posedge clk) begin
+    if (!port_check || !layer_open) begin
+      readies_up = 1'b0;
+    end else if (!readies_up && ((act_ready & layer.tile_enable) != '0 || wgt_ready === 1'b1)) begin
+      readies_up = 1'b1;
+      if ((act_ready & layer.tile_enable) !== layer.tile_enable || wgt_ready !== 1'b1) begin
+        fail($sformatf("layer readies rose apart: act_ready %b of enabled %b, wgt_ready %b",
+                       act_ready, layer.tile_enable, wgt_ready));
+      end
+    end
+  end
+
+  // ==========================================================================
   // Interrupt monitor
   // ==========================================================================
 
@@ -239,8 +273,40 @@ module galago_pea_tb;
   // Register helpers
   // ==========================================================================
 
+  // The reset event flag rises 3 clk edges after the assert edge and falls
+  // no sooner than 12 after the release edge, and the fabric side sees it
+  // through two hclk stages.
+  localparam int FLAG_RISE_EDGES = 3;
+  localparam int FLAG_FALL_EDGES = 12;
+
+  // Half a picosecond, so that an edge on a bound counts as on its side
+  localparam real BOUND_SLACK_NS = 0.0005;
+
+  function automatic realtime flag_seen_by_ns();
+    return assert_edge_ns + real'(FLAG_RISE_EDGES) * period_ns + 2.0 * hclk_period_ns;
+  endfunction
+
+  function automatic realtime flag_kept_until_ns();
+    return release_edge_ns + real'(FLAG_FALL_EDGES) * period_ns + hclk_period_ns;
+  endfunction
+
+  function automatic realtime flag_cleared_by_ns();
+    return release_edge_ns + real'(FLAG_FALL_EDGES) * period_ns + 2.0 * hclk_period_ns;
+  endfunction
+
+  function automatic void check_reset_flag(realtime data_ns, logic [31:0] status);
+    bit in_window;
+    in_window = data_ns >= flag_seen_by_ns() - BOUND_SLACK_NS
+             && (release_edge_ns < assert_edge_ns || data_ns <= flag_kept_until_ns() + BOUND_SLACK_NS);
+    if (in_window && status[ST_COMPUTE_RESET] !== 1'b1) begin
+      fail($sformatf("COMPUTE_RESET read 0 in a data phase %.3f ns after the release edge, before %.3f ns",
+                     data_ns - release_edge_ns, flag_kept_until_ns() - release_edge_ns));
+    end
+  endfunction
+
   task automatic read_status(output logic [31:0] status);
     u_ahb.read(REG_STATUS, status);
+    check_reset_flag(u_ahb.op_data_ns[0], status);
   endtask
 
   task automatic wait_status(int bit_index, logic value, int limit, string what);
@@ -897,6 +963,44 @@ module galago_pea_tb;
     configure(layer);
     start_layer();
     finish_layer();
+
+    // COMPUTE_RESET against both ends of its settle window. Back-to-back
+    // STATUS reads run across the release at three phases of hclk, and
+    // across a reset of eight clk cycles, the shortest for which the
+    // clearing bound is specified.
+    for (int round = 0; round < 4; round++) begin
+      int low_edges;
+      int reads;
+      low_edges = round < 3 ? 30 + round : 7;
+      reads = 28;
+      compute_reset_assert();
+      u_ahb.clear();
+      for (int i = 0; i < reads; i++) begin
+        u_ahb.add(1'b0, REG_STATUS, 32'h0);
+      end
+      fork
+        u_ahb.run();
+        begin
+          clk_cycles(low_edges);
+          compute_reset_release();
+        end
+      join
+      for (int i = 0; i < reads; i++) begin
+        if (i > 0 && u_ahb.op_data_ns[i] > release_edge_ns && u_ahb.op_rdata[i][ST_COMPUTE_RESET] === 1'b0
+            && u_ahb.op_rdata[i-1][ST_COMPUTE_RESET] === 1'b1) begin
+          $display("compute reset of %0d clk cycles: COMPUTE_RESET first reads 0 %.3f ns after release",
+                   low_edges + 1, u_ahb.op_data_ns[i] - release_edge_ns);
+          $display("  bounds %.3f ns (still 1) and %.3f ns (0)", flag_kept_until_ns() - release_edge_ns,
+                   flag_cleared_by_ns() - release_edge_ns);
+        end
+        check_reset_flag(u_ahb.op_data_ns[i], u_ahb.op_rdata[i]);
+        if (u_ahb.op_data_ns[i] >= flag_cleared_by_ns() - BOUND_SLACK_NS
+            && u_ahb.op_rdata[i][ST_COMPUTE_RESET] !== 1'b0) begin
+          fail($sformatf("COMPUTE_RESET read 1 in a data phase %.3f ns after the release edge, from %.3f ns",
+                         u_ahb.op_data_ns[i] - release_edge_ns, flag_cleared_by_ns() - release_edge_ns));
+        end
+      end
+    end
   endtask
 
   task automatic test_fabric_reset();
@@ -1021,6 +1125,45 @@ module galago_pea_tb;
     end
     layer_build();
     run_layer(layer);
+
+    // A pair that lands in bank 2 of kernel 0 as its head leaves with four
+    // entries queued. Pixels 0, 20 and 26 (bank class 0) reach that bank at
+    // taps 2, 4 and 6 (r + s = 2) with tags 2 5 6, 1 4 5 and 0 3 4, so the
+    // full bank must evict for tags 0 and 3 at tap 6. There channel 0 first
+    // makes banks 10, 18 and 26 evict twice, and the slot queue of class 2
+    // holds six entries when bank 2's first miss reaches its head. Behind it
+    // channel 1 queues the pair with the second miss and channel 2 one more
+    // pair, which leaves one credit while channel 3's pair waits for two.
+    // Every tile runs the same channels, so the drain is backlogged and each
+    // tile's slot queue frees one entry every three cycles. The second miss
+    // then waits two cycles, and the waiting pair lands as it leaves.
+    u_drain.mode = READY_PERIODIC;
+    u_drain.high_cycles = 1;
+    u_drain.low_cycles = 2;
+    layer_begin(settings(1'b1, 6, 1, 504, 0, 12'(ALL_TILES)));
+    fill_weights(100);
+    for (int tap = 0; tap < taps; tap++) begin
+      for (int c = 0; c < layer.channels; c++) begin
+        if (tap / 3 + tap % 3 != 2) begin
+          set_tuple_kernels(0, tap, c, 4'b0000);
+        end else if (c == 0) begin
+          set_tuple_kernels(0, tap, c, 4'b1110);
+        end else begin
+          set_tuple_kernels(0, tap, c, 4'b0001);
+        end
+      end
+    end
+    for (int t = 0; t < tile_count; t++) begin
+      for (int c = 0; c < layer.channels; c++) begin
+        if (c < 2) begin
+          set_channel_pixels(t, 0, c, '{0, 20, 26});
+        end else begin
+          set_channel_pixels(t, 0, c, '{20, 26});
+        end
+      end
+    end
+    layer_build();
+    run_layer(layer);
     u_drain.mode = READY_ALWAYS;
   endtask
 
@@ -1095,6 +1238,31 @@ module galago_pea_tb;
     u_ahb.expect_read(REG_STATUS, 32'h3F, 32'h0, "STATUS after clearing START_IGNORED");
     start_layer();
     finish_layer();
+
+    // Lanes fill while the tuples are held back, first at full rate and then
+    // with gaps. No tile can free a second beat without a tuple, so the lane
+    // ready model is exact for every edge of the fill.
+    for (int round = 0; round < 2; round++) begin
+      random_layer(settings(1'b1, 2, 1, 504, 0, 12'(ALL_TILES)), 60, 100);
+      for (int t = 0; t < tile_count; t++) begin
+        offer_gap_percent[t] = round == 0 ? 0 : 20 + 10 * (t % 3);
+      end
+      offer_hold[WEIGHT_STREAM] = 1'b1;
+      configure(layer);
+      start_layer();
+      clk_cycles(80);
+      for (int t = 0; t < tile_count; t++) begin
+        if (accepted[t] != LANE_CREDITS + 1) begin
+          fail($sformatf("lane %0d took %0d beats with no tuple, expected %0d", t, accepted[t],
+                         LANE_CREDITS + 1));
+        end
+      end
+      offer_hold[WEIGHT_STREAM] = 1'b0;
+      finish_layer();
+    end
+    for (int t = 0; t < tile_count; t++) begin
+      offer_gap_percent[t] = 0;
+    end
   endtask
 
   task automatic test_random();
@@ -1132,6 +1300,7 @@ module galago_pea_tb;
     random_seed(seed);
     for (int i = 0; i < stream_count; i++) begin
       offer_gap_percent[i] = 0;
+      offer_hold[i] = 1'b0;
     end
     layer_begin(settings(1'b1, 1, 1, 504, 0, 12'hFFF));
     layer_build();

@@ -21,6 +21,89 @@ module galago_stream_driver
     data = '0;
   end
 
+  // ==========================================================================
+  // Lane ready model
+  // ==========================================================================
+
+  // Credit returns are not seen at the ports. The first beat of a layer finds
+  // the tile empty and its credit counts from the fourth edge after its
+  // handshake, and no other beat can leave the lane buffer before the tile
+  // has a tuple. Until the first tuple is taken the model is exact. After
+  // that it only knows that no credit counts sooner than four edges after
+  // its beat, and judges each edge against both bounds.
+  bit       window       = 1'b0;
+  bit       judged       = 1'b0;
+  bit       must_be_high = 1'b0;
+  bit       must_be_low  = 1'b0;
+  longint   edge_number  = 0;
+  longint   first_edge   = -1;
+  int       taken        = 0;
+  int       lasts        = 0;
+  bit [2:0] recent       = '0;
+
+  function automatic bit lane_rule(bit ready_now, int returned);
+    if (lasts >= tuples) begin
+      return 1'b0;
+    end
+    if (lasts == tuples - 1 && ready_now) begin
+      return 1'b0;
+    end
+    return LANE_CREDITS - taken + returned - int'(ready_now) >= 1;
+  endfunction
+
+  function automatic void lane_model(bit ready_now, bit handshake, bit [63:0] beat);
+    int returned_least;
+    int returned_most;
+
+    edge_number++;
+    if (!port_check || !layer_open) begin
+      window = 1'b0;
+      judged = 1'b0;
+      return;
+    end
+
+    // Window opens with the layer's readies
+    if (!window && ready_now) begin
+      window = 1'b1;
+      judged = 1'b0;
+      first_edge = -1;
+      taken = 0;
+      lasts = 0;
+      recent = '0;
+    end
+    if (!window) begin
+      return;
+    end
+
+    if (judged && must_be_high && !ready_now) begin
+      fail($sformatf("act_ready[%0d] low with a credit free (beats %0d, last beats %0d of %0d)",
+                     STREAM, taken, lasts, tuples));
+    end
+    if (judged && must_be_low && ready_now) begin
+      fail($sformatf("act_ready[%0d] high with no credit free (beats %0d, last beats %0d of %0d)",
+                     STREAM, taken, lasts, tuples));
+    end
+
+    // Value after this edge
+    returned_least = (first_edge >= 0 && edge_number >= first_edge + CREDIT_EDGES) ? 1 : 0;
+    returned_most = returned_least;
+    if (accepted[WEIGHT_STREAM] > 0) begin
+      returned_most = taken - int'(recent[0]) - int'(recent[1]) - int'(recent[2]);
+    end
+    must_be_high = lane_rule(ready_now, returned_least);
+    must_be_low = !lane_rule(ready_now, returned_most);
+    judged = 1'b1;
+
+    if (handshake) begin
+      if (first_edge < 0) begin
+        first_edge = edge_number;
+      end
+      taken++;
+      lasts += int'(beat[51] | beat[52]);
+    end
+    recent = {recent[1:0], handshake};
+  endfunction
+
   always @(posedge clk) begin
 
     // Ready rules
@@ -34,6 +117,10 @@ module galago_stream_driver
       end
     end
 
+    if (STREAM < N_TILES) begin
+      lane_model(ready, valid && ready, data);
+    end
+
     // Handshake
     if (valid && ready && port_check) begin
       note_handshake(STREAM, data, cycle);
@@ -43,7 +130,8 @@ module galago_stream_driver
     if (drop) begin
       valid <= 1'b0;
     end else if (!valid || ready) begin
-      if (stream_next[STREAM] < stream_length[STREAM] && !chance(offer_gap_percent[STREAM])) begin
+      if (stream_next[STREAM] < stream_length[STREAM] && !offer_hold[STREAM]
+          && !chance(offer_gap_percent[STREAM])) begin
         data <= beats[stream_base[STREAM] + stream_next[STREAM]];
         stream_next[STREAM]++;
         valid <= 1'b1;

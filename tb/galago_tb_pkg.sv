@@ -18,6 +18,8 @@ package galago_tb_pkg;
   localparam int BANKS         = 32;
   localparam int ENTRIES       = 4;
   localparam int FLUSH_BEATS   = 16;
+  localparam int LANE_CREDITS  = 8;
+  localparam int CREDIT_EDGES  = 4;
   localparam int STREAMS       = N_TILES + 1;
   localparam int WEIGHT_STREAM = N_TILES;
   localparam int PEAK_MACS     = 16 * N_TILES;
@@ -330,6 +332,7 @@ package galago_tb_pkg;
   longint    received[];
   longint    mac_count;
   int        offer_gap_percent[STREAMS];
+  bit        offer_hold[STREAMS];
 
   // Drain ready patterns
   localparam int READY_ALWAYS   = 0;
