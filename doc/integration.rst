@@ -1,5 +1,5 @@
 .. ----------------------------------------------------------------------------
-.. integration.rst : Galago-PEA hand-off views, pins, clocks and resets
+.. integration.rst : Galago-PEA hand-off for chip integration
 .. ----------------------------------------------------------------------------
 
 ===============================
@@ -10,207 +10,303 @@ Galago-PEA Integration Notes
 1. Block
 ========
 
-Galago-PEA is a 453.6 x 345.6 um ASAP7 hard macro with no SRAM. It holds
-seven ``galago_tile`` macros in two rows of four and the top's own logic in
-a south band and a west band. The block is placed with its south edge
-against the buffer partition, which sources the activation lanes and the
-weight port and receives the drain. The core's fabric reaches the AHB-Lite
-slave on the west edge. Ports, formats and registers are specified in
-doc/interface.rst, and the floorplan and clock tree in doc/plan.rst,
-sections 9 and 10.
+Galago-PEA is a 453.6 x 345.6 um ASAP7 hard macro with a 1.2 GHz compute
+clock (``clk``) and a 400 MHz AHB-Lite fabric clock (``hclk``). It holds
+seven ``galago_tile`` macros in two rows of four, with the top's own logic
+in a south band and a west band, and no SRAM. Its south edge faces the
+buffer partition, which drives the activation lanes and the weight port
+and takes the drain. The AHB-Lite slave is on the west edge, next to the
+clock corner. Ports, formats and registers are specified in
+doc/interface.rst.
 
-Both levels pass a whole run of the sign-off command (runs/tile_signoff_3.rst,
-run 3b, and runs/top_signoff_2.rst). The project's own flat timing across
-the hierarchy misses setup at SS by 3.3 ps on the ``drain_ready`` input
-(runs/top_route_3.rst, section 4), so the block is not yet signed off, and
-the miss is listed in ``signoff/pending``.
+Both levels passed a whole sign-off run (runs/tile_signoff_3.rst, run 3b,
+and runs/top_signoff_2.rst). The block is not yet signed off, because the
+project's flat timing across the hierarchy misses setup at SS by 3.3 ps on
+``drain_ready`` (runs/top_route_3.rst), which ``signoff/pending`` lists.
 
 
 2. Views
 ========
 
-The views are written by make into ``build/`` from a clean checkout. They
-are listed below with the target that makes each.
+``make handoff`` writes the views of both levels to ``build/handoff/``, one
+folder a level, with ``MANIFEST.json`` and ``MANIFEST.txt`` beside them.
+The files of the top's folder are listed below. The tile's folder holds the
+same set for ``galago_tile``, with the placement script and the files that
+it reads and writes (section 7) in place of the feed points.
 
-==========================  ==================================================  =====================
-View                        Path                                                Target
-==========================  ==================================================  =====================
-Tile GDS                    ``build/galago_tile/final.gds``                     ``tile_gds``
-Tile LEF                    ``build/galago_tile/views/galago_tile.lef``         ``tile_views``
-Tile Liberty, SS, FF, TT    ``build/galago_tile/views/galago_tile_ss.lib``,
-                            ``_ff.lib``, ``_tt.lib``                            ``tile_views``
-Tile netlist                ``build/galago_tile/final.v``                       ``tile_final``
-Tile SPEF                   ``build/galago_tile/final.spef``                    ``tile_final``
-Tile DEF                    ``build/galago_tile/final.def``                     ``tile_final``
-Tile scan chains            ``build/galago_tile/scan_chains.txt``               ``tile_place``
-Top GDS                     ``build/galago_pea/final.gds``                      ``top_gds``
-Top LEF                     ``build/galago_pea/views/galago_pea.lef``           ``top_views``
-Top Liberty, SS, FF, TT     ``build/galago_pea/views/galago_pea_ss.lib``,
-                            ``_ff.lib``, ``_tt.lib``                            ``top_views``
-Top netlist                 ``build/galago_pea/final.v``                        ``top_final``
-Top SPEF                    ``build/galago_pea/final.spef``                     ``top_final``
-Top DEF                     ``build/galago_pea/final.def``                      ``top_final``
-Top scan chains             ``build/galago_pea/scan_chains.txt``                ``top_place``
-Bump feed points            ``build/galago_pea/power_sources.toml``             ``top_pdn``
-Synthesized netlists        ``build/synth/galago_tile/synth.v``,
-                            ``build/synth/galago_pea/synth.v``                  ``synth``
-SDC, functional mode        ``constraints/galago_pea_func.sdc``,
-                            ``constraints/galago_tile_func.sdc``                source files
-SDC, scan shift mode        ``constraints/galago_pea_shift.sdc``,
-                            ``constraints/galago_tile_shift.sdc``               source files
-Placement script            ``flow/scripts/place_slices.py``                    run by ``tile_place``
-==========================  ==================================================  =====================
+==============================  =================================================
+File                            Content
+==============================  =================================================
+``galago_pea.gds``              layout, merged with the tile's GDS
+``galago_pea.lef``              abstract, pins and obstructions
+``galago_pea_{ss,tt,ff}.lib``   timing views at SS, TT and FF
+``galago_pea.v``                final netlist
+``galago_pea.def``              final DEF
+``galago_pea_{ss,tt,ff}.spef``  extracted parasitics of the top's own nets
+``galago_pea_func.sdc``         constraints, functional mode
+``galago_pea_shift.sdc``        constraints, scan shift mode
+``scan_chains.txt``             order of each scan chain
+``power_sources.toml``          bump feed points on M9
+==============================  =================================================
 
-One SPEF serves SS and FF, because the kit has one set of extraction rules.
-The tile's Liberty views are written from the routed tile with its SPEF and
-an SDC without ``set_driving_cell`` (runs/tile_route_1.rst, section 6). The
-top's SPEF holds the top's own nets, and flat timing reads it with the
-tile's SPEF under each tile instance.
+The manifest gives each file's size, SHA-256 and source, the commit of the
+checkout, and the verdict of each level's sign-off report. ``make handoff``
+fails when a file is missing or empty, when a report is missing or not a
+whole SIGNOFF PASS, or when a DEF, GDS, LEF, Liberty view or SDC differs
+from the file that the sign-off read. The tile's LEF and Liberty views are
+held to the files named under ``[[macro]]`` in ``signoff/galago_pea.toml``.
 
-The SDC files source the port-timing helper of the installed sign-off
-command to set each interface's delay against the mean clock arrival at its
-port registers. The placement script writes the scripted slices of the
-multiplier output, bank queue head and bank entry registers
-(``build/galago_tile/slices.tcl``), which stay FIXED through routing.
+The kit has one set of extraction rules, so the SS, TT and FF parasitics
+are extracted from the same RC model and are the same file. The kit has no
+separate max RC or min RC set. The top's SPEF holds the top's own nets, and
+a flat run reads the tile's SPEF under each tile instance.
 
-``make handoff`` copies all of these into ``build/handoff/``, one folder
-for each level. The top's Liberty views are written like the tile's, one
-corner a session from the routed top with its SPEF and an SDC without
-``set_driving_cell``, with the tiles timed by their own views. The top's
-GDS is merged from its final DEF, the kit's cells and the tile's GDS.
+The SDC files source the sign-off command's port-timing helper
+(``/opt/signoff/sdc.tcl``), which sets each budget against the mean clock
+arrival at the port registers. They are meant for the block's own session,
+and the chip's constraints take the budgets of section 4 instead.
 
 
 3. Pins
 =======
 
-3.1 Block
----------
+3.1 Signal pins
+---------------
 
-The pins of the block are placed by edge as given below
-(flow/galago_pea/floorplan.tcl, runs/top_place_6.rst). Signal pins are on M4
-and M6 on the west edge and on M3 and M5 on the north and south edges.
+The pins are placed by edge as below, in um along the edge from the
+south-west corner (read from the final DEF, runs/handoff_1.rst). Pins are
+on M3 and M5 on the south and north edges and on M4 and M6 on the west
+edge. The east edge has no pin.
 
-===========  ==================================================================
-Edge         Pins, in order
-===========  ==================================================================
-South        west to east: lanes of column 0 (tiles 0 and 4), lanes of
-             column 1 (tiles 1 and 5), weight port, drain, lanes of
-             column 2 (tiles 2 and 6), lanes of column 3 (tile 3)
-South        chains of tiles 1, 2 and 3, each in the channel west of its column
-North        chains of tiles 4, 5 and 6, each above the channel west of its column
-West         ``clk`` at the south-west corner on M4, then ``rst_n``,
-             ``scan_en``, the chains of tile 0 and the top's chains 14 to 16
-             from 1 to 38 um, then AHB-Lite, ``hclk``, ``hresetn`` and ``irq``
-             from 40 to 130 um
-East         none
-===========  ==================================================================
+=====  ==============  ========================================  ==================================
+Edge   Span (um)       Pins                                      Tiles or chains
+=====  ==============  ========================================  ==================================
+West   0.5             ``clk`` (M4)
+West   1.0 to 30.8     scan chains 14 to 16                      top's own chains
+West   24.2 and 30.0   ``scan_en``, ``rst_n``
+West   37.8 to 38.0    scan chains 0 and 1                       tile 0
+West   40.1 to 129.6   AHB-Lite, ``hclk``, ``hresetn``, ``irq``
+South  27.1 to 87.1    lanes 0 and 4                             column 0
+South  133.6 to 133.7  scan chains 2 and 3                       tile 1
+South  135.6 to 182.7  lanes 1 and 5                             column 1
+South  183.9 to 190.7  weight port
+South  242.5 to 242.6  scan chains 4 and 5                       tile 2
+South  254.0 to 291.7  drain
+South  292.8 to 300.3  lanes 2 and 6                             column 2
+South  351.3 to 351.4  scan chains 6 and 7                       tile 3
+South  353.0 to 400.2  lane 3                                    column 3
+North  24.7 to 242.6   scan chains 8 to 13                       tiles 4 to 6, beside their columns
+=====  ==============  ========================================  ==================================
 
-Each activation lane stands under its own column, so the buffer partition
-can drive a lane straight north. A tile chain's pins sit next to the tile
-because a tile's ``scan_out`` leaves it about 500 ps after its clock pin,
-and a chain pin across the die missed the scan budget
-(runs/top_place_6.rst, section 4).
+Lane ``t`` is ``act_valid[t]``, ``act_ready[t]`` and
+``act_data[64t + 63 : 64t]``. Each lane stands under its tile's column, so
+the buffer partition drives it straight north. A tile's chain pins sit in
+the channel west of its column, because the tile's ``scan_out`` leaves it
+about 500 ps after its clock pin.
 
-3.2 Supply
-----------
+3.2 Scan chains
+---------------
 
-The block's supply pins are its M9 straps, at a 10.8 um pitch over the whole
-block. It is fed from flip-chip bump pads on M9, 16 um wide at a 50 um
-pitch for each rail, with the VDD and VSS pads on a checkerboard of 25 um
-centred on the die. The outline holds 126 pads of each rail, fed at 567 VDD
-and 546 VSS points (runs/top_place_6.rst). ``power_sources.toml`` lists the
-feed points of each rail as ``["M9", x, y]`` in um from the block's origin,
-on the M9 strap of that rail under each pad. The IR drop limit of 3% per
-rail is shared as 2.0% in the top's mesh and 1.0% in each tile, so the
-package and bumps must be budgeted outside these 3%. Static IR drop has not
-yet been analyzed.
+The block has 17 chains and one ``scan_en`` for both clocks. In shift both
+clocks run at 200 MHz and ``galago_pea_shift.sdc`` applies. The chains are
+listed below (``scan_chains.txt``, runs/tile_place_5.rst and
+runs/handoff_1.rst).
+
+=========  ======================================================  ========  ===============
+Chains     Contents                                                Clock     Flops
+=========  ======================================================  ========  ===============
+0 to 13    tiles 0 to 6, chains ``2t`` and ``2t+1`` of tile ``t``  ``clk``   6,577 each
+14 and 15  top's own registers                                     ``clk``   3,524 and 3,525
+16         top's own registers                                     ``hclk``  183
+=========  ======================================================  ========  ===============
 
 
-4. Clocks
-=========
+4. Clocks and Port Budgets
+==========================
 
-``clk`` enters at the south-west corner and ``hclk`` on the west edge. The
-top's scripted trunk runs east along the south band, with a spine per
-column and a tap at each tile's clock pin. The clock figures that the
-integrator needs are given below, from the top's sign-off run
-(runs/top_signoff_2.rst) and from flat timing (runs/top_route_3.rst).
+4.1 Clock reference
+-------------------
 
-==============================================  ==============  ==============
-Figure                                          SS              FF
-==============================================  ==============  ==============
-``clk`` pin to tile clock pins, late            351.1 to 391.0  n/a
-Mean arrival at the top's ``clk`` port          519.4 ps        311.5 ps
-registers
-Top registers, late arrival                     520.4 to 573.7  314.9 to 340.6
-Latest flop (tile 0)                            598.2 ps        371.7 ps
-==============================================  ==============  ==============
+``clk`` enters at the south-west corner on M4 and ``hclk`` on the west edge.
+The port budgets count from the mean clock arrival at the top's own port
+registers, as ``at_mean_arrival`` takes it in the top's sign-off session,
+not from the clock pin. The budgets hold when the buffer partition's
+registers that face these ports are clocked at that arrival, which is given
+below (runs/top_signoff_2.rst).
 
-The port budgets of doc/plan.rst, section 8, count from the mean clock
-arrival at each interface's port registers, not from the clock pin. The
-buffer partition's registers that face these ports must therefore be
-clocked about 519 ps after ``clk`` reaches the block's pin at SS (312 ps at
-FF) for the 320 ps and 360 ps port budgets to hold. The sign-off command's
-``clocks`` check reports that mean for each corner in
-``build/top_signoff/report.json``.
+=========  ==========  ==========  ==========
+Clock      SS          TT          FF
+=========  ==========  ==========  ==========
+``clk``    519.4 ps    387.2 ps    311.5 ps
+``hclk``   80.4 ps     58.3 ps     45.6 ps
+=========  ==========  ==========  ==========
 
-The minimum input delay of 0 ps against that mean leaves every lane, weight
-and drain input bit with hold buffers, because the path gets no
-common-path credit under the 5% derate. The routed top holds 16,129 BUFx2
-cells, most of them on these inputs. A minimum input delay agreed with the
-buffer partition would remove most of them.
+The sign-off sets each budget on the port register nearest that mean and
+times it from the register's derated arrival. At SS setup starts from its
+late arrival, 555.4 ps (36.0 ps after the mean), and at FF hold starts from
+its early arrival, 290.0 ps (21.5 ps before it) (runs/handoff_1.rst).
+
+4.2 Budgets
+-----------
+
+The budgets below are input and output delays after the clock reference of
+4.1. Every input is driven by a ``BUFx2_ASAP7_75t_L``, and every output
+drives 5 fF (10 fF on the AHB-Lite outputs). The minimum input and output
+delay is 0 ps on every port. Setup uses 20 ps of uncertainty, hold 8 ps,
+and the 5% OCV derate applies on both clock paths.
+
+===================================  ========  ==============  =============================
+Ports                                Clock     Max delay (ps)  Setup slack at SS, in and out
+===================================  ========  ==============  =============================
+``act_*`` in and out                 ``clk``   320             66.3 and 155.1 ps
+``wgt_*`` in and out                 ``clk``   320             210.3 and 276.2 ps
+``drain_ready`` and ``drain_*`` out  ``clk``   360             23.2 and 184.0 ps
+AHB-Lite, ``hresetn``, ``irq``       ``hclk``  1100            1052.3 and 875.6 ps
+``scan_*`` of chains 0 to 15         ``clk``   334             146.5 and 51.2 ps
+``scan_*`` of chain 16               ``hclk``  1000
+``scan_en``                          both      334 and 1000
+===================================  ========  ==============  =============================
+
+The slack column gives the worst port slack of each group in a session
+set up as the top's sign-off, which agrees with runs/top_signoff_2.rst
+within 0.5 ps wherever that run lists the path (runs/handoff_1.rst).
+``rst_n`` has no budget and is covered in section 5.
+
+4.3 Hold at the boundary
+------------------------
+
+A minimum input delay of 0 ps lets an input change at the clock reference
+but not before it. A driving register clocked at the reference meets this
+with its whole clock-to-output as margin, so the boundary asks no hold
+repair of the driving partition. The hold slack of an input group at FF is
+how much earlier than the reference its driving registers may be clocked.
+The hold slack of an output group is the hold time that the receiving
+registers may need beyond their own clock reference. Both are given below
+(runs/handoff_1.rst).
+
+===================  ===================  ===================
+Ports                Inputs, hold at FF   Outputs, hold at FF
+===================  ===================  ===================
+``act_*``            13.2 ps              64.4 ps
+``wgt_*``            12.6 ps              95.2 ps
+``drain_*``          24.7 ps              58.5 ps
+AHB-Lite             10.1 ps              52.8 ps
+``scan_*``           5.0 ps               56.8 ps
+===================  ===================  ===================
+
+4.4 Timing from the views
+-------------------------
+
+The views must be timed with propagated clocks. With ideal clocks the
+timer takes the views' own clock tree delay out of every arc, and the lane
+inputs read about 390 ps of negative setup slack (runs/handoff_1.rst).
+
+Timed from ``galago_pea_{ss,ff}.lib`` against the clock reference of 4.1,
+the ports do not read what the sign-off read, and every group differs by
+more than the 2 ps tolerance (runs/handoff_1.rst). Inputs read 15 to 32 ps
+more hold slack at FF, and outputs 9 to 31 ps more setup slack at SS. The
+views carry none of the OCV derate on their clock-to-output arcs, and they
+were written from the flow's parasitics, not from the sign-off's
+extraction. Until the views are written again, the slack of 4.2 and 4.3 is
+the margin at the boundary. ``make integrator-timing`` repeats the
+comparison.
 
 
 5. Resets
 =========
 
 The block has one reset per clock domain, and each can be applied alone.
+At power-up both are applied with both clocks running.
 
 ============  ===========  ========================================================
 Reset         Timing       Use
 ============  ===========  ========================================================
 ``rst_n``     async        Compute reset. Held low for at least two ``clk`` cycles
-                           with ``clk`` running. Passes a two-flop synchronizer,
-                           so the readies and ``drain_valid`` fall at the third
-                           ``clk`` edge after it falls (the fourth with
-                           metastability). Bounded to 800 ps to the synchronizer.
+                           with ``clk`` running. It enters a two-flop
+                           synchronizer, bounded to 800 ps from the pin, so the
+                           readies and ``drain_valid`` fall at the third ``clk``
+                           edge after it falls (the fourth with metastability)
+                           and stay low until a layer starts.
 ``hresetn``   sync, hclk   Fabric reset. Released on an ``hclk`` edge, as AHB-Lite
-                           defines it, and timed like the bus inputs (1.1 ns). The
-                           slave takes a transfer in the first cycle after it.
+                           defines it, and timed like the bus inputs. The slave
+                           takes a transfer in the first cycle after it rises.
 ============  ===========  ========================================================
 
-At power-up both resets are applied with both clocks running.
-STATUS.COMPUTE_RESET reads 1 until the compute reset event has been
-acknowledged, at least 7 ``clk`` cycles after ``rst_n`` rises, and a START
+After ``rst_n`` rises, STATUS.COMPUTE_RESET reads 1 for at least 7 ``clk``
+cycles and until the fabric side has acknowledged the reset event. A START
 written before it reads 0 is dropped with START_DROPPED. A compute reset
-alone discards all partial sums and ends a running layer without DONE. A
-fabric reset alone returns the registers to their defaults and lets a
-running layer finish. The full rules are given in doc/interface.rst,
-section 8.
+alone discards all partial sums and in-flight beats and ends a running
+layer without DONE, while AHB-Lite accesses still complete. A fabric reset
+alone returns the registers to their reset values and lets a running layer
+finish and set DONE. The full rules are in doc/interface.rst, section 8.
 
 
-6. Scan
-=======
+6. Layers and Power
+===================
 
-The block has ``2 * N_TILES + 3`` chains, which is 17 at seven tiles, and
-one ``scan_en`` for both domains. ``scan_en`` is held high for shift,
-with both clocks at 200 MHz, and the shift-mode SDC applies. The chains are listed
-below.
+6.1 Layers
+----------
 
-=============  ======================  ===============  ===================================
-Chains         Contents                Clock            Pins
-=============  ======================  ===============  ===================================
-0, 1           tile 0                  ``clk``          west edge
-2 to 7         tiles 1 to 3            ``clk``          south edge, beside their columns
-8 to 13        tiles 4 to 6            ``clk``          north edge, beside their columns
-14, 15         top ``clk`` chains      ``clk``          west edge
-16             top ``hclk`` chain      ``hclk``         west edge
-=============  ======================  ===============  ===================================
+The block's layers are given below (flow/galago_pea/setup.tcl and pdn.tcl,
+flow/galago_tile/setup.tcl). The abstract obstructs M1 to M9 over the whole
+outline, so no chip wire crosses the block.
 
-Chains ``2t`` and ``2t + 1`` are tile ``t``'s chains, each of 6,577 flops,
-chain 0 in the south half of the tile and chain 1 in the north half
-(runs/tile_place_5.rst). The routed tile shifts 128 bits through both
-chains without a mismatch (runs/tile_route_1.rst, section 5). The stitched
-order of each tile chain is written to ``scan_chains.txt``. The top's own
-flops are not yet swapped to scan flops or stitched, so chains 14 to 16
-carry no flops and their ``scan_out`` pins are tied low. Every scan port is
-budgeted at 40% of the period in both modes.
+==============  ==================================================================
+Level           Layers
+==============  ==================================================================
+Top signals     M2 to M7, clock tree M4 to M7
+Top supply      M1 and M2 rails, M5 straps at 4.32 um and M6 straps at 10.8 um in
+                the bands and channels, M7, M8 and M9 straps at 10.8 um over the
+                whole block
+Tile signals    M2 to M6
+Tile supply     M1 and M2 rails, M5 and M6 straps, supply pins on M6, joined to
+                the top's M7 straps
+Supply pins     the top's M9 straps of each rail, 1.6 um wide at a 10.8 um pitch
+==============  ==================================================================
+
+6.2 Feed points and IR drop
+---------------------------
+
+The block is fed from flip-chip bump pads on M9, 16 um wide at a 50 um
+pitch for each rail, with the VDD and VSS pads on a 25 um checkerboard
+centred on the die. The outline holds 126 pads of each rail.
+``power_sources.toml`` lists the feed points as ``["M9", x, y]`` in um from
+the block's origin, on the rail's M9 straps under each pad: 567 for VDD and
+546 for VSS (runs/top_place_6.rst). They are the points of
+``signoff/galago_pea.toml``, ``[power]``.
+
+The specification's 3% static drop per rail is shared as 2.0% in the top's
+mesh and 1.0% in each tile. The sign-off's static analysis takes every feed
+point as an ideal supply and gives the drops below for the sustained
+workload, which draws 146.4 mW at TT (runs/top_signoff_2.rst,
+runs/tile_signoff_3.rst). The package, the bumps and the chip grid above
+the feed points are outside these figures and must hold each rail at its
+nominal voltage at the pads.
+
+====  ===============  =====  =====
+Rail  Top              Tile   Sum
+====  ===============  =====  =====
+VDD   0.77% (5.41 mV)  0.36%  1.13%
+VSS   0.81% (5.69 mV)  0.38%  1.19%
+====  ===============  =====  =====
+
+
+7. Tile Placement Script
+========================
+
+``place_slices.py`` places the multiplier output, bank queue head and bank
+entry registers of each tile in bit-ordered slices before the rest of the
+tile is placed. ``flow/galago_tile/place.tcl`` dumps the core, rows, fixed
+cells and registers of the scan-swapped tile to ``registers.txt`` and runs::
+
+  python3 place_slices.py registers.txt slices.tcl \
+    --multiplier-region 0.00 0.27 0.24 1.00 --bank-region 0.28 0.27 1.00 1.00
+
+The regions are fractions of the core, the multipliers in the west strip
+and the banks to the north-east, above the south band. ``slices.tcl`` holds
+one ``place_inst`` with ``-status FIRM`` for each of 4,688 registers, and
+sources before global placement. These registers are FIXED in the final
+DEF, and ``flow/scripts/check_sites.py`` holds each of them and the 1,865
+taps to its placed site and orientation (runs/tile_route_1.rst). A tile
+rebuilt from the hand-off must source ``slices.tcl`` unchanged, or run the
+script on a new dump with the same regions.

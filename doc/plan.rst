@@ -581,12 +581,74 @@ tree. ``rst_n`` is an asynchronous input with a bounded delay. The limits on
 clock insertion delay and skew are given with the clock tree in section
 10.1.
 
-The minimum input delay of 0 ps is also taken against the mean register
-arrival, and that path gets no common-path credit under the 5% derate on
-both clock paths. Every lane and weight input bit therefore needs hold
-delay. With hold repaired at FF as well as SS, the routed top holds 17,176
-BUFx2 cells, most of them on these inputs (runs/top_route_3.rst). A minimum
-input delay that allows for the derate would remove most of them.
+The minimum input delay of 0 ps counts from the early clock arrival at the
+reference register, the top register nearest the mean, while hold is
+checked against the capture register's late arrival. The 5% derate acts on
+both clock paths with no common-path credit between them, so every input
+bit needs hold delay. The requirement of one bit of each interface is given
+below, in ps, from ``scripts/port_hold_budget.tcl`` on the layout of
+runs/top_route_4.rst with the sign-off extraction. The reference offset is
+the mean less the reference register's early arrival, the capture derate
+is the capture register's late less its mean arrival, and the distance is
+that mean less the mean of all top registers.
+
+=================  ======  =========  =======  ========  ====  ===========  ===========
+Bit                Corner  Reference  Capture  Distance  Hold  Uncertainty  Requirement
+                           offset     derate
+=================  ======  =========  =======  ========  ====  ===========  ===========
+``act_data[0]``    SS      36.7       36.0     19.6      -9.8  8.0          90.4
+``act_data[0]``    FF      19.3       19.8     3.1       3.9   8.0          54.2
+``wgt_data[0]``    SS      36.7       36.0     1.5       -9.0  8.0          73.2
+``wgt_data[0]``    FF      19.3       19.9     -5.8      4.5   8.0          46.0
+``drain_ready``    SS      36.7       33.9     -7.3      3.9   8.0          75.1
+``drain_ready``    FF      19.3       20.3     12.7      5.6   8.0          65.9
+``hwdata[0]``      SS      6.9        6.9      0.0       6.3   8.0          28.1
+``hwdata[0]``      FF      3.6        3.5      -0.4      5.7   8.0          20.5
+=================  ======  =========  =======  ========  ====  ===========  ===========
+
+The derate on the two clock paths makes up 60 to 80% of the requirement on
+``clk``, and the distance of the lane data registers, which sit behind their
+lane's clock gate, adds 20 ps at SS. The hold of the interfaces is met as
+follows, with these reasons.
+
+* Hold repair may take the kit's hold buffers (HB1xp67 to HB4xp67), which
+  stay barred from every other repair. An HB4xp67 gives 52 ps at SS and
+  30 ps at FF against 21 ps and 12 ps for a BUFx2, at 1.4 times its area,
+  so a lane bit needs two cells instead of six to nine.
+* Hold is not repaired after the clock tree. The tree stage estimates the
+  clock wires, and on the routes most of the 7,481 buffers that it had
+  inserted stood on paths with 30 to 90 ps to spare.
+* Repair adds no delay to ends that already meet their margin (5 ps on the
+  global routes, 10 ps on the extracted wires).
+* A timing ECO on the routed database repairs hold at FF on parasitics
+  extracted as sign-off extracts them, with 12 ps in hand for the port
+  reference register, which the router's timer chooses differently.
+
+Moving the lane data registers onto a branch at the mean arrival would take
+about one more cell from each of the 448 lane bits. It is not done, because
+the registers share their lane's clock gate with the lane's other port
+registers.
+
+The hold cells of the top, counted by ``scripts/hold_cells.py`` on the
+routed netlists, are given below.
+
+======================  ====================  ====================
+Paths                   runs/top_route_3.rst  runs/top_route_4.rst
+======================  ====================  ====================
+Scan shift              10,091                4,065
+Internal                4,360                 1,240
+Lanes                   3,128                 917
+Weights                 430                   128
+AHB                     56                    74
+Drain                   20                    6
+Scan ports              22                    8
+Tile outputs            21                    0
+Total                   18,128                6,438
+Top cells, routed       46,733                34,970
+======================  ====================  ====================
+
+The scan shift paths hold the most. The chains are stitched by location,
+so neighbouring flops often sit on different clock gate branches.
 
 
 9. Floorplan
@@ -842,8 +904,8 @@ Cells, planned       27,000                               20,000 own
 Cells, synthesized   49,947 (synth-2)                     15,062 at 7 tiles (synth-n7),
                                                           16,141 after the drain merge
                                                           change (synth-n7b)
-Cells, routed        52,196 (runs/tile_route_1.rst)       46,733 with the clock tree and hold
-                                                          buffers (runs/top_route_3.rst)
+Cells, routed        52,196 (runs/tile_route_1.rst)       34,970 with the clock tree and hold
+                                                          cells (runs/top_route_4.rst)
 Cells, limit         54,000                               40,000
 Cell area            7,909.5 um2 synthesized,             2,989.1 um2 synthesized (synth-n7b)
                      9,235 um2 routed
@@ -856,5 +918,6 @@ Synthesis figures are from runs/synthesis.rst and runs/runs.csv. The SLVT
 limit is 32% of cells at either level. The cell limits bound the
 synthesized cells without buffers and ties, which the sign-off command
 counts as 48,095 in the tile and 16,145 in the top. With the routed top,
-the block holds 7 x 52,196 + 46,733 = 412,105 cells, 20% over the planned
-344,000, mostly hold buffers on the top's inputs (section 8).
+the block holds 7 x 52,196 + 34,970 = 400,342 cells, 16% over the planned
+344,000. The tiles' own growth from synthesis makes most of the excess, and
+6,438 of the top's cells are hold cells (section 8).

@@ -23,6 +23,7 @@ proc stop {message} {
 set corner   [string tolower [setting HOLD_CORNER ss]]
 set top_dir  [setting HOLD_TOP_DIR build/galago_pea]
 set tile_dir [setting HOLD_TILE_VIEWS build/galago_tile/views]
+set spef     [setting HOLD_SPEF [file join $top_dir 7_final_rcx.spef]]
 set sdc_file [file join constraints galago_pea_func.sdc]
 set work_dir [setting HOLD_WORK_DIR [file join build port_hold]]
 file mkdir $work_dir
@@ -47,7 +48,7 @@ if {[catch {
   read_liberty [file join $tile_dir galago_tile_$corner.lib]
   read_verilog [file join $top_dir final.v]
   link_design galago_pea
-  read_spef [file join $top_dir final.spef]
+  read_spef $spef
   set ::clock_tree_built 1
   read_sdc $sdc_file
   set_propagated_clock [all_clocks]
