@@ -474,7 +474,9 @@ lowers the request, clears PENDING, sets START_DROPPED if PENDING was set and
 releases waiting settings writes. STATUS.COMPUTE_RESET reads 1 while the
 synchronized flag is 1, and a START written then is dropped with
 START_DROPPED. A compute reset therefore cannot leave the start handshake or
-an AHB-Lite transfer waiting.
+an AHB-Lite transfer waiting. The edges at which the flag is set and cleared,
+and the bounds that a STATUS read sees, are given in doc/interface.rst,
+section 8.1.
 
 6.5 Reset of one domain
 -----------------------
