@@ -40,3 +40,7 @@ top_route_3,galago_pea,route,2026-12-21,46733,6969.0,9.3,0.0,5.0,0,0,gate taps b
 top_signoff_2,galago_pea,signoff,2026-12-21,46733,6655.9,23.2,0.0,4.0,0,0,SIGNOFF PASS with the tile's report; IR 0.77 and 0.81 percent; 146.4 mW on the sustained workload
 ci_1,both,ci,2026-12-21,,,,,,,,clean clone with empty HOME; 21 steps passed in 29.9 minutes; final DEFs identical to the signed-off ones
 make_signoff_1,both,signoff,2026-12-21,,,,,,,,make -k signoff in the clean clone; SIGNOFF PASS at both levels; flat timing at SS -3.3 ps
+top_route_4,galago_pea,route,2026-12-21,34970,5697.2,19.4,0.0,8.1,0,0,kit hold buffers in hold repair; no padding; no hold repair on the tree's estimate; ECO at FF on the sign-off extraction; 6438 hold cells against 18128
+bench_3,galago_pea,bench,2026-12-21,,,,,,,,lane ready rule and COMPUTE_RESET bounds checked; top draw 29 of 30 and 18 of 20
+flat_timing_1,galago_pea,flat,2026-12-21,,,22.4,0.0,8.3,,,reference from the top's own registers and sign-off parasitics; SS setup +22.4 ps; FF hold +8.3 ps
+handoff_1,both,handoff,2026-12-21,,,,,,,,manifest with checksums; integrator views differ from sign-off by more than 2 ps
