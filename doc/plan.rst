@@ -731,8 +731,8 @@ runs/top_route_3.rst.
 Level        Die (um)              Ratio     Utilization
 ===========  ====================  ========  ===========================================
 Tile         97.2 x 145.8          1:1.50    68% of 13,652 um2 of rows (9,235 um2 of cells)
-Block        453.6 x 345.6         1.31:1    18.9% of 36,892 um2 of rows outside the tiles
-                                             (6,969 um2 of cells), seven tiles of 14,172 um2
+Block        453.6 x 345.6         1.31:1    15.4% of 36,892 um2 of rows outside the tiles
+                                             (5,697 um2 of cells), seven tiles of 14,172 um2
 ===========  ====================  ========  ===========================================
 
 
@@ -757,7 +757,7 @@ buffer) with delay buffers, judged on global routes.
 
 The clock figures below come from the final layouts, the tile's from
 runs/tile_route_1.rst and the block's from flat timing at SS with all
-seven tiles' netlists and parasitics (runs/top_route_3.rst).
+seven tiles' netlists and sign-off parasitics (runs/make_signoff_2.rst).
 
 =========================================  =================  =========  =========
 Item                                       Measured           Plan       Limit
@@ -765,14 +765,14 @@ Item                                       Measured           Plan       Limit
 Pin to tile clock pins, late, SS           351.1 to 391.0 ps  380 ps
 Tile pin to flop, final tile, mean, max    143.0, 151.8 ps    220 ps
 Top registers, late arrival, SS            520.4 to 573.7 ps
-Insertion delay, any flop, SS              598.2 ps (tile 0)  600 ps     650 ps
-Skew within a tile, SS                     21.1 ps            50 ps      60 ps
-Skew across the block, SS                  77.8 ps            100 ps     120 ps
+Insertion delay, any flop, SS              608.3 ps (tile 6)  600 ps     650 ps
+Skew within a tile, SS                     20.9 ps            50 ps      60 ps
+Skew across the block, SS                  80.8 ps            100 ps     120 ps
 =========================================  =================  =========  =========
 
 The sink groups were balanced to between 531.4 and 562.6 ps with 280 delay
-buffers. The far north-east tile (tile 6) is not the latest: tile 0,
-whose spine is the west band, takes 598.2 ps, and tile 6 591.7 ps.
+buffers. On the sign-off extraction the far north-east tile (tile 6) is
+the latest, at 608.3 ps, 8 ps over the plan and 42 ps under the limit.
 
 10.2 Power grid
 ---------------
@@ -826,10 +826,10 @@ The tile halo and the core margin at the east and north edges take the
 rest of the 453.6 x 345.6 um outline. Both sides are whole multiples of the 10.8 um mesh pitch, and the ratio is
 1.31:1, near the specification's 1.3:1. The channels are the largest gaps
 under the specification's 12 um maximum that keep every tile origin on the
-common grid of the routing tracks. The routed top's cells take 6,969 um2
-of 36,892 um2 of rows (18.9%), so the area margin is far above 5%. The
+common grid of the routing tracks. The routed top's cells take 5,697 um2
+of 36,892 um2 of rows (15.4%), so the area margin is far above 5%. The
 routed top has no router DRC violation, and the sign-off deck none either
-(runs/top_route_3.rst, runs/top_signoff_2.rst).
+(runs/top_route_4.rst, runs/make_signoff_2.rst).
 
 11.3 Clock budget
 -----------------
@@ -852,7 +852,7 @@ tile takes 1.0% from its M6 pins to its cells. Together they use the whole
 3% per rail, so neither share can grow without shrinking the other. The
 sign-off command's static analysis gives 0.36% (VDD) and 0.38% (VSS) in
 the tile, fed at its M6 pins, and 0.77% and 0.81% at the top, fed at the
-bump pads' points on M9 (runs/tile_signoff_3.rst, runs/top_signoff_2.rst),
+bump pads' points on M9 (runs/make_signoff_2.rst),
 so the worst rail drops 1.19% in all.
 
 11.5 Throughput
@@ -913,7 +913,7 @@ Cell area            7,909.5 um2 synthesized,             2,989.1 um2 synthesize
                      9,235 um2 routed
 IR drop share        1.0%                                 2.0%
 Routing layers       M1 to M6                             M1 to M7
-SLVT share           7.2% routed                          5.4% routed (runs/top_route_3.rst)
+SLVT share           7.2% routed                          7.4% routed (runs/make_signoff_2.rst)
 ===================  ===================================  ====================================
 
 Synthesis figures are from runs/synthesis.rst and runs/runs.csv. The SLVT
