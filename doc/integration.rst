@@ -19,10 +19,10 @@ and takes the drain. The AHB-Lite slave is on the west edge, next to the
 clock corner. Ports, formats and registers are specified in
 doc/interface.rst.
 
-Both levels passed a whole sign-off run (runs/tile_signoff_3.rst, run 3b,
-and runs/top_signoff_2.rst). The block is not yet signed off, because the
-project's flat timing across the hierarchy misses setup at SS by 3.3 ps on
-``drain_ready`` (runs/top_route_3.rst), which ``signoff/pending`` lists.
+Release 1.0 passed a whole sign-off run at both levels, then the release
+run at both levels, from a clean checkout (runs/make_signoff_2.rst and
+runs/release_1.rst). The project's flat timing across the hierarchy passes
+at SS and FF.
 
 
 2. Views
@@ -132,19 +132,21 @@ The port budgets count from the mean clock arrival at the top's own port
 registers, as ``at_mean_arrival`` takes it in the top's sign-off session,
 not from the clock pin. The budgets hold when the buffer partition's
 registers that face these ports are clocked at that arrival, which is given
-below (runs/top_signoff_2.rst).
+below (runs/make_signoff_2.rst).
 
 =========  ==========  ==========  ==========
 Clock      SS          TT          FF
 =========  ==========  ==========  ==========
-``clk``    519.4 ps    387.2 ps    311.5 ps
-``hclk``   80.4 ps     58.3 ps     45.6 ps
+``clk``    517.4 ps    385.6 ps    310.2 ps
+``hclk``   80.9 ps     58.6 ps     45.9 ps
 =========  ==========  ==========  ==========
 
 The sign-off sets each budget on the port register nearest that mean and
 times it from the register's derated arrival. At SS setup starts from its
-late arrival, 555.4 ps (36.0 ps after the mean), and at FF hold starts from
-its early arrival, 290.0 ps (21.5 ps before it) (runs/handoff_1.rst).
+late arrival, about 36 ps after the mean, and at FF hold starts from its
+early arrival, about 19 ps before it (doc/plan.rst, section 8). A driving
+partition whose own clock path carries the same 5% derate sees the
+budgets as the block's sign-off does.
 
 4.2 Budgets
 -----------
@@ -158,18 +160,19 @@ and the 5% OCV derate applies on both clock paths.
 ===================================  ========  ==============  =============================
 Ports                                Clock     Max delay (ps)  Setup slack at SS, in and out
 ===================================  ========  ==============  =============================
-``act_*`` in and out                 ``clk``   320             66.3 and 155.1 ps
-``wgt_*`` in and out                 ``clk``   320             210.3 and 276.2 ps
-``drain_ready`` and ``drain_*`` out  ``clk``   360             23.2 and 184.0 ps
-AHB-Lite, ``hresetn``, ``irq``       ``hclk``  1100            1052.3 and 875.6 ps
-``scan_*`` of chains 0 to 15         ``clk``   334             146.5 and 51.2 ps
+``act_*`` in and out                 ``clk``   320             130.2 and 160.5 ps
+``wgt_*`` in and out                 ``clk``   320             253.6 and 270.0 ps
+``drain_ready`` and ``drain_*`` out  ``clk``   360             56.6 and 224.3 ps
+AHB-Lite, ``hresetn``, ``irq``       ``hclk``  1100            1048.6 and 880.1 ps
+``scan_*`` of chains 0 to 15         ``clk``   334             167.9 and 51.4 ps
 ``scan_*`` of chain 16               ``hclk``  1000
 ``scan_en``                          both      334 and 1000
 ===================================  ========  ==============  =============================
 
 The slack column gives the worst port slack of each group in a session
-set up as the top's sign-off, which agrees with runs/top_signoff_2.rst
-within 0.5 ps wherever that run lists the path (runs/handoff_1.rst).
+set up as the top's sign-off on the released layout (runs/release_1.rst).
+On the earlier layout that session agreed with the sign-off within 0.5 ps
+wherever the sign-off listed the path (runs/handoff_1.rst).
 ``rst_n`` has no budget and is covered in section 5.
 
 4.3 Hold at the boundary
@@ -182,16 +185,16 @@ repair of the driving partition. The hold slack of an input group at FF is
 how much earlier than the reference its driving registers may be clocked.
 The hold slack of an output group is the hold time that the receiving
 registers may need beyond their own clock reference. Both are given below
-(runs/handoff_1.rst).
+(runs/release_1.rst).
 
 ===================  ===================  ===================
 Ports                Inputs, hold at FF   Outputs, hold at FF
 ===================  ===================  ===================
-``act_*``            13.2 ps              64.4 ps
-``wgt_*``            12.6 ps              95.2 ps
-``drain_*``          24.7 ps              58.5 ps
-AHB-Lite             10.1 ps              52.8 ps
-``scan_*``           5.0 ps               56.8 ps
+``act_*``            8.5 ps               64.3 ps
+``wgt_*``            8.3 ps               96.5 ps
+``drain_*``          15.9 ps              52.0 ps
+AHB-Lite             12.3 ps              52.8 ps
+``scan_*``           8.1 ps               56.4 ps
 ===================  ===================  ===================
 
 4.4 Timing from the views
@@ -203,13 +206,15 @@ inputs read about 390 ps of negative setup slack (runs/handoff_1.rst).
 
 Timed from ``galago_pea_{ss,ff}.lib`` against the clock reference of 4.1,
 the ports do not read what the sign-off read, and every group differs by
-more than the 2 ps tolerance (runs/handoff_1.rst). Inputs read 15 to 32 ps
-more hold slack at FF, and outputs 9 to 31 ps more setup slack at SS. The
-views carry none of the OCV derate on their clock-to-output arcs, and they
-were written from the flow's parasitics, not from the sign-off's
-extraction. Until the views are written again, the slack of 4.2 and 4.3 is
-the margin at the boundary. ``make integrator-timing`` repeats the
-comparison.
+more than the 2 ps tolerance (runs/release_1.rst). Inputs read 24 to 27 ps
+more slack in both setup at SS and hold at FF, which is the derate on the
+reference register's clock path that the sign-off counts and a wrapper
+with an ideal driving clock leaves out. Outputs read 13 to 38 ps more
+setup slack at SS and 4 to 9 ps less hold slack at FF, because the views
+carry no OCV derate on their clock-to-output arcs. The views are written
+from the same extraction as the sign-off's (``7_final_rcx.spef``). The
+slack of 4.2 and 4.3 is the margin at the boundary, and
+``make integrator-timing`` repeats the comparison.
 
 
 5. Resets
@@ -278,8 +283,7 @@ the block's origin, on the rail's M9 straps under each pad: 567 for VDD and
 The specification's 3% static drop per rail is shared as 2.0% in the top's
 mesh and 1.0% in each tile. The sign-off's static analysis takes every feed
 point as an ideal supply and gives the drops below for the sustained
-workload, which draws 146.4 mW at TT (runs/top_signoff_2.rst,
-runs/tile_signoff_3.rst). The package, the bumps and the chip grid above
+workload, which draws 145.2 mW at TT (runs/make_signoff_2.rst). The package, the bumps and the chip grid above
 the feed points are outside these figures and must hold each rail at its
 nominal voltage at the pads.
 

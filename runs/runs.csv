@@ -44,3 +44,5 @@ top_route_4,galago_pea,route,2026-12-21,34970,5697.2,19.4,0.0,8.1,0,0,kit hold b
 bench_3,galago_pea,bench,2026-12-21,,,,,,,,lane ready rule and COMPUTE_RESET bounds checked; top draw 29 of 30 and 18 of 20
 flat_timing_1,galago_pea,flat,2026-12-21,,,22.4,0.0,8.3,,,reference from the top's own registers and sign-off parasitics; SS setup +22.4 ps; FF hold +8.3 ps
 handoff_1,both,handoff,2026-12-21,,,,,,,,manifest with checksums; integrator views differ from sign-off by more than 2 ps
+make_signoff_2,both,signoff,2026-12-21,,,,,,,,make -k signoff from a clean checkout beside the lock; SIGNOFF PASS at both levels; flat timing passes at SS and FF; every own check passes
+release_1,both,release,2026-12-21,400342,,19.4,0.0,8.1,0,0,signoff run --release SIGNOFF PASS at both levels on b7a46b4; CI 21 of 21 in 22 minutes; integrator view comparison misses at 2 ps

@@ -16,36 +16,40 @@ specified in doc/interface.rst.
 
 ## Targets and results
 
-The table below gives each target of the specification against the
-measured figure and the run that made it. Slack and IR drop are the
-sign-off command's own figures on its own extraction, with 5% OCV.
+Release 1.0 is commit `b7a46b4`, tagged `v1.0`. Its record is
+runs/release_1.rst: `make signoff` from a clean checkout beside the locked
+limits, then `signoff run --release` at each level. The table below gives
+each target of the specification against the measured figure of that
+run. Slack and IR drop are the sign-off command's own figures on its own
+extraction, with 5% OCV.
 
-| Target | Limit | Tile | Block | Run |
-|---|---|---|---|---|
-| Compute clock, setup at SS (0.63 V, 100 C) | 833 ps, slack >= 0 | +39.4 ps | +23.2 ps | runs/tile_signoff_3.rst, runs/top_signoff_2.rst |
-| Hold at FF | slack >= 0 | +8.8 ps | +4.0 ps | same |
-| Fabric clock, shift mode | 2.5 ns, 5 ns | met | met | same |
-| Flat timing across the hierarchy | slack >= 0 | n/a | setup -3.3 ps at SS (listed), hold +5.0 ps at FF | runs/top_route_3.rst |
-| Insertion delay to any flop, SS | <= 650 ps | 151.8 ps (own tree) | 598.2 ps (tile 0) | runs/top_route_3.rst |
-| Skew within a tile / across the block, SS | <= 60 / 120 ps | 21.1 ps | 77.8 ps | runs/top_route_3.rst |
-| Sustained workload utilization | >= 75% of 112 MAC/cycle | n/a | 84.23% | runs/bench_2.rst |
-| Operand acceptance to bank update | <= 9 cycles | n/a | 6 cycles | runs/bench_1.rst |
-| Tile utilization | 68% | 68% (routed) | n/a | runs/tile_route_1.rst |
-| Outline | about 1.3:1 | 97.2 x 145.8 um | 453.6 x 345.6 um (1.31:1) | runs/top_route_3.rst |
-| Channels between tiles | <= 12 um | n/a | 11.664 um (x), 11.832 um (y) | runs/top_route_3.rst |
-| Static IR drop per rail, VDD / VSS | <= 3% (1% tile, 2% top) | 0.36% / 0.38% | 0.77% / 0.81% | runs/tile_signoff_3.rst, runs/top_signoff_2.rst |
-| SLVT share of cells | <= 32% | 7.2% | 5.4% (top's own cells) | runs/top_route_3.rst |
-| Line / branch coverage | >= 90% | 99.37% / 99.22% | 99.45% / 99.14% | runs/tile_signoff_3.rst, runs/top_signoff_2.rst |
-| Cells | about 344,000 | 52,196 | 46,733 of the top, 412,105 in all | runs/top_route_3.rst |
+| Target | Limit | Tile | Block |
+|---|---|---|---|
+| Compute clock, setup at SS (0.63 V, 100 C) | 833 ps, slack >= 0 | +39.4 ps | +19.4 ps |
+| Hold at FF | slack >= 0 | +8.8 ps | +8.1 ps |
+| Fabric clock and shift mode | 2.5 ns, 5 ns | met | met |
+| Flat timing across the hierarchy, SS setup / FF hold | slack >= 0 | n/a | +22.4 ps / +8.3 ps |
+| Insertion delay to any flop, SS | <= 650 ps | 186.0 ps mean (own tree) | 608.3 ps (tile 6, flat) |
+| Skew within a tile / across the block, SS | <= 60 / 120 ps | 18.2 ps (own tree) | 20.9 ps in each tile, 80.8 ps across (flat) |
+| Sustained workload utilization | >= 75% of 112 MAC/cycle | n/a | 84.23% |
+| Operand acceptance to bank update | <= 9 cycles | n/a | 6 cycles |
+| Tile utilization | 68% | 67.6% (routed) | n/a |
+| Outline (locked goals) | tile <= 14,172 um2, block <= 156,765 um2 at 1.25 to 1.35 | 97.2 x 145.8 um (14,171.8 um2) | 453.6 x 345.6 um (156,764.2 um2, 1.3125) |
+| Static IR drop, worst rail | <= 3% (1% tile, 2% top) | 0.38% | 0.81% (top mesh) |
+| SLVT share of cells | <= 32% | 7.2% | 7.4% (top's own cells) |
+| Line / branch coverage | >= 90% | 99.37% / 99.22% | 99.45% / 99.14% |
+| Mutants caught, all / control | >= 85% / 70% | 96.7% / 100% | 96.7% / 90% |
+| Power on the sustained workload, TT | reported | 19.24 mW | 145.19 mW (block) |
+| Cells | about 344,000 | 52,196 | 34,970 of the top, 400,342 in all |
 
-Both levels pass a whole run of the sign-off command: the tile in
-runs/tile_signoff_3.rst (run 3b) and the top, with the tile's report, in
-runs/top_signoff_2.rst. The block is not yet signed off, because one of the
-project's own checks misses: flat timing at SS reads -3.3 ps of setup from
-`drain_ready` to a skid-buffer counter, where the flat session takes the
-mean clock arrival over the tiles' flops too and the top's sign-off reads
-+23.2 ps on the same layout. That miss is listed in `signoff/pending`
-with its figure.
+1.0 is signed off. Both levels pass a whole run of the sign-off command and
+its release run, and every project check of `make signoff` passes: flat
+timing at SS and FF, the scan shift checks, equivalence of both final
+netlists, the four-state reset check and the Vt mix
+(runs/make_signoff_2.rst, runs/release_1.rst). `signoff/pending` is empty.
+One check of the hand-off misses and stays listed: read into a fresh
+session, the top's Liberty views give port slack 4 to 38 ps away from the
+sign-off's (runs/release_1.rst, section 4).
 
 The following weaknesses are known and recorded in runs/.
 
@@ -53,14 +57,22 @@ The following weaknesses are known and recorded in runs/.
   322 of 1,610 in the top). A rule broken at one spot of every tile was
   first seen at the top (runs/top_signoff_1.rst). The full deck has not
   been run on either level.
-- Three mutants of the top's draw survive the bench (runs/bench_2.rst).
-- Hold repair on the top's inputs adds about 17,000 buffers, because the
-  minimum input delay of 0 ps against the mean clock arrival gets no
-  common-path credit. The block holds 412,105 cells, 20% over the planned
-  344,000 (doc/plan.rst, section 11.6).
-- `make -k signoff` in a clean clone gives SIGNOFF PASS at both levels and
-  passes every own check but flat timing at SS (runs/make_signoff_1.rst).
-  There the lock item is N/A, because the clone has no lock folder.
+- The top's Liberty views, read into a fresh session with the integration
+  budgets, do not reproduce the sign-off's port slack within 2 ps
+  (runs/handoff_1.rst, runs/release_1.rst). doc/integration.rst gives the
+  sign-off's port slack as the margin at the boundary.
+- The routed top holds 6,438 hold cells, 4,065 of them on scan shift paths
+  between flops of different clock gate branches. The block holds 400,342
+  cells, 16% over the planned 344,000, mostly from the tiles' growth after
+  synthesis (doc/plan.rst, section 8 and 11.6).
+- The router's own extraction reads FF clock arrivals up to 16 ps earlier
+  than the sign-off's, so the top's hold is closed by an ECO on an OpenROAD
+  extraction (runs/top_route_4.rst). The tile's views are still written
+  from the router's extraction.
+- Three mutants of the top's draw survive and are shown equivalent at the
+  ports (runs/bench_2.rst, runs/bench_3.rst). The bench case that catches
+  a pair write at four queued entries reaches that state in tiles 0 and 1
+  only.
 
 ## Required tools
 
@@ -71,8 +83,10 @@ locked limits of each level (`*.limits.toml`), the project's own settings
 (`signoff/pending`). Synthesis, place and route, simulation and
 equivalence run on the tools described in tools/README.rst, which gives
 their versions and the step that each one runs. Everything else uses the
-open tools on the machine: OpenROAD's `sta` for flat timing and the layout
-pictures, and KLayout's Python module (`$PYTHON_EXE`) for the GDS merge.
+open tools on the machine: OpenROAD's `sta` for flat timing, OpenROAD for
+the layout pictures and for the routed top's extraction, which the ECO
+stage, the views and the hand-off read, and KLayout's Python module
+(`$PYTHON_EXE`) for the GDS merge.
 
 ## Build and test
 
@@ -98,8 +112,11 @@ The other main targets are listed below.
 | `make tile_final tile_gds tile_views` | routed tile, its GDS, LEF and one Liberty view per corner |
 | `make top_final top_gds` | routed block and its GDS, merged with the tile's |
 | `make top_views` | the top's LEF and one Liberty view per corner |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, DEF and SDC of both levels in `build/handoff/` |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF per corner, DEF and SDC of both levels in `build/handoff/`, with a manifest of checksums and sign-off verdicts |
+| `make integrator-timing` | the top's LEF and Liberty in a fresh session with the integration budgets, against the sign-off's port slack |
+| `make power-sources` | rewrites the feed points of `signoff/galago_pea.toml` from the grid stage's list; the build stops while they differ |
 | `make -k signoff` | both levels rebuilt to GDS, the sign-off command on each, and the project's own checks, each run past any failure |
+| `make top_eco` | the top's timing ECO at FF on the routes as the sign-off extracts them |
 | `make flat-timing` | flat timing of the block with all tiles' netlists and parasitics, at SS and FF |
 | `make tile_scan_check top_scan_check` | shift through every chain of the routed netlists |
 | `make eqcheck-tile eqcheck-top` | equivalence of the final netlists to the RTL |
@@ -115,7 +132,7 @@ are fixed from then on (doc/plan.rst, section 9.3).
 | Level | Die | Utilization |
 |---|---|---|
 | Tile | 97.2 x 145.8 um | 68% of 13,652 um2 of rows |
-| Block | 453.6 x 345.6 um (1.31:1) | 18.9% of the 36,892 um2 of rows outside the tiles |
+| Block | 453.6 x 345.6 um (1.31:1) | 15.4% of the 36,892 um2 of rows outside the tiles (runs/make_signoff_2.rst) |
 
 ## Repository
 
