@@ -32,7 +32,7 @@ The verdicts are listed below.
 Run                    Verdict                                                       Time
 =====================  ============================================================  ========
 Tile, release          ``SIGNOFF PASS galago_tile: 28 passed``                       22 min
-Top, release           ``SIGNOFF PASS galago_pea: 30 passed``                                                                       46 min  
+Top, release           ``SIGNOFF PASS galago_pea: 30 passed``                        46 min
 =====================  ============================================================  ========
 
 In both runs lock, goals and record passed: the project's copies equal the
