@@ -758,6 +758,11 @@ buffer) with delay buffers, judged on global routes.
 The clock figures below come from the final layouts, the tile's from
 runs/tile_route_1.rst and the block's from flat timing at SS with all
 seven tiles' netlists and sign-off parasitics (runs/make_signoff_2.rst).
+The flat session counts the port budgets from the mean clock arrival of
+the top's own registers, which the top's sign-off session takes and
+doc/integration.rst gives the integrator. Taken over every flop of the
+block, the mean would lie 48 ps later at SS and move every port budget
+with it (runs/flat_timing_1.rst).
 
 =========================================  =================  =========  =========
 Item                                       Measured           Plan       Limit
