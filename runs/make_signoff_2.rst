@@ -31,7 +31,7 @@ Tile sign-off, whole             ``SIGNOFF PASS galago_tile: 27 passed`` (lock p
 Top sign-off, whole              ``SIGNOFF PASS galago_pea: 29 passed`` (lock, levels, goals)
 Feed points                      PASS, 567 VDD and 546 VSS points as the grid stage wrote them
 Scan shift, tile and top         ``SCAN PASS``, and 3 top chains shift 128 bits
-Equivalence, tile and top        ``EQCHECK PASS``, equivalent in 10 s and 4 s
+Equivalence, tile and top        PASS, both final netlists proved equal in 10 s and 4 s
 Flat timing, SS                  ``FLAT TIMING PASS``, setup +22.4 ps, hold +18.1 ps
 Flat timing, FF                  ``FLAT TIMING PASS``, setup +208.5 ps, hold +8.3 ps
 Vt mix                           PASS, 7.2% SLVT in the tile, 7.4% in the top
