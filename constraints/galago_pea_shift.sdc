@@ -16,6 +16,12 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
+# The tiles' views carry the tile's own derates in every arc, so the tile
+# instances are not derated again.
+set hardened_tiles [get_cells -filter "ref_name == galago_tile" *]
+set_timing_derate -early 1.0 -cell_delay $hardened_tiles
+set_timing_derate -late  1.0 -cell_delay $hardened_tiles
+
 # Mode
 # Scan shift is on, and every clock gate is held open by its test enable.
 set_case_analysis 1 [get_ports scan_en]

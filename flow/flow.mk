@@ -77,13 +77,30 @@ $(TILE_ABSTRACT)/galago_tile_%.lib: $(TILE_DIR)/4_place.odb $(TILE_FLOW)/abstrac
 
 $(TILE_ABSTRACT)/galago_tile.lef: $(TILE_ABSTRACT)/galago_tile_ss.lib
 
-$(TILE_VIEWS)/galago_tile_%.lib: $(TILE_DIR)/7_final.odb $(TILE_FLOW)/abstract.tcl $(TILE_SETTINGS)
-	@mkdir -p $(TILE_VIEWS)
-	ABSTRACT_CORNER=$* ABSTRACT_STAGE=7_final ABSTRACT_DIR=$(TILE_VIEWS) $(TILE_ENV) \
-	  $(PNR_RUN) $(TILE_FLOW)/abstract.tcl > $(TILE_VIEWS)/$*.log 2>&1 \
+# Extraction of the final routes by the open OpenROAD, with the kit's rules
+# and via resistances, as for the top
+$(TILE_DIR)/7_final_rcx.spef: $(TILE_DIR)/7_final.odb $(TILE_FLOW)/extract.tcl $(TILE_SETTINGS)
+	$(TILE_ENV) $(OPENROAD) -no_init -no_splash -threads 4 -exit $(TILE_FLOW)/extract.tcl \
+	  > $(TILE_DIR)/7_final_rcx.log 2>&1 || { tail -20 $(TILE_DIR)/7_final_rcx.log; rm -f $@; exit 1; }
+
+# The timing model comes out with nominal clock-to-output arcs. The final
+# views carry the SDC's derates on them too.
+VIEW_DERATE := scripts/view_derate.py
+
+$(TILE_VIEWS)/nominal/galago_tile_%.lib: $(TILE_DIR)/7_final.odb $(TILE_DIR)/7_final_rcx.spef \
+                                         $(TILE_FLOW)/abstract.tcl $(TILE_SETTINGS)
+	@mkdir -p $(@D)
+	ABSTRACT_CORNER=$* ABSTRACT_STAGE=7_final ABSTRACT_DIR=$(TILE_VIEWS) ABSTRACT_LIBRARY_DIR=$(@D) \
+	  $(TILE_ENV) $(PNR_RUN) $(TILE_FLOW)/abstract.tcl > $(TILE_VIEWS)/$*.log 2>&1 \
 	  || { tail -20 $(TILE_VIEWS)/$*.log; rm -f $@; exit 1; }
 
-$(TILE_VIEWS)/galago_tile.lef: $(TILE_VIEWS)/galago_tile_ss.lib
+$(TILE_VIEWS)/galago_tile_%.lib: $(TILE_VIEWS)/nominal/galago_tile_%.lib $(VIEW_DERATE) $(TILE_SDC)
+	$(PYTHON) $(VIEW_DERATE) --sdc $(TILE_SDC) --out $@ $< > $(TILE_VIEWS)/$*_derate.log 2>&1 \
+	  || { cat $(TILE_VIEWS)/$*_derate.log; rm -f $@; exit 1; }
+
+$(TILE_VIEWS)/galago_tile.lef: $(TILE_VIEWS)/nominal/galago_tile_ss.lib
+
+.PRECIOUS: $(TILE_VIEWS)/nominal/galago_tile_%.lib
 
 # Layout picture, drawn by the open OpenROAD from the DEF
 $(TILE_DIR)/galago_tile_placed.png: $(TILE_DIR)/4_place.odb flow/common/picture.tcl
@@ -225,13 +242,20 @@ $(TOP_STAGES)/7_final_rcx.spef: $(TOP_STAGES)/7_final.odb $(TOP_FLOW)/extract.tc
 	  $(TOP_FLOW)/extract.tcl > $(TOP_STAGES)/7_final_rcx.log 2>&1 \
 	  || { tail -20 $(TOP_STAGES)/7_final_rcx.log; rm -f $@; exit 1; }
 
-$(TOP_VIEWS)/galago_pea_%.lib: $(TOP_STAGES)/7_final.odb $(TOP_STAGES)/7_final_rcx.spef $(TOP_FLOW)/views.tcl \
-                               $(TOP_SETTINGS)
-	@mkdir -p $(TOP_VIEWS)
-	VIEW_CORNER=$* VIEW_DIR=$(TOP_VIEWS) $(TOP_ENV) $(PNR_RUN) $(TOP_FLOW)/views.tcl \
+$(TOP_VIEWS)/nominal/galago_pea_%.lib: $(TOP_STAGES)/7_final.odb $(TOP_STAGES)/7_final_rcx.spef \
+                                       $(TOP_TILE_VIEWS)/galago_tile_%.lib $(TOP_FLOW)/views.tcl \
+                                       $(TOP_SETTINGS)
+	@mkdir -p $(@D)
+	VIEW_CORNER=$* VIEW_DIR=$(TOP_VIEWS) VIEW_LIBRARY_DIR=$(@D) $(TOP_ENV) $(PNR_RUN) $(TOP_FLOW)/views.tcl \
 	  > $(TOP_VIEWS)/$*.log 2>&1 || { tail -20 $(TOP_VIEWS)/$*.log; rm -f $@; exit 1; }
 
-$(TOP_VIEWS)/galago_pea.lef: $(TOP_VIEWS)/galago_pea_ss.lib
+$(TOP_VIEWS)/galago_pea_%.lib: $(TOP_VIEWS)/nominal/galago_pea_%.lib $(VIEW_DERATE) $(TOP_SDC)
+	$(PYTHON) $(VIEW_DERATE) --sdc $(TOP_SDC) --out $@ $< > $(TOP_VIEWS)/$*_derate.log 2>&1 \
+	  || { cat $(TOP_VIEWS)/$*_derate.log; rm -f $@; exit 1; }
+
+$(TOP_VIEWS)/galago_pea.lef: $(TOP_VIEWS)/nominal/galago_pea_ss.lib
+
+.PRECIOUS: $(TOP_VIEWS)/nominal/galago_pea_%.lib
 
 include flow/handoff.mk
 

@@ -15,20 +15,7 @@ if {$level eq "galago_pea"} {
 }
 read_def $def_file
 
-# Cut resistances as the kit's RC file gives them, in kohm, which the
-# sign-off extraction also applies
-set channel [open [kit_file setRC.tcl]]
-set vias 0
-foreach line [split [read $channel] \n] {
-  if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> layer kohms]} {
-    [[ord::get_db_tech] findLayer $layer] setResistance [expr {$kohms * 1000.0}]
-    incr vias
-  }
-}
-close $channel
-if {$vias == 0} {
-  error "no via resistance in [kit_file setRC.tcl]"
-}
+set_kit_via_resistances
 
 # Each corner names its model in the kit's rules. The ASAP7 rules hold a
 # single model (index 0), so every corner is extracted from it.

@@ -25,6 +25,12 @@ name = "shift"
 sdc  = ["constraints/galago_pea_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Timing
+# ----------------------------------------------------------------------------
+[timing]
+depth_derates = "The tile instances are not derated, because the tile's views already carry the tile's own 5% early and late derates on their clock-to-output and check arcs (scripts/view_derate.py)."
+
+# ----------------------------------------------------------------------------
 # Hardened tile
 # ----------------------------------------------------------------------------
 # Views of the routed tile, and its signed-off run on the same GDS

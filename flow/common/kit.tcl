@@ -5,6 +5,7 @@
 # read_kit_liberty CORNER   Liberty of every Vt at ss, ff or tt
 # read_kit_corners LIST     several corners in one session
 # set_kit_parasitics        layer and wire RC for estimates
+# set_kit_via_resistances   cut resistances for extraction
 # kit_file NAME             path of a file of the kit's platform folder
 
 if {[info exists ::env(ASAP7_DIR)]} {
@@ -76,6 +77,24 @@ proc read_kit_corners {corners} {
 
 proc set_kit_parasitics {} {
   source [kit_file setRC.tcl]
+}
+
+# The extraction rules hold no cut resistance, so the cuts take the kit's RC
+# file values (kohm), as the sign-off extraction does
+proc set_kit_via_resistances {} {
+  set channel [open [kit_file setRC.tcl]]
+  set vias 0
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> layer kohms]} {
+      [[ord::get_db_tech] findLayer $layer] setResistance [expr {$kohms * 1000.0}]
+      incr vias
+    }
+  }
+  close $channel
+  if {$vias == 0} {
+    error "no via resistance in [kit_file setRC.tcl]"
+  }
+  return $vias
 }
 
 # Fractional and very weak drives are kept out of repairs. Scan flops and

@@ -15,19 +15,7 @@ read_kit_lefs
 read_lef $tile_lef
 read_def [file join $stage_dir $source_stage.def]
 
-# Cut resistances as the kit's RC file gives them, in kohm
-set channel [open [kit_file setRC.tcl]]
-set vias 0
-foreach line [split [read $channel] \n] {
-  if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> layer kohms]} {
-    [[ord::get_db_tech] findLayer $layer] setResistance [expr {$kohms * 1000.0}]
-    incr vias
-  }
-}
-close $channel
-if {$vias == 0} {
-  error "no via resistance in [kit_file setRC.tcl]"
-}
+set vias [set_kit_via_resistances]
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file [kit_file rcx_patterns.rules]

@@ -8,7 +8,8 @@ set_thread_count $thread_count
 # slow corner's clock-to-output into every view
 set corner    [setting_from_env VIEW_CORNER ss]
 set views_dir [setting_from_env VIEW_DIR [file join $stage_dir views]]
-file mkdir $views_dir
+set library_dir [setting_from_env VIEW_LIBRARY_DIR $views_dir]
+file mkdir $views_dir $library_dir
 
 # =============================================================================
 # Constraints for the views
@@ -40,7 +41,7 @@ read_sdc $view_sdc
 set_propagated_clock [all_clocks]
 
 write_timing_model -library_name galago_pea_$corner -cell_name $design \
-  [file join $views_dir galago_pea_$corner.lib]
+  [file join $library_dir galago_pea_$corner.lib]
 
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers [file join $views_dir galago_pea.lef]

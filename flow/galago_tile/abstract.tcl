@@ -9,6 +9,7 @@ set_thread_count $thread_count
 set corner [setting_from_env ABSTRACT_CORNER ss]
 set source_stage [setting_from_env ABSTRACT_STAGE 4_place]
 set abstract_dir [setting_from_env ABSTRACT_DIR $abstract_dir]
+set library_dir  [setting_from_env ABSTRACT_LIBRARY_DIR $abstract_dir]
 
 # The views keep the SDC's case analysis on scan_en
 set flow_free_ports {}
@@ -40,19 +41,21 @@ set sdc_file $view_sdc
 # =============================================================================
 # Views
 # =============================================================================
-# A routed stage is timed with its extracted parasitics and its tree
+# A routed stage is timed with its tree and the parasitics that the open
+# OpenROAD extracted from its DEF, as for the top
 set routed [expr {$source_stage eq "7_final"}]
 set ::clock_tree_built $routed
 load_stage $source_stage $corner
 if {$routed} {
-  read_spef [file join $stage_dir final.spef]
+  read_spef [file join $stage_dir 7_final_rcx.spef]
   read_sdc $sdc_file
 } else {
   estimate_parasitics -placement
 }
 
+file mkdir $library_dir
 write_timing_model -library_name galago_tile_$corner -cell_name $design \
-  [file join $abstract_dir galago_tile_$corner.lib]
+  [file join $library_dir galago_tile_$corner.lib]
 
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers [file join $abstract_dir galago_tile.lef]
