@@ -21,8 +21,8 @@ HANDOFF_TILE_FILES := \
   $(foreach corner,$(TILE_CORNERS),galago_tile/galago_tile_$(corner).lib=$(TILE_VIEWS)/galago_tile_$(corner).lib) \
   galago_tile/galago_tile.v=$(TILE_DIR)/final.v \
   galago_tile/galago_tile.def=$(TILE_DIR)/final.def \
-  galago_tile/galago_tile_func.sdc=constraints/galago_tile_func.sdc \
-  galago_tile/galago_tile_shift.sdc=constraints/galago_tile_shift.sdc \
+  galago_tile/galago_tile_func_signoff.sdc=constraints/galago_tile_func.sdc \
+  galago_tile/galago_tile_shift_signoff.sdc=constraints/galago_tile_shift.sdc \
   galago_tile/scan_chains.txt=$(TILE_DIR)/scan_chains.txt \
   galago_tile/place_slices.py=flow/scripts/place_slices.py \
   galago_tile/registers.txt=$(TILE_DIR)/registers.txt \
@@ -34,12 +34,23 @@ HANDOFF_TOP_FILES := \
   $(foreach corner,$(TILE_CORNERS),galago_pea/galago_pea_$(corner).lib=$(TOP_VIEWS)/galago_pea_$(corner).lib) \
   galago_pea/galago_pea.v=$(TOP_STAGES)/final.v \
   galago_pea/galago_pea.def=$(TOP_STAGES)/final.def \
-  galago_pea/galago_pea_func.sdc=constraints/galago_pea_func.sdc \
-  galago_pea/galago_pea_shift.sdc=constraints/galago_pea_shift.sdc \
+  galago_pea/galago_pea_func_signoff.sdc=constraints/galago_pea_func.sdc \
+  galago_pea/galago_pea_shift_signoff.sdc=constraints/galago_pea_shift.sdc \
   galago_pea/scan_chains.txt=$(TOP_STAGES)/scan_chains.txt \
   galago_pea/power_sources.toml=$(TOP_STAGES)/power_sources.toml
 
 HANDOFF_COPIES := $(HANDOFF_TILE_FILES) $(HANDOFF_TOP_FILES)
+
+# The hand-off SDC of each mode stands alone, with each corner's clock
+# reference as numbers, and is made from the project's SDC, which is handed
+# off beside it as the sign-off read it
+HANDOFF_LEVELS    := galago_tile galago_pea
+HANDOFF_MODES     := func shift
+HANDOFF_SDC_DIR   ?= $(HANDOFF)/sdc
+HANDOFF_SDC       := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
+                       $(level)/$(level)_$(mode).sdc=constraints/$(level)_$(mode).sdc))
+HANDOFF_SDC_FILES := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
+                       $(HANDOFF_SDC_DIR)/$(level)_$(mode).sdc))
 
 # Parasitics are extracted again from the final DEF by the open OpenROAD, as
 # sign-off extracts them, one corner a session
@@ -59,14 +70,17 @@ HANDOFF_MANIFEST_RUN = $(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF
   --report galago_tile=$(HANDOFF_TILE_SIGNOFF)/report.json \
   --report galago_pea=$(HANDOFF_TOP_SIGNOFF)/report.json \
   --config signoff/galago_pea.toml --macro galago_tile --rules $(ASAP7_DIR)/rcx_patterns.rules \
-  $(addprefix --derived ,$(HANDOFF_SPEF)) $(HANDOFF_COPIES)
+  $(addprefix --derived ,$(HANDOFF_SPEF) $(HANDOFF_SDC)) $(HANDOFF_COPIES)
 
 .PHONY: handoff handoff-manifest
-handoff: $(HANDOFF_BUILT) scripts/handoff_spef.tcl scripts/handoff_manifest.py
+handoff: $(HANDOFF_BUILT) $(HANDOFF_SDC_FILES) scripts/handoff_spef.tcl scripts/handoff_manifest.py
 	rm -rf $(HANDOFF)/galago_tile $(HANDOFF)/galago_pea $(HANDOFF)/logs
 	mkdir -p $(HANDOFF)/galago_tile $(HANDOFF)/galago_pea $(HANDOFF)/logs
 	@for pair in $(HANDOFF_COPIES); do \
 	  cp -p "$${pair#*=}" "$(HANDOFF)/$${pair%%=*}" || exit 1; \
+	done
+	@for pair in $(HANDOFF_SDC); do \
+	  name=$${pair%%=*}; cp -p "$(HANDOFF_SDC_DIR)/$${name#*/}" "$(HANDOFF)/$$name" || exit 1; \
 	done
 	@for pair in $(HANDOFF_SPEF); do \
 	  name=$${pair%%=*}; level=$${name%%/*}; file=$${name#*/}; corner=$${file%.spef}; corner=$${corner##*_}; \
@@ -84,33 +98,107 @@ handoff-manifest:
 	$(HANDOFF_MANIFEST_RUN)
 
 # =============================================================================
-# Integrator's timing check
+# Hand-off SDC and the integrator's timing check
 # =============================================================================
-# The block's LEF and Liberty in a wrapper, with the port budgets of
-# doc/integration.rst, against the routed block timed as in its sign-off.
-# Setup is compared at SS and hold at FF.
+# A layout session of each level, mode and corner reads the project's SDC as
+# the sign-off does and records its port delays. The hand-off SDC of each
+# level and mode holds them as numbers for every corner, and is read back on
+# the same layout at SS and FF. The integrator's sessions read the block's
+# LEF and Liberty in a wrapper with the hand-off SDC, and are compared with
+# the layout sessions at SS setup, FF hold and TT setup.
 INTEGRATOR_DIR          ?= $(HANDOFF)/integrator
+INTEGRATOR_SDC_DIR      ?= constraints
+INTEGRATOR_LEVELS       := $(HANDOFF_LEVELS)
+INTEGRATOR_MODES        := $(HANDOFF_MODES)
+INTEGRATOR_CORNERS      := ss ff tt
+HANDOFF_CHECK_CORNERS   := ss ff
 
-# The views come from the same layout, so a difference beyond interpolation
-# and rounding is a fault of the views or of the budgets.
-INTEGRATOR_TOLERANCE_PS ?= 2
+INTEGRATOR_SIGNOFF_galago_tile ?= $(HANDOFF_TILE_SIGNOFF)
+INTEGRATOR_SIGNOFF_galago_pea  ?= $(HANDOFF_TOP_SIGNOFF)
+INTEGRATOR_LAYOUT_galago_tile  ?= $(INTEGRATOR_SIGNOFF_galago_tile)/layout/final.odb
+INTEGRATOR_LAYOUT_galago_pea   ?= $(INTEGRATOR_SIGNOFF_galago_pea)/layout/final.odb
+INTEGRATOR_VIEWS_galago_tile   ?= $(TILE_VIEWS)
+INTEGRATOR_VIEWS_galago_pea    ?= $(TOP_VIEWS)
+INTEGRATOR_TILE_VIEWS          ?= $(TOP_TILE_VIEWS)
 
-INTEGRATOR_RUN = PORT_DIR=$(INTEGRATOR_DIR) PORT_VIEWS=$(TOP_VIEWS) PORT_LAYOUT=$(TOP_STAGES) \
-  PORT_TILE_VIEWS=$(TOP_TILE_VIEWS) PORT_SIGNOFF=$(HANDOFF_TOP_SIGNOFF) \
-  $(OPENROAD) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit scripts/integrator_timing.tcl
+# The hand-off SDC must put the sign-off's delays on every port, so only
+# rounding of the written numbers may remain.
+HANDOFF_SDC_TOLERANCE_PS ?= 0.01
 
-.PHONY: integrator-timing
-integrator-timing: $(TOP_VIEWS)/galago_pea.lef $(TOP_VIEWS)/galago_pea_ss.lib $(TOP_VIEWS)/galago_pea_ff.lib \
-                   $(TOP_STAGES)/7_final.odb $(TOP_TILE_VIEW) scripts/integrator_timing.tcl \
+# Views whose slack is higher than the layout's by more than 2 ps fail. Lower
+# slack is listed, and fails beyond 12 ps, which lies between the largest
+# pessimism of correctly derated views (9.5 ps, tile drain outputs at SS) and
+# the 18 ps that a second 5% derate adds to the shortest clock-to-output arc
+# (tile credits at SS), so a view derated twice cannot pass.
+INTEGRATOR_TOLERANCE_PS  ?= 2
+INTEGRATOR_PESSIMISM_PS  ?= 12
+
+# Pin times count from the clock pin and differ by the port drivers' delay
+# into the views' lumped pin capacitance against the routed net and its wire
+# to the first cell. The largest is 2.24 ps, on the 5.4 fF scan_in[0] net of
+# the top at SS.
+INTEGRATOR_TIME_TOLERANCE_PS ?= 2.5
+
+# Session, level, mode and corner of a table
+integrator_table = $(INTEGRATOR_DIR)/$(2)/$(1)_$(3)_$(4)_groups.tsv
+
+define integrator_session
+$(call integrator_table,$(1),$(2),$(3),$(4)): $(5) scripts/integrator_timing.tcl
+	@mkdir -p $$(@D)
+	@rm -f $$@
+	PORT_SESSION=$(1) PORT_LEVEL=$(2) PORT_MODE=$(3) PORT_CORNER=$(4) PORT_DIR=$$(@D) \
+	  PORT_SIGNOFF=$(INTEGRATOR_SIGNOFF_$(2)) PORT_LAYOUT=$(INTEGRATOR_LAYOUT_$(2)) \
+	  PORT_VIEWS=$(INTEGRATOR_VIEWS_$(2)) PORT_TILE_VIEWS=$(INTEGRATOR_TILE_VIEWS) PORT_SDC=$(strip $(6)) \
+	  $$(OPENROAD) -no_init -no_splash -threads $$(HANDOFF_THREADS) -exit scripts/integrator_timing.tcl \
+	  > $$(@D)/$(1)_$(3)_$(4).log 2>&1 || { tail -20 $$(@D)/$(1)_$(3)_$(4).log; exit 1; }
+endef
+
+define handoff_sdc_rule
+$(HANDOFF_SDC_DIR)/$(1)_$(2).sdc: $(foreach corner,$(INTEGRATOR_CORNERS),$(call integrator_table,layout,$(1),$(2),$(corner))) \
+                                  scripts/handoff_sdc.py
+	@mkdir -p $$(@D)
+	$$(PYTHON) scripts/handoff_sdc.py --sdc $(INTEGRATOR_SDC_DIR)/$(1)_$(2).sdc --out $$@ \
+	  $(foreach corner,$(INTEGRATOR_CORNERS),--$(corner) $(INTEGRATOR_DIR)/$(1)/layout_$(2)_$(corner)_delays.tsv)
+endef
+
+# Sessions of one level, mode and corner
+define integrator_corner
+$(call integrator_session,layout,$(1),$(2),$(3),$(INTEGRATOR_LAYOUT_$(1)) $(INTEGRATOR_SDC_DIR)/$(1)_$(2).sdc,\
+  $(INTEGRATOR_SDC_DIR)/$(1)_$(2).sdc)
+$(call integrator_session,handoff,$(1),$(2),$(3),$(INTEGRATOR_LAYOUT_$(1)) $(HANDOFF_SDC_DIR)/$(1)_$(2).sdc,\
+  $(HANDOFF_SDC_DIR)/$(1)_$(2).sdc)
+$(call integrator_session,views,$(1),$(2),$(3),$(INTEGRATOR_VIEWS_$(1))/$(1).lef \
+  $(INTEGRATOR_VIEWS_$(1))/$(1)_$(3).lib $(HANDOFF_SDC_DIR)/$(1)_$(2).sdc,$(HANDOFF_SDC_DIR)/$(1)_$(2).sdc)
+endef
+
+$(foreach level,$(INTEGRATOR_LEVELS),$(foreach mode,$(INTEGRATOR_MODES),\
+  $(eval $(call handoff_sdc_rule,$(level),$(mode)))\
+  $(foreach corner,$(INTEGRATOR_CORNERS),$(eval $(call integrator_corner,$(level),$(mode),$(corner))))))
+
+.PHONY: handoff-sdc handoff-sdc-check integrator-timing
+handoff-sdc: $(HANDOFF_SDC_FILES)
+
+handoff-sdc-check: $(foreach level,$(INTEGRATOR_LEVELS),$(foreach mode,$(INTEGRATOR_MODES),\
+                     $(foreach corner,$(HANDOFF_CHECK_CORNERS),\
+                       $(call integrator_table,layout,$(level),$(mode),$(corner)) \
+                       $(call integrator_table,handoff,$(level),$(mode),$(corner))))) \
+                   scripts/handoff_sdc_check.py
+	$(PYTHON) scripts/handoff_sdc_check.py --dir $(INTEGRATOR_DIR) --levels $(INTEGRATOR_LEVELS) \
+	  --modes $(INTEGRATOR_MODES) --corners $(HANDOFF_CHECK_CORNERS) \
+	  --tolerance-ps $(HANDOFF_SDC_TOLERANCE_PS) --out $(INTEGRATOR_DIR)/handoff_sdc_check.txt
+
+# Both levels are compared, and a failing level does not hide the other's
+# table.
+integrator-timing: $(foreach level,$(INTEGRATOR_LEVELS),$(foreach mode,$(INTEGRATOR_MODES),\
+                     $(foreach corner,$(INTEGRATOR_CORNERS),\
+                       $(call integrator_table,layout,$(level),$(mode),$(corner)) \
+                       $(call integrator_table,views,$(level),$(mode),$(corner))))) \
                    scripts/integrator_compare.py
-	@mkdir -p $(INTEGRATOR_DIR)
-	@for session in views layout; do \
-	  for corner in ss ff; do \
-	    echo "port timing: $$session at $$corner"; \
-	    PORT_SESSION=$$session PORT_CORNER=$$corner $(INTEGRATOR_RUN) \
-	      > $(INTEGRATOR_DIR)/$${session}_$$corner.log 2>&1 \
-	      || { tail -20 $(INTEGRATOR_DIR)/$${session}_$$corner.log; exit 1; }; \
-	  done; \
-	done
-	$(PYTHON) scripts/integrator_compare.py --dir $(INTEGRATOR_DIR) --signoff $(HANDOFF_TOP_SIGNOFF) \
-	  --tolerance-ps $(INTEGRATOR_TOLERANCE_PS) --out $(INTEGRATOR_DIR)/comparison.txt
+	@status=0; for level in $(INTEGRATOR_LEVELS); do \
+	  case $$level in galago_tile) signoff=$(INTEGRATOR_SIGNOFF_galago_tile);; \
+	                  *) signoff=$(INTEGRATOR_SIGNOFF_galago_pea);; esac; \
+	  $(PYTHON) scripts/integrator_compare.py --dir $(INTEGRATOR_DIR)/$$level --level $$level \
+	    --modes $(INTEGRATOR_MODES) --signoff $$signoff --tolerance-ps $(INTEGRATOR_TOLERANCE_PS) \
+	    --pessimism-bound-ps $(INTEGRATOR_PESSIMISM_PS) --time-tolerance-ps $(INTEGRATOR_TIME_TOLERANCE_PS) \
+	    --out $(INTEGRATOR_DIR)/$$level/comparison.txt || status=1; \
+	done; exit $$status

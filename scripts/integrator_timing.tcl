@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# integrator_timing.tcl : galago_pea port slack from its views or layout
+# integrator_timing.tcl : port timing of a block, views or layout
 # -----------------------------------------------------------------------------
 set root_dir [file dirname [file dirname [file normalize [info script]]]]
 cd $root_dir
@@ -19,22 +19,36 @@ proc stop {message} {
 # =============================================================================
 # Settings
 # =============================================================================
-set session     [setting PORT_SESSION views]
-set corner      [string tolower [setting PORT_CORNER ss]]
-set views_dir   [setting PORT_VIEWS build/galago_pea/views]
-set layout_dir  [setting PORT_LAYOUT build/galago_pea]
-set tile_views  [setting PORT_TILE_VIEWS build/galago_tile/views]
-set signoff_dir [setting PORT_SIGNOFF build/top_signoff]
-set spef_file   [setting PORT_SPEF [file join $signoff_dir parasitics [string toupper $corner].spef]]
-set sdc_file    [setting PORT_SDC constraints/galago_pea_func.sdc]
-set work_dir    [setting PORT_DIR build/handoff/integrator]
-set design      galago_pea
+set session [setting PORT_SESSION views]
+set design  [setting PORT_LEVEL galago_pea]
+set mode    [setting PORT_MODE func]
+set corner  [string tolower [setting PORT_CORNER ss]]
 
-if {$session ni {views layout}} {
-  stop "unknown session $session, expected views or layout"
+if {$session ni {layout handoff views}} {
+  stop "unknown session $session, expected layout, handoff or views"
 }
+if {$design ni {galago_pea galago_tile}} {
+  stop "unknown level $design, expected galago_pea or galago_tile"
+}
+if {$mode ni {func shift}} {
+  stop "unknown mode $mode, expected func or shift"
+}
+if {$corner ni {ss tt ff}} {
+  stop "unknown corner $corner, expected ss, tt or ff"
+}
+
+set signoff_name [dict get {galago_pea top_signoff galago_tile tile_signoff} $design]
+set signoff_dir  [setting PORT_SIGNOFF build/$signoff_name]
+set layout_file  [setting PORT_LAYOUT [file join $signoff_dir layout final.odb]]
+set spef_file    [setting PORT_SPEF [file join $signoff_dir parasitics [string toupper $corner].spef]]
+set tile_views   [setting PORT_TILE_VIEWS build/galago_tile/views]
+set views_dir    [setting PORT_VIEWS build/$design/views]
+set sdc_file     [setting PORT_SDC constraints/${design}_$mode.sdc]
+set work_dir     [setting PORT_DIR build/handoff/integrator/$design]
+set prefix       [file join $work_dir ${session}_${mode}_$corner]
+
 file mkdir $work_dir
-puts "port timing of $design from its $session at [string toupper $corner]"
+puts "port timing of $design in $mode from its $session at [string toupper $corner]"
 
 if {[catch {source flow/common/kit.tcl} message]} {
   stop "kit: $message"
@@ -45,24 +59,137 @@ suppress_message STA 1212
 # =============================================================================
 # Port groups
 # =============================================================================
-set port_groups {
-  act    in  {act_valid* act_data*}
-  act    out {act_ready*}
-  weight in  {wgt_valid wgt_data*}
-  weight out {wgt_ready}
-  drain  in  {drain_ready}
-  drain  out {drain_valid drain_data* drain_tile* drain_last}
-  ahb    in  {hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready}
-  ahb    out {hrdata* hreadyout hresp irq}
-  scan   in  {scan_en scan_in*}
-  scan   out {scan_out*}
+# One group a block interface, as the level's SDC sets them
+set port_groups(galago_pea) {
+  act     in  {act_valid* act_data*}
+  act     out {act_ready*}
+  weight  in  {wgt_valid wgt_data*}
+  weight  out {wgt_ready}
+  drain   in  {drain_ready}
+  drain   out {drain_valid drain_data* drain_tile* drain_last}
+  ahb     in  {hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready}
+  ahb     out {hrdata* hreadyout hresp irq}
+  scan    in  {scan_en scan_in*}
+  scan    out {scan_out*}
+}
+set port_groups(galago_tile) {
+  operand in  {act_valid act_data* wgt_valid wgt_data* wgt_step_last}
+  operand out {act_credit wgt_credit}
+  control in  {rst_n cfg_kernel3 cfg_chunk* cfg_first*}
+  drain   in  {drain_grant}
+  drain   out {drain_count* drain_valid drain_data* drain_last bank_update}
+  scan    in  {scan_en scan_in*}
+  scan    out {scan_out*}
+}
+
+# =============================================================================
+# Layout, as in the level's sign-off session
+# =============================================================================
+# The sign-off keeps its own copy of a kit library that it had to change,
+# under its liberty folder at the library's full path. That copy is read
+# in place of the kit's.
+proc read_signoff_liberty {} {
+  global corner design signoff_dir tile_views
+  foreach vt $::kit_vts {
+    foreach {group date suffix} $::kit_lib_groups {
+      set path [kit_file lib NLDM asap7sc7p5t_${group}_${vt}VT_$::kit_corner($corner)_nldm_${date}${suffix}]
+      set copy [file join $signoff_dir liberty [string trimleft $path /]]
+      if {[file readable $copy]} {
+        puts "liberty: sign-off copy $copy"
+        set path $copy
+      }
+      read_liberty $path
+    }
+  }
+  if {$design eq "galago_pea"} {
+    set tile_lib [file join $tile_views galago_tile_$corner.lib]
+    if {![file readable $tile_lib]} {
+      stop "missing $tile_lib"
+    }
+    read_liberty $tile_lib
+  }
+}
+
+proc read_layout {} {
+  global design layout_file spef_file tile_views
+  foreach path [list $layout_file $spef_file] {
+    if {![file readable $path]} {
+      stop "missing $path"
+    }
+  }
+  read_signoff_liberty
+  if {[file extension $layout_file] eq ".odb"} {
+    read_db $layout_file
+  } else {
+    read_kit_lefs
+    if {$design eq "galago_pea"} {
+      read_lef [file join $tile_views galago_tile.lef]
+    }
+    read_def $layout_file
+  }
+  read_spef $spef_file
+  puts "layout: $layout_file with $spef_file"
+}
+
+# Each port delay call of the sign-off SDC is kept with its caller's line,
+# so that the hand-off SDC can be written from the calls themselves.
+set delay_calls {}
+
+proc record_delay {command args} {
+  set frame [info frame -1]
+  set file [expr {[dict exists $frame file] ? [dict get $frame file] : "-"}]
+  set line [expr {[dict exists $frame line] ? [dict get $frame line] : "-"}]
+  lappend ::delay_calls [list $command $file $line $args]
+  uplevel 1 [list ::real_$command {*}$args]
+}
+
+proc wrap_delays {} {
+  foreach command {set_input_delay set_output_delay} {
+    rename ::$command ::real_$command
+    interp alias {} ::$command {} ::record_delay $command
+  }
+}
+
+proc signoff_constraints {} {
+  global corner mode sdc_file spef_file
+  if {![file readable $sdc_file]} {
+    stop "missing $sdc_file"
+  }
+  set role [dict get {ss slow ff fast tt typical} $corner]
+  foreach {name value} [list SIGNOFF_CORNER [string toupper $corner] SIGNOFF_ROLE $role SIGNOFF_MODE $mode] {
+    set ::$name $value
+    set ::env($name) $value
+  }
+  wrap_delays
+  set ::clock_tree_built 1
+  uplevel #0 [list source $sdc_file]
+  foreach clock [all_clocks] {
+    if {![$clock is_virtual]} {
+      set_propagated_clock $clock
+    }
+  }
+  # The reference lookup reduced each net with the loads of that moment, so
+  # the parasitics are read again, as the sign-off does.
+  read_spef $spef_file
+}
+
+# =============================================================================
+# Hand-off constraints on the layout
+# =============================================================================
+proc handoff_constraints {} {
+  global corner sdc_file
+  if {![file readable $sdc_file]} {
+    stop "missing $sdc_file"
+  }
+  set ::sdc_corner $corner
+  read_sdc $sdc_file
 }
 
 # =============================================================================
 # Block views in a wrapper
 # =============================================================================
 # Every pin of the abstract becomes a port of the wrapper of the same name,
-# so the SDC below names the block's pins directly.
+# so the SDC names the block's pins directly.
 proc write_wrapper {master path} {
   set buses {}
   set order {}
@@ -116,7 +243,7 @@ proc read_views {} {
   read_kit_lefs
   read_lef $lef
   read_liberty $lib
-  # The port driver of the budgets is a kit cell
+  # The port driver of the SDC is a kit cell
   read_kit_liberty $corner
 
   set master [[ord::get_db] findMaster $design]
@@ -150,171 +277,284 @@ proc read_views {} {
   }
 }
 
-# =============================================================================
-# Integrator's constraints
-# =============================================================================
-# Port budgets in ps, by clock. Each counts from the mean clock arrival at
-# the block's port registers that the top's sign-off reports for this corner.
-set budgets {
-  clk   320  {act_valid* act_data* act_ready* wgt_valid wgt_data* wgt_ready}
-  clk   360  {drain_ready drain_valid drain_data* drain_tile* drain_last}
-  hclk 1100  {hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready hrdata* hreadyout hresp irq}
-}
-set clk_scan_budget  334
-set hclk_scan_budget 1000
-
-proc signoff_arrival {clock} {
-  global corner signoff_dir
-  package require json
-  set path [file join $signoff_dir report.json]
-  if {![file readable $path]} {
-    stop "missing $path"
-  }
-  set channel [open $path]
-  set report [::json::json2dict [read $channel]]
-  close $channel
-  set key clock_arrival_${clock}_func_[string toupper $corner]_ns
-  if {![dict exists $report figures $key]} {
-    stop "$path has no figure $key"
-  }
-  return [expr {1000.0 * [dict get $report figures $key]}]
-}
-
-proc budget_ports {clock budget arrival inputs outputs} {
-  if {[llength $inputs]} {
-    set_input_delay -clock $clock -max [expr {$arrival + $budget}] $inputs
-    set_input_delay -clock $clock -min $arrival $inputs
-  }
-  if {[llength $outputs]} {
-    set_output_delay -clock $clock -max [expr {$budget - $arrival}] $outputs
-    set_output_delay -clock $clock -min [expr {-$arrival}] $outputs
-  }
-}
-
-proc constrain_views {} {
-  global budgets clk_scan_budget hclk_scan_budget
-
-  create_clock -name clk  -period 833  [get_ports clk]
-  create_clock -name hclk -period 2500 [get_ports hclk]
-  # Propagated, so that the views' own clock tree delay stands. Ideal clocks
-  # would take it out of every arc.
-  set_propagated_clock [all_clocks]
-  set_clock_uncertainty -setup 20 [all_clocks]
-  set_clock_uncertainty -hold  8  [all_clocks]
-  set_case_analysis 0 [get_ports scan_en]
-
-  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
-  set_load 5  [all_outputs]
-  set_load 10 [get_ports {hrdata* hreadyout hresp irq}]
-
-  # PORT_ARRIVAL_CLK and PORT_ARRIVAL_HCLK replace the report's figures
-  foreach clock {clk hclk} {
-    set arrival($clock) [setting PORT_ARRIVAL_[string toupper $clock] [signoff_arrival $clock]]
-    puts [format "budget reference %-4s %.1f ps after the pin" $clock $arrival($clock)]
-  }
-  foreach {clock budget patterns} $budgets {
-    budget_ports $clock $budget $arrival($clock) \
-      [get_ports -quiet -filter "direction == input" $patterns] \
-      [get_ports -quiet -filter "direction == output" $patterns]
-  }
-
-  # The last chain is the top's own hclk chain, and scan_en is timed on both
-  # clocks.
-  set hclk_chain [expr {[llength [get_ports scan_in*]] - 1}]
-  set clk_in  {}
-  set clk_out {}
-  for {set chain 0} {$chain < $hclk_chain} {incr chain} {
-    lappend clk_in  [get_ports "scan_in\[$chain\]"]
-    lappend clk_out [get_ports "scan_out\[$chain\]"]
-  }
-  budget_ports clk $clk_scan_budget $arrival(clk) $clk_in $clk_out
-  budget_ports hclk $hclk_scan_budget $arrival(hclk) \
-    [get_ports "scan_in\[$hclk_chain\]"] [get_ports "scan_out\[$hclk_chain\]"]
+proc views_constraints {} {
+  handoff_constraints
+  # The views carry the block's own OCV derate in every arc, so the SDC's
+  # global derate must not apply to the block a second time.
+  set_timing_derate -cell_delay -early 1.0 [get_cells u_block]
+  set_timing_derate -cell_delay -late  1.0 [get_cells u_block]
 }
 
 # =============================================================================
-# Block layout, as in the top's sign-off session
+# Session
 # =============================================================================
-proc read_layout {} {
-  global corner design layout_dir tile_views spef_file sdc_file
-  set def [file join $layout_dir final.def]
-  set tile_lef [file join $tile_views galago_tile.lef]
-  set tile_lib [file join $tile_views galago_tile_$corner.lib]
-  foreach path [list $def $tile_lef $tile_lib $spef_file $sdc_file] {
-    if {![file readable $path]} {
-      stop "missing $path"
+set started [clock seconds]
+if {[catch {
+  switch $session {
+    layout {
+      read_layout
+      signoff_constraints
+    }
+    handoff {
+      read_layout
+      handoff_constraints
+    }
+    views {
+      read_views
+      views_constraints
     }
   }
-  read_kit_lefs
-  read_lef $tile_lef
-  read_kit_liberty $corner
-  read_liberty $tile_lib
-  read_def $def
-  read_spef $spef_file
-  puts "layout: $def with $spef_file"
-
-  # The SDC places the port budgets on the propagated tree
-  set ::clock_tree_built 1
-  read_sdc $sdc_file
-  set_propagated_clock [all_clocks]
-  foreach clock {clk hclk} {
-    puts [format "budget reference %-4s %.1f ps mean arrival" $clock [mean_clock_arrival $clock]]
-  }
-
-  # The budgets are set on the register nearest the mean, and the timer
-  # launches and captures them at its derated arrival.
-  foreach key [lsort [array names ::clock_arrival::chosen]] {
-    set pin $::clock_arrival::chosen($key)
-    puts [format "budget register %-4s %s early %.1f ps late %.1f ps" [lindex [split $key ,] 0] \
-      [get_full_name $pin] [get_property $pin arrival_min_rise] \
-      [get_property $pin arrival_max_rise]]
-  }
-}
-
-if {[catch {
-  if {$session eq "views"} {
-    read_views
-    constrain_views
-  } else {
-    read_layout
-  }
+  set_operating_conditions -analysis_type on_chip_variation
+  set sta_recovery_removal_checks_enabled 1
+  set sta_gated_clock_checks_enabled 1
 } message]} {
   stop "$session: $message"
 }
+puts "session read in [expr {[clock seconds] - $started}] s"
+
+proc ps {seconds} {
+  format %.4f [sta::time_sta_ui $seconds]
+}
 
 # =============================================================================
-# Worst slack of each port group
+# Delays of the sign-off SDC
 # =============================================================================
-# Setup and hold are both written, and the comparison reads setup at SS and
-# hold at FF.
-set table [file join $work_dir ${session}_$corner.tsv]
-set members [open [file join $work_dir ${session}_${corner}_ports.tsv] w]
-set channel [open $table w]
-puts $channel [join {group direction check slack_ps startpoint endpoint} \t]
-foreach {group direction patterns} $port_groups {
+# One row a call and side, with the reference pin's late and early clock
+# arrival as the timer now holds them.
+proc write_delays {path} {
+  set channel [open $path w]
+  puts $channel [join {command file line clock side value add_delay reference late_ps early_ps ports} \t]
+  set count 0
+  foreach call $::delay_calls {
+    lassign $call command file line arguments
+    set clock ""
+    set reference ""
+    set sides {}
+    set add 0
+    set positional {}
+    for {set at 0} {$at < [llength $arguments]} {incr at} {
+      set word [lindex $arguments $at]
+      switch -- $word {
+        -clock         { set clock [lindex $arguments [incr at]] }
+        -reference_pin { set reference [lindex $arguments [incr at]] }
+        -max - -min    { lappend sides [string range $word 1 end] }
+        -add_delay     { set add 1 }
+        default {
+          if {[string match -* $word] && ![string is double -strict $word]} {
+            error "$file:$line: $command with $word, which the hand-off SDC does not carry"
+          }
+          lappend positional $word
+        }
+      }
+    }
+    if {[llength $positional] != 2 || $clock eq ""} {
+      error "$file:$line: $command without one clock, one value and one port list"
+    }
+    lassign $positional value objects
+    if {![llength $sides]} {
+      set sides {max min}
+    }
+    set clock_name [get_name [lindex [get_clocks $clock] 0]]
+
+    set names {}
+    foreach object $objects {
+      if {[string match *_p_Port $object]} {
+        lappend names [get_full_name $object]
+      } elseif {[llength [set found [get_ports -quiet $object]]]} {
+        foreach port $found {
+          lappend names [get_full_name $port]
+        }
+      } else {
+        error "$file:$line: $command on $object, which is no port"
+      }
+    }
+
+    set late -
+    set early -
+    set pin_name -
+    if {$reference ne ""} {
+      set pin [lindex [get_pins $reference] 0]
+      set pin_name [get_full_name $pin]
+      if {$clock_name ni [lmap item [get_property $pin clocks] {get_name $item}]} {
+        error "$file:$line: reference pin $pin_name is not clocked by $clock_name"
+      }
+      set late  [format %.4f [get_property $pin arrival_max_rise]]
+      set early [format %.4f [get_property $pin arrival_min_rise]]
+    }
+    foreach side $sides {
+      puts $channel [join [list $command $file $line $clock_name $side $value $add $pin_name $late $early $names] \t]
+      incr count
+    }
+  }
+  close $channel
+  return $count
+}
+
+if {$session eq "layout"} {
+  if {[catch {write_delays ${prefix}_delays.tsv} message]} {
+    stop "delays: $message"
+  }
+  puts "written ${prefix}_delays.tsv, [llength $delay_calls] calls"
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    set pin $::clock_arrival::chosen($key)
+    puts [format "reference %-4s %s early %.4f ps late %.4f ps" [lindex [split $key ,] 0] \
+      [get_full_name $pin] [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+  }
+}
+
+# =============================================================================
+# Port times
+# =============================================================================
+# Times of each port by clock, side and edge. Arrival at an input is the
+# external delay, without the port driver. The driver's delay shows at the
+# pins that the port drives, which stand for the block's pin (the block's
+# own first cells in the layout, the block's pin in the wrapper).
+proc vertex_times {pin} {
+  set found {}
+  set vertex [lindex [$pin vertices] 0]
+  foreach side {max min} {
+    foreach edge {rise fall} {
+      set paths [$vertex path_iterator $edge $side]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\d+ \S+ [v^](?:min|max) (\S+) ([v^]) } [$path tag] -> clock mark]} {
+          continue
+        }
+        if {$mark eq "v"} {
+          append clock /fall
+        }
+        set key [list $clock $side $edge]
+        set arrival [$path arrival]
+        set required [$path required]
+        if {abs($required) > 1e-6} {
+          set required ""
+        }
+        if {[dict exists $found $key]} {
+          lassign [dict get $found $key] worst_arrival worst_required
+          set pick [expr {$side eq "max" ? "max" : "min"}]
+          set arrival [tcl::mathfunc::$pick $arrival $worst_arrival]
+          if {$required eq ""} {
+            set required $worst_required
+          } elseif {$worst_required ne ""} {
+            set required [tcl::mathfunc::[expr {$side eq "max" ? "min" : "max"}] $required $worst_required]
+          }
+        }
+        dict set found $key [list $arrival $required]
+      }
+      $paths finish
+    }
+  }
+  return $found
+}
+
+proc load_pins {pin} {
+  set loads {}
+  set edges [[lindex [$pin vertices] 0] out_edge_iterator]
+  while {[$edges has_next]} {
+    lappend loads [[$edges next] to_pin]
+  }
+  $edges finish
+  return $loads
+}
+
+proc pin_arrivals {pin} {
+  set found {}
+  foreach load [load_pins $pin] {
+    dict for {key times} [vertex_times $load] {
+      set arrival [lindex $times 0]
+      if {[dict exists $found $key]} {
+        set pick [expr {[lindex $key 1] eq "max" ? "max" : "min"}]
+        set arrival [tcl::mathfunc::$pick $arrival [dict get $found $key]]
+      }
+      dict set found $key $arrival
+    }
+  }
+  return $found
+}
+
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [$clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+
+set grouped {}
+foreach {group direction patterns} $port_groups($design) {
   set ports [get_ports -quiet -filter "direction == [expr {$direction eq "in" ? "input" : "output"}]" $patterns]
   if {[llength $ports] == 0} {
     stop "no $direction port matches $patterns"
   }
   foreach port $ports {
-    puts $members [join [list $group $direction [get_full_name $port]] \t]
+    set name [get_full_name $port]
+    if {[dict exists $grouped $name]} {
+      stop "$name is in two port groups"
+    }
+    dict set grouped $name [list $group $direction]
   }
+}
+
+set channel [open ${prefix}_ports.tsv w]
+puts $channel [join {port group direction clock side edge arrival_ps required_ps pin_arrival_ps} \t]
+set timed 0
+foreach port [concat [get_ports -filter "direction == input" *] [get_ports -filter "direction == output" *]] {
+  set name [get_full_name $port]
+  set pin [sta::get_port_pin $port]
+  if {$name in $clock_ports} {
+    lassign {clock clock} group direction
+  } elseif {[dict exists $grouped $name]} {
+    lassign [dict get $grouped $name] group direction
+  } else {
+    lassign {- -} group direction
+  }
+  # Slack first, so that the required times stand
+  get_property $pin slack_max
+  get_property $pin slack_min
+  set times [vertex_times $pin]
+  set at_pins [pin_arrivals $pin]
+  set keys [lsort -unique [concat [dict keys $times] [dict keys $at_pins]]]
+  if {[llength $keys] && $group eq "-"} {
+    stop "$name is timed but in no port group"
+  }
+  foreach key $keys {
+    lassign {- - -} arrival required pin_arrival
+    if {[dict exists $times $key]} {
+      lassign [dict get $times $key] arrival required
+      set arrival [ps $arrival]
+      set required [expr {$required eq "" ? "-" : [ps $required]}]
+    }
+    if {[dict exists $at_pins $key]} {
+      set pin_arrival [ps [dict get $at_pins $key]]
+    }
+    puts $channel [join [list $name $group $direction {*}$key $arrival $required $pin_arrival] \t]
+    incr timed
+  }
+}
+close $channel
+puts "written ${prefix}_ports.tsv, $timed rows"
+
+# =============================================================================
+# Worst slack of each port group
+# =============================================================================
+set channel [open ${prefix}_groups.tsv w]
+puts $channel [join {group direction check slack_ps startpoint endpoint} \t]
+foreach {group direction patterns} $port_groups($design) {
+  set ports [get_ports -quiet -filter "direction == [expr {$direction eq "in" ? "input" : "output"}]" $patterns]
   foreach {check side} {setup max hold min} {
     set through [expr {$direction eq "in" ? "-from" : "-to"}]
-    set ends [find_timing_paths $through $ports -path_delay $side -group_path_count 100000 \
+    set ends [find_timing_paths $through $ports -path_delay $side -group_path_count 1 \
                 -endpoint_path_count 1 -sort_by_slack]
     if {[llength $ends] == 0} {
       set row [list $group $direction $check untimed - -]
     } else {
       set worst [lindex $ends 0]
-      set row [list $group $direction $check [format %.1f [sta::time_sta_ui [$worst slack]]] \
+      set row [list $group $direction $check [ps [$worst slack]] \
                  [get_full_name [get_property $worst startpoint]] \
                  [get_full_name [get_property $worst endpoint]]]
     }
     puts $channel [join $row \t]
-    puts [format "%-7s %-4s %-6s %9s  %s -> %s" {*}$row]
+    puts [format "%-8s %-4s %-6s %11s  %s -> %s" {*}$row]
   }
 }
 close $channel
-close $members
-puts "written $table"
+puts "written ${prefix}_groups.tsv in [expr {[clock seconds] - $started}] s"
