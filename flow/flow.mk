@@ -243,7 +243,7 @@ $(TOP_STAGES)/7_final_rcx.spef: $(TOP_STAGES)/7_final.odb $(TOP_FLOW)/extract.tc
 	  || { tail -20 $(TOP_STAGES)/7_final_rcx.log; rm -f $@; exit 1; }
 
 $(TOP_VIEWS)/nominal/galago_pea_%.lib: $(TOP_STAGES)/7_final.odb $(TOP_STAGES)/7_final_rcx.spef \
-                                       $(TOP_TILE_VIEWS)/galago_tile_%.lib $(TOP_FLOW)/views.tcl \
+                                       $(TOP_TILE_VIEWS)/nominal/galago_tile_%.lib $(TOP_FLOW)/views.tcl \
                                        $(TOP_SETTINGS)
 	@mkdir -p $(@D)
 	VIEW_CORNER=$* VIEW_DIR=$(TOP_VIEWS) VIEW_LIBRARY_DIR=$(@D) $(TOP_ENV) $(PNR_RUN) $(TOP_FLOW)/views.tcl \

@@ -161,12 +161,16 @@ $(HANDOFF_SDC_DIR)/$(1)_$(2).sdc: $(foreach corner,$(INTEGRATOR_CORNERS),$(call 
 	  $(foreach corner,$(INTEGRATOR_CORNERS),--$(corner) $(INTEGRATOR_DIR)/$(1)/layout_$(2)_$(corner)_delays.tsv)
 endef
 
+# The top's layout sessions read the tile's views of their corner
+integrator_macros = $(if $(filter galago_pea,$(1)),$(INTEGRATOR_TILE_VIEWS)/galago_tile.lef \
+                      $(INTEGRATOR_TILE_VIEWS)/galago_tile_$(2).lib)
+
 # Sessions of one level, mode and corner
 define integrator_corner
-$(call integrator_session,layout,$(1),$(2),$(3),$(INTEGRATOR_LAYOUT_$(1)) $(INTEGRATOR_SDC_DIR)/$(1)_$(2).sdc,\
-  $(INTEGRATOR_SDC_DIR)/$(1)_$(2).sdc)
-$(call integrator_session,handoff,$(1),$(2),$(3),$(INTEGRATOR_LAYOUT_$(1)) $(HANDOFF_SDC_DIR)/$(1)_$(2).sdc,\
-  $(HANDOFF_SDC_DIR)/$(1)_$(2).sdc)
+$(call integrator_session,layout,$(1),$(2),$(3),$(INTEGRATOR_LAYOUT_$(1)) $(INTEGRATOR_SDC_DIR)/$(1)_$(2).sdc \
+  $(call integrator_macros,$(1),$(3)),$(INTEGRATOR_SDC_DIR)/$(1)_$(2).sdc)
+$(call integrator_session,handoff,$(1),$(2),$(3),$(INTEGRATOR_LAYOUT_$(1)) $(HANDOFF_SDC_DIR)/$(1)_$(2).sdc \
+  $(call integrator_macros,$(1),$(3)),$(HANDOFF_SDC_DIR)/$(1)_$(2).sdc)
 $(call integrator_session,views,$(1),$(2),$(3),$(INTEGRATOR_VIEWS_$(1))/$(1).lef \
   $(INTEGRATOR_VIEWS_$(1))/$(1)_$(3).lib $(HANDOFF_SDC_DIR)/$(1)_$(2).sdc,$(HANDOFF_SDC_DIR)/$(1)_$(2).sdc)
 endef

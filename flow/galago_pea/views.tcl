@@ -31,8 +31,11 @@ close $output
 # =============================================================================
 # Views
 # =============================================================================
+# The tile's nominal view, because the model's clock-to-output arcs are
+# written nominal and derated as a whole afterwards. The derated tile view
+# would count the tile's part of them twice.
 read_kit_liberty $corner
-read_liberty [file join $tile_dir galago_tile_$corner.lib]
+read_liberty [file join $tile_dir nominal galago_tile_$corner.lib]
 read_db [file join $stage_dir 7_final.odb]
 set ::clock_tree_built 1
 # The final routes as extract.tcl extracted them, as sign-off does
