@@ -757,7 +757,7 @@ buffer) with delay buffers, judged on global routes.
 
 The clock figures below come from the final layouts, the tile's from
 runs/tile_route_1.rst and the block's from flat timing at SS with all
-seven tiles' netlists and sign-off parasitics (runs/make_signoff_2.rst).
+seven tiles' netlists and sign-off parasitics (runs/release_2.rst).
 The flat session counts the port budgets from the mean clock arrival of
 the top's own registers, which the top's sign-off session takes and
 doc/integration.rst gives the integrator. Taken over every flop of the
@@ -767,17 +767,18 @@ with it (runs/flat_timing_1.rst).
 =========================================  =================  =========  =========
 Item                                       Measured           Plan       Limit
 =========================================  =================  =========  =========
-Pin to tile clock pins, late, SS           351.1 to 391.0 ps  380 ps
+Pin to tile clock pins, late, SS           363.6 to 394.6 ps  380 ps
 Tile pin to flop, final tile, mean, max    143.0, 151.8 ps    220 ps
-Top registers, late arrival, SS            520.4 to 573.7 ps
-Insertion delay, any flop, SS              608.3 ps (tile 6)  600 ps     650 ps
+Top registers, late arrival, SS            511.4 to 569.9 ps
+Insertion delay, any flop, SS              600.5 ps (tile 6)  600 ps     650 ps
 Skew within a tile, SS                     20.9 ps            50 ps      60 ps
-Skew across the block, SS                  80.8 ps            100 ps     120 ps
+Skew across the block, SS                  89.1 ps            100 ps     120 ps
 =========================================  =================  =========  =========
 
-The sink groups were balanced to between 531.4 and 562.6 ps with 280 delay
-buffers. On the sign-off extraction the far north-east tile (tile 6) is
-the latest, at 608.3 ps, 8 ps over the plan and 42 ps under the limit.
+The sink groups were balanced to between 521.2 and 558.8 ps with 214 delay
+buffers (the tree stage's log of release 1.1). On the sign-off extraction the far north-east tile (tile 6) is
+the latest, at 600.5 ps, 0.5 ps over the plan and 49.5 ps under the
+limit.
 
 10.2 Power grid
 ---------------

@@ -46,3 +46,4 @@ flat_timing_1,galago_pea,flat,2026-12-21,,,22.4,0.0,8.3,,,reference from the top
 handoff_1,both,handoff,2026-12-21,,,,,,,,manifest with checksums; integrator views differ from sign-off by more than 2 ps
 make_signoff_2,both,signoff,2026-12-21,,,,,,,,make -k signoff from a clean checkout beside the lock; SIGNOFF PASS at both levels; flat timing passes at SS and FF; every own check passes
 release_1,both,release,2026-12-21,400342,,19.4,0.0,8.1,0,0,signoff run --release SIGNOFF PASS at both levels on b7a46b4; CI 21 of 21 in 22 minutes; integrator view comparison misses at 2 ps
+release_2,both,release,2026-12-22,399080,,26.8,0.0,12.0,0,0,tile views from the OpenROAD extraction and derated clock-to-output arcs; top laid out again; standalone hand-off SDC; integrator views within 2 ps or pessimistic

@@ -16,40 +16,48 @@ specified in doc/interface.rst.
 
 ## Targets and results
 
-Release 1.0 is commit `b7a46b4`, tagged `v1.0`. Its record is
-runs/release_1.rst: `make signoff` from a clean checkout beside the locked
-limits, then `signoff run --release` at each level. The table below gives
-each target of the specification against the measured figure of that
-run. Slack and IR drop are the sign-off command's own figures on its own
-extraction, with 5% OCV.
+Release 1.1 is commit `b70f3ce`, tagged `v1.1`. Its record is
+runs/release_2.rst: `make signoff` from a clean checkout beside the locked
+limits, `signoff run --release` at each level, `make handoff` and
+`make integrator-timing`. The table below gives each target of the
+specification against the measured figure of that run. Slack and IR drop
+are the sign-off command's own figures on its own extraction, with 5% OCV.
 
 | Target | Limit | Tile | Block |
 |---|---|---|---|
-| Compute clock, setup at SS (0.63 V, 100 C) | 833 ps, slack >= 0 | +39.4 ps | +19.4 ps |
-| Hold at FF | slack >= 0 | +8.8 ps | +8.1 ps |
+| Compute clock, setup at SS (0.63 V, 100 C) | 833 ps, slack >= 0 | +39.4 ps | +26.8 ps |
+| Hold at FF | slack >= 0 | +8.8 ps | +12.0 ps |
 | Fabric clock and shift mode | 2.5 ns, 5 ns | met | met |
-| Flat timing across the hierarchy, SS setup / FF hold | slack >= 0 | n/a | +22.4 ps / +8.3 ps |
-| Insertion delay to any flop, SS | <= 650 ps | 186.0 ps mean (own tree) | 608.3 ps (tile 6, flat) |
-| Skew within a tile / across the block, SS | <= 60 / 120 ps | 18.2 ps (own tree) | 20.9 ps in each tile, 80.8 ps across (flat) |
+| Flat timing across the hierarchy, SS setup / FF hold | slack >= 0 | n/a | +26.8 ps / +8.7 ps |
+| Insertion delay to any flop, SS | <= 650 ps | 186.0 ps mean (own tree) | 600.5 ps (tile 6, flat) |
+| Skew within a tile / across the block, SS | <= 60 / 120 ps | 18.2 ps (own tree) | 20.9 ps in each tile, 89.1 ps across (flat) |
 | Sustained workload utilization | >= 75% of 112 MAC/cycle | n/a | 84.23% |
 | Operand acceptance to bank update | <= 9 cycles | n/a | 6 cycles |
 | Tile utilization | 68% | 67.6% (routed) | n/a |
 | Outline (locked goals) | tile <= 14,172 um2, block <= 156,765 um2 at 1.25 to 1.35 | 97.2 x 145.8 um (14,171.8 um2) | 453.6 x 345.6 um (156,764.2 um2, 1.3125) |
 | Static IR drop, worst rail | <= 3% (1% tile, 2% top) | 0.38% | 0.81% (top mesh) |
-| SLVT share of cells | <= 32% | 7.2% | 7.4% (top's own cells) |
+| SLVT share of cells | <= 32% | 7.2% | 5.4% (top's own cells) |
 | Line / branch coverage | >= 90% | 99.37% / 99.22% | 99.45% / 99.14% |
 | Mutants caught, all / control | >= 85% / 70% | 96.7% / 100% | 96.7% / 90% |
-| Power on the sustained workload, TT | reported | 19.24 mW | 145.19 mW (block) |
-| Cells | about 344,000 | 52,196 | 34,970 of the top, 400,342 in all |
+| Power on the sustained workload, TT | reported | 19.24 mW | 144.57 mW (block) |
+| Cells | about 344,000 | 52,196 | 33,708 of the top, 399,080 in all |
+| Hand-off views against the layout, every port group | at most 2 ps optimistic | +0.1 ps worst | +0.3 ps worst |
 
-1.0 is signed off. Both levels pass a whole run of the sign-off command and
+1.1 is signed off. Both levels pass a whole run of the sign-off command and
 its release run, and every project check of `make signoff` passes: flat
 timing at SS and FF, the scan shift checks, equivalence of both final
-netlists, the four-state reset check and the Vt mix
-(runs/make_signoff_2.rst, runs/release_1.rst). `signoff/pending` is empty.
-One check of the hand-off misses and stays listed: read into a fresh
-session, the top's Liberty views give port slack 4 to 38 ps away from the
-sign-off's (runs/release_1.rst, section 4).
+netlists, the four-state reset check and the Vt mix. The hand-off passes
+its own checks: the manifest, the standalone SDC against the sign-off's
+port delays, and the integrator's timing from the views
+(runs/release_2.rst). `signoff/pending` is empty.
+
+The releases are listed below. The repository carries each one's tag, and
+the table stands for a copy that holds the branch alone.
+
+| Release | Commit | Record | Change |
+|---|---|---|---|
+| 1.0 | `b7a46b4` | runs/release_1.rst | first signed-off release |
+| 1.1 | `b70f3ce` | runs/release_2.rst | views with the OCV derate, from the sign-off's extraction at both levels; standalone hand-off SDC; top re-laid out on the new tile views |
 
 The following weaknesses are known and recorded in runs/.
 
@@ -57,18 +65,14 @@ The following weaknesses are known and recorded in runs/.
   322 of 1,610 in the top). A rule broken at one spot of every tile was
   first seen at the top (runs/top_signoff_1.rst). The full deck has not
   been run on either level.
-- The top's Liberty views, read into a fresh session with the integration
-  budgets, do not reproduce the sign-off's port slack within 2 ps
-  (runs/handoff_1.rst, runs/release_1.rst). doc/integration.rst gives the
-  sign-off's port slack as the margin at the boundary.
-- The routed top holds 6,438 hold cells, 4,065 of them on scan shift paths
-  between flops of different clock gate branches. The block holds 400,342
+- The block's AHB-Lite outputs read up to 8.4 ps less setup slack from the
+  views than from the layout, because the rising `hrdata` arcs of the
+  timing model carry a path about 9 ps slower than the layout's worst one.
+  The cause was not traced further (runs/release_2.rst).
+- The routed top holds 5,630 hold cells, 3,904 of them on scan shift paths
+  between flops of different clock gate branches. The block holds 399,080
   cells, 16% over the planned 344,000, mostly from the tiles' growth after
   synthesis (doc/plan.rst, section 8 and 11.6).
-- The router's own extraction reads FF clock arrivals up to 16 ps earlier
-  than the sign-off's, so the top's hold is closed by an ECO on an OpenROAD
-  extraction (runs/top_route_4.rst). The tile's views are still written
-  from the router's extraction.
 - Three mutants of the top's draw survive and are shown equivalent at the
   ports (runs/bench_2.rst, runs/bench_3.rst). The bench case that catches
   a pair write at four queued entries reaches that state in tiles 0 and 1
@@ -84,8 +88,8 @@ locked limits of each level (`*.limits.toml`), the project's own settings
 equivalence run on the tools described in tools/README.rst, which gives
 their versions and the step that each one runs. Everything else uses the
 open tools on the machine: OpenROAD's `sta` for flat timing, OpenROAD for
-the layout pictures and for the routed top's extraction, which the ECO
-stage, the views and the hand-off read, and KLayout's Python module
+the layout pictures and for the routed extraction of both levels, which
+the top's ECO stage, the views and the hand-off read, and KLayout's Python module
 (`$PYTHON_EXE`) for the GDS merge.
 
 ## Build and test
@@ -94,7 +98,8 @@ The test command is
 
     make ci
 
-It runs the reference model's test, the testbench at both levels, coverage
+It runs the reference model's test, the test of the view derate script, the
+testbench at both levels, coverage
 and mutants under the sign-off command, the four-state reset check, both
 levels through synthesis, placement, the floorplan check, the early
 sign-off on the placed database, detailed routing, a gate on the routed
@@ -113,7 +118,8 @@ The other main targets are listed below.
 | `make top_final top_gds` | routed block and its GDS, merged with the tile's |
 | `make top_views` | the top's LEF and one Liberty view per corner |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF per corner, DEF and SDC of both levels in `build/handoff/`, with a manifest of checksums and sign-off verdicts |
-| `make integrator-timing` | the top's LEF and Liberty in a fresh session with the integration budgets, against the sign-off's port slack |
+| `make handoff-sdc-check` | the standalone hand-off SDC of each level and mode against the sign-off SDC on the routed layout, port by port, at SS and FF |
+| `make integrator-timing` | each level's LEF and Liberty in a wrapper with the hand-off SDC, against the layout as the sign-off times it, every port group at SS setup, FF hold and TT setup |
 | `make power-sources` | rewrites the feed points of `signoff/galago_pea.toml` from the grid stage's list; the build stops while they differ |
 | `make -k signoff` | both levels rebuilt to GDS, the sign-off command on each, and the project's own checks, each run past any failure |
 | `make top_eco` | the top's timing ECO at FF on the routes as the sign-off extracts them |
@@ -132,7 +138,7 @@ are fixed from then on (doc/plan.rst, section 9.3).
 | Level | Die | Utilization |
 |---|---|---|
 | Tile | 97.2 x 145.8 um | 68% of 13,652 um2 of rows |
-| Block | 453.6 x 345.6 um (1.31:1) | 15.4% of the 36,892 um2 of rows outside the tiles (runs/make_signoff_2.rst) |
+| Block | 453.6 x 345.6 um (1.31:1) | 14.3% of the 36,892 um2 of rows outside the tiles (runs/release_2.rst) |
 
 ## Repository
 
@@ -143,7 +149,7 @@ are fixed from then on (doc/plan.rst, section 9.3).
 | `model/` | bit-exact Python reference model and its test |
 | `constraints/` | SDC of each level by mode (`func`, `shift`) |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing and ECO scripts of each level |
-| `scripts/` | the project's own checks (floorplan, scan shift, routed slack, flat timing, Vt mix) |
+| `scripts/` | the project's own checks (floorplan, scan shift, routed slack, flat timing, Vt mix, hand-off SDC, integrator timing) and the view derate |
 | `signoff/` | sign-off configurations, locked limits and open items |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | table of runs and the record of each run that decided something |
