@@ -634,20 +634,20 @@ registers.
 The hold cells of the top, counted by ``scripts/hold_cells.py`` on the
 routed netlists, are given below.
 
-======================  ====================  ====================
-Paths                   runs/top_route_3.rst  runs/top_route_4.rst
-======================  ====================  ====================
-Scan shift              10,091                4,065
-Internal                4,360                 1,240
-Lanes                   3,128                 917
-Weights                 430                   128
-AHB                     56                    74
-Drain                   20                    6
-Scan ports              22                    8
-Tile outputs            21                    0
-Total                   18,128                6,438
-Top cells, routed       46,733                34,970
-======================  ====================  ====================
+======================  ====================  ====================  ====================
+Paths                   runs/top_route_3.rst  runs/top_route_4.rst  runs/release_2.rst
+======================  ====================  ====================  ====================
+Scan shift              10,091                4,065                 3,904
+Internal                4,360                 1,240                 463
+Lanes                   3,128                 917                   1,026
+Weights                 430                   128                   133
+AHB                     56                    74                    73
+Drain                   20                    6                     13
+Scan ports              22                    8                     18
+Tile outputs            21                    0                     0
+Total                   18,128                6,438                 5,630
+Top cells, routed       46,733                34,970                33,715
+======================  ====================  ====================  ====================
 
 The scan shift paths hold the most. The chains are stitched by location,
 so neighbouring flops often sit on different clock gate branches.
@@ -912,20 +912,20 @@ Cells, planned       27,000                               20,000 own
 Cells, synthesized   49,947 (synth-2)                     15,062 at 7 tiles (synth-n7),
                                                           16,141 after the drain merge
                                                           change (synth-n7b)
-Cells, routed        52,196 (runs/tile_route_1.rst)       34,970 with the clock tree and hold
-                                                          cells (runs/top_route_4.rst)
+Cells, routed        52,196 (runs/tile_route_1.rst)       33,708 with the clock tree and hold
+                                                          cells (runs/release_2.rst)
 Cells, limit         54,000                               40,000
 Cell area            7,909.5 um2 synthesized,             2,989.1 um2 synthesized (synth-n7b)
                      9,235 um2 routed
 IR drop share        1.0%                                 2.0%
 Routing layers       M1 to M6                             M1 to M7
-SLVT share           7.2% routed                          7.4% routed (runs/make_signoff_2.rst)
+SLVT share           7.2% routed                          5.4% routed (runs/release_2.rst)
 ===================  ===================================  ====================================
 
 Synthesis figures are from runs/synthesis.rst and runs/runs.csv. The SLVT
 limit is 32% of cells at either level. The cell limits bound the
 synthesized cells without buffers and ties, which the sign-off command
 counts as 48,095 in the tile and 16,145 in the top. With the routed top,
-the block holds 7 x 52,196 + 34,970 = 400,342 cells, 16% over the planned
+the block holds 7 x 52,196 + 33,708 = 399,080 cells, 16% over the planned
 344,000. The tiles' own growth from synthesis makes most of the excess, and
-6,438 of the top's cells are hold cells (section 8).
+5,630 of the top's cells are hold cells (section 8).
