@@ -88,9 +88,10 @@ locked limits of each level (`*.limits.toml`), the project's own settings
 equivalence run on the tools described in tools/README.rst, which gives
 their versions and the step that each one runs. Everything else uses the
 open tools on the machine: OpenROAD's `sta` for flat timing, OpenROAD for
-the layout pictures and for the routed extraction of both levels, which
-the top's ECO stage, the views and the hand-off read, and KLayout's Python module
-(`$PYTHON_EXE`) for the GDS merge.
+the layout pictures, for the routed extraction of both levels, which the
+top's ECO stage, the views and the hand-off read, and for the hand-off's
+port timing sessions, and KLayout's Python module (`$PYTHON_EXE`) for the
+GDS merge.
 
 ## Build and test
 
