@@ -43,4 +43,4 @@ XPROP_RUN       = tools/xprop.sh
 # ----------------------------------------------------------------------------
 # Equivalence of the flow's last netlists
 # ----------------------------------------------------------------------------
-EQCHECK_RUN     = tools/eqcheck.sh
+EQUIV_RUN       = tools/eqcheck.sh
