@@ -122,13 +122,13 @@ STA ?= sta
 TILE_REPORT  := build/tile_signoff/report.json
 TOP_REPORT   := build/top_signoff/report.json
 
-.PHONY: eqcheck-tile eqcheck-top vt-mix flat-timing flat-timing-ss flat-timing-ff \
+.PHONY: equivalence-tile equivalence-top vt-mix flat-timing flat-timing-ss flat-timing-ff \
         flat-timing-tile-ss flat-timing-tile-ff
 
-eqcheck-tile: build/galago_tile/7_final.odb
-	$(EQCHECK_RUN) galago_tile
-eqcheck-top: build/galago_pea/7_final.odb
-	$(EQCHECK_RUN) galago_pea
+equivalence-tile: build/galago_tile/7_final.odb
+	$(EQUIV_RUN) galago_tile
+equivalence-top: build/galago_pea/7_final.odb
+	$(EQUIV_RUN) galago_pea
 
 vt-mix: build/galago_tile/7_final.odb build/galago_pea/7_final.odb
 	$(PYTHON) scripts/vt_mix.py build/galago_tile/final.v build/galago_pea/final.v
@@ -167,4 +167,4 @@ $(TOP_REPORT): $(TILE_REPORT) build/galago_pea/7_final.odb build/galago_pea/fina
                $(TOP_SOURCES_CHECK) $(RTL_FILES) $(BENCH_FILES) signoff/galago_pea.toml
 	$(SIGNOFF) run signoff/galago_pea.toml -j $(SIGNOFF_JOBS) --record --out $(@D)
 
-signoff-own: tile_scan_check top_scan_check eqcheck-tile eqcheck-top flat-timing vt-mix xprop
+signoff-own: tile_scan_check top_scan_check equivalence-tile equivalence-top flat-timing vt-mix xprop

@@ -25,7 +25,8 @@ passed on both configurations.
 2. Steps
 ========
 
-The steps and their times are listed below.
+The steps and their times are listed below, with the names that the
+equivalence steps carry since release 1.2.
 
 ================  ========  ====================================================
 Step              Time (s)  Content
@@ -43,14 +44,14 @@ early_tile        250       early sign-off on the placed tile
 route_tile        103       tile routing, GDS and views
 gate_tile         1         routed tile: slack, router, unrouted nets, supplies
 scan_tile         5         shift through both tile chains
-eqcheck_tile      19        tile's final netlist against the RTL
+equivalence_tile  19        tile's final netlist against the RTL
 place_top         19        top floorplan to placement
 floorplan_top     1         placed top against the floorplan and scan targets
 early_top         88        early sign-off on the placed top
 route_top         163       top routing and GDS
 gate_top          0         routed top: slack, router, unrouted nets, supplies
 scan_top          2         shift through the top's own chains
-eqcheck_top       6         top's final netlist against the RTL
+equivalence_top   6         top's final netlist against the RTL
 ================  ========  ====================================================
 
 3. Reproducibility

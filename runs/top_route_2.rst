@@ -104,7 +104,8 @@ the middle of row 1, arrives at 578.7 ps. The top's own flops lie from
 =========================
 
 The final netlists of both levels were proved equal to the RTL with
-``make eqcheck-tile eqcheck-top`` (13 s and 6 s), with ``scan_en`` held at
+``make equivalence-tile equivalence-top`` (so named since release 1.2;
+13 s and 6 s), with ``scan_en`` held at
 0 and the tile a box at the top. ``make vt-mix`` gave an SLVT share of 7.2%
 in the tile and 0.5% in the top.
 

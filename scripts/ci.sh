@@ -64,14 +64,14 @@ run_check early_tile   make early-tile EARLY_TILE=build/galago_tile/4_place.def
 run_check route_tile   make tile_final tile_gds tile_views
 run_check gate_tile    python3 scripts/route_gate.py galago_tile
 run_check scan_tile    make tile_scan_check
-run_check eqcheck_tile make eqcheck-tile
+run_check equivalence_tile make equivalence-tile
 run_check place_top    make top_place
 run_check floorplan_top make check-floorplan-top
 run_check early_top    make early-top  EARLY_TOP=build/galago_pea/4_place.def
 run_check route_top    make top_final top_gds
 run_check gate_top     python3 scripts/route_gate.py galago_pea
 run_check scan_top     make top_scan_check
-run_check eqcheck_top  make eqcheck-top
+run_check equivalence_top make equivalence-top
 
 echo "$listed listed misses"
 echo "$passed passed, $failed failed"

@@ -126,7 +126,7 @@ The other main targets are listed below.
 | `make top_eco` | the top's timing ECO at FF on the routes as the sign-off extracts them |
 | `make flat-timing` | flat timing of the block with all tiles' netlists and parasitics, at SS and FF |
 | `make tile_scan_check top_scan_check` | shift through every chain of the routed netlists |
-| `make eqcheck-tile eqcheck-top` | equivalence of the final netlists to the RTL |
+| `make equivalence-tile equivalence-top` | equivalence of the final netlists to the RTL |
 | `make vt-mix` | SLVT share of each level |
 
 Results go to `build/`, which is not part of the repository.
