@@ -133,6 +133,37 @@ equivalence-top: build/galago_pea/7_final.odb
 vt-mix: build/galago_tile/7_final.odb build/galago_pea/7_final.odb
 	$(PYTHON) scripts/vt_mix.py build/galago_tile/final.v build/galago_pea/final.v
 
+# Hold cells of the top by interface, and every scan chain hop of each level
+# by the clock branches it joins, at FF on the routed extraction
+.PHONY: scan-hops
+scan-hops: build/galago_tile/scan_hops.txt build/galago_pea/scan_hops.txt build/galago_pea/hold_cells.txt
+
+build/galago_tile/scan_hops.csv: build/galago_tile/7_final.odb build/galago_tile/7_final_rcx.spef \
+                                 scripts/scan_hops.tcl
+	HOPS_LEVEL=galago_tile HOPS_STAGE=7_final HOPS_SPEF=build/galago_tile/7_final_rcx.spef HOPS_OUT=$@.tmp \
+	  $(TILE_ENV) $(PNR_RUN) scripts/scan_hops.tcl > build/galago_tile/scan_hops.log 2>&1 \
+	  || { tail -20 build/galago_tile/scan_hops.log; exit 1; }
+	mv $@.tmp $@
+
+build/galago_pea/scan_hops.csv: build/galago_pea/7_final.odb build/galago_pea/7_final_rcx.spef \
+                                scripts/scan_hops.tcl
+	HOPS_LEVEL=galago_pea HOPS_STAGE=7_final HOPS_SPEF=build/galago_pea/7_final_rcx.spef HOPS_OUT=$@.tmp \
+	  $(TOP_ENV) $(PNR_RUN) scripts/scan_hops.tcl > build/galago_pea/scan_hops.log 2>&1 \
+	  || { tail -20 build/galago_pea/scan_hops.log; exit 1; }
+	mv $@.tmp $@
+
+build/%/scan_hops.txt: build/%/scan_hops.csv scripts/scan_hop_classes.py
+	$(PYTHON) scripts/scan_hop_classes.py $< > $@.tmp || { cat $@.tmp; exit 1; }
+	mv $@.tmp $@
+	cat $@
+
+build/galago_pea/hold_cells.txt: build/galago_pea/7_final.odb build/galago_tile/views/galago_tile.lef \
+                                 scripts/hold_cells.py
+	$(PYTHON) scripts/hold_cells.py build/galago_pea/final.v build/galago_tile/views/galago_tile.lef \
+	  > $@.tmp || { cat $@.tmp; exit 1; }
+	mv $@.tmp $@
+	cat $@
+
 flat-timing: flat-timing-ss flat-timing-ff
 # Phony targets take no pattern rule, so each corner has its own.
 define flat_timing_rules

@@ -47,6 +47,7 @@ run_check() {
 # Specification side
 run_check model        python3 model/test_model.py
 run_check view_derate  python3 tests/views/test_view_derate.py
+run_check scan_hops_test python3 tests/scan/test_scan_hop_classes.py
 run_check bench_top    signoff run signoff/galago_pea.toml  --only lock,design,bench --out "$log_dir/bench_top"
 run_check bench_tile   signoff run signoff/galago_tile.toml --only lock,design,bench --out "$log_dir/bench_tile"
 run_check coverage     signoff run signoff/galago_pea.toml  --only coverage -j 4 --out "$log_dir/coverage"
