@@ -542,11 +542,47 @@ ports pass straight through to the top ports. One ``scan_en`` serves both
 domains. Both clocks run at 200 MHz in ``shift``. The routed tile shifts
 128 bits through both chains without a mismatch (runs/tile_route_1.rst,
 section 5). The top's 7,232 flops are swapped to their scan twins after
-the power grid and stitched by location after global placement, west to
-east in strips of four rows, into two ``clk`` chains of 3,524 and 3,525
-flops and one ``hclk`` chain of 183. No chain ends on a synchronizer's
-first stage. The routed top shifts 128 bits through its own three chains
-without a mismatch (runs/top_route_2.rst).
+the power grid and stitched after global placement into two ``clk`` chains
+of 3,524 and 3,525 flops and one ``hclk`` chain of 183, by the rule below.
+The routed top shifts 128 bits through its own three chains without a
+mismatch (runs/top_route_2.rst, and each release since).
+
+A shift hop from a flop to the next one in a chain has no logic, so it
+meets hold only where the capture's clock comes no later than the launch's
+by more than the launch's clock-to-output covers. Two flops behind one
+clock gate differ by a few picoseconds. Two flops on different gates or
+leaves differ by up to 28 ps at FF, and the 5% derate acts on the parts of
+their clock paths that are not shared, so such a hop needed a hold cell
+whichever flop was the later (runs/top_place_7.rst, section 1). The stitch
+therefore follows the clock tree:
+
+* Flops behind one clock gate follow one another in a chain. At the top,
+  the ``clk`` flops without a gate form one group for each part of the
+  band cut at the spines, which is the register tree that the tree stage
+  builds below that part's tap (section 10.1); the ``hclk`` flops, which
+  have no gate, form one group. In the tile, each ungated flop is a unit
+  of its own, ordered with the gate groups by its location.
+* Within a group, flops follow a snake over the group's placed area, in
+  strips of 1, 2, 3, 4, 6, 8 or 12 rows, east and west or north and south,
+  whichever gives the shortest path between flops.
+* At the top, the groups of a domain follow one another west to east by
+  the x of their centre, each entered from the end nearer the last flop of
+  the group before, and the domain's sequence is cut into its chains with
+  equal counts, so that only the group at the cut is shared by two chains
+  and the two ``clk`` chains differ by one flop.
+* The order of the groups is chosen for wire, not for clock arrival. The
+  stitch runs before the tree exists, and the tree stage then balances
+  every group to one target (section 10.1), so no group's arrival is known
+  or fixed against another's when the order is chosen. There are few
+  crossings (37 at the top), and hold cells cover them. No lockup latch is
+  used, because the largest difference at a crossing (28 ps at FF) is
+  covered by one or two hold cells.
+* No chain ends on a synchronizer's first stage.
+
+The tile's stitch is kept as in release 1.1. Its 189 shift-path hold cells
+stand on hops between branches that any order of its 446 gate groups
+keeps, and grouping its ungated flops by 20 um bins gave 286
+(runs/top_place_7.rst, section 4).
 
 Clock gates are ICG cells behind the ``clock_gate`` wrapper, whose test
 enable is ``scan_en``. Bank entries, bank and slot queue storage, buffer

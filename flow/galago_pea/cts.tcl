@@ -75,10 +75,7 @@ stage_log "[llength $sinks] sinks on $clock_port"
 # band. The trunk runs along the middle of the south band.
 set channel_x [expr {[tile_left 1] - [tile_left 0] - $tile_width}]
 set core_margin [microns [[$block getCoreArea] xMin]]
-set spine_x [list [expr {($core_margin + [tile_left 0] - $channel_x) / 2}]]
-for {set column 1} {$column < $tile_columns} {incr column} {
-  lappend spine_x [expr {[tile_left $column] - $channel_x / 2}]
-}
+set spine_x [spine_positions $block]
 set band_top [expr {[tile_bottom 0] - $tile_halo}]
 set trunk_y  [expr {($core_margin + $band_top) / 2}]
 
@@ -160,11 +157,7 @@ foreach iterm $sinks {
     continue
   }
   lassign [pin_centre $iterm] x
-  set column 0
-  while {$column + 1 < $tile_columns && $x >= [lindex $spine_x [expr {$column + 1}]]} {
-    incr column
-  }
-  dict lappend band_sinks $column $iterm
+  dict lappend band_sinks [spine_column $spine_x $x] $iterm
 }
 
 # The clock gates of each part hang on a tap of their own beside the

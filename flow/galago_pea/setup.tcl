@@ -49,6 +49,43 @@ set mesh_pitch   10.8
 # tile count is taken from the netlist.
 set tile_columns 4
 
+# x of each column's clock spine in um, west first: column 0's in the west
+# band, each other column's in the middle of the channel west of it. The
+# clock tree hangs the registers of each part of the band, cut at the
+# spines, on a tap at the spine's trunk node (cts.tcl), and the scan stitch
+# groups the registers without a clock gate by the same parts.
+proc spine_positions {block} {
+  set dbu   [$block getDbUnitsPerMicron]
+  set lefts [dict create]
+  set width 0.0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::tile_master} {
+      regexp {g_tile\\?\[(\d+)\\?\]} [$inst getName] -> index
+      dict set lefts $index [expr {double([lindex [$inst getOrigin] 0]) / $dbu}]
+      set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
+    }
+  }
+  if {[dict size $lefts] < $::tile_columns} {
+    error "spine_positions: [dict size $lefts] tiles for $::tile_columns columns"
+  }
+  set channel [expr {[dict get $lefts 1] - [dict get $lefts 0] - $width}]
+  set margin  [expr {double([[$block getCoreArea] xMin]) / $dbu}]
+  set spines  [list [expr {($margin + [dict get $lefts 0] - $channel) / 2}]]
+  for {set column 1} {$column < $::tile_columns} {incr column} {
+    lappend spines [expr {[dict get $lefts $column] - $channel / 2}]
+  }
+  return $spines
+}
+
+# Band part (column) of a point at x um
+proc spine_column {spines x} {
+  set column 0
+  while {$column + 1 < [llength $spines] && $x >= [lindex $spines [expr {$column + 1}]]} {
+    incr column
+  }
+  return $column
+}
+
 # Bands and channels. Channels are the largest gap that keeps every tile
 # origin on the common grid of the routing tracks.
 # The array sits against the north edge, and the south band takes the height
@@ -175,8 +212,10 @@ set m9_resistance 8.9e-3
 set scan_enable_port scan_en
 set scan_clock_chains {clk 2 hclk 1}
 
-# Strip height of the chain order, four rows of cells
+# Strip height of the chain order, four rows of cells, and the multiples of
+# it that the stitch tries within each clock group
 set scan_strip_height 1.08
+set scan_strip_rows   {1 2 3 4 6 8 12}
 
 # First stage of the sync_2ff and reset_sync wrappers
 set sync_first_stage {*stage1*}
