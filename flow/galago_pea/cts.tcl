@@ -355,8 +355,11 @@ proc add_delay {pins cells} {
 
 # Every round aims at the latest group before any delay is added. The first
 # pads each tap by what all its groups lack, rounded down. Later rounds pad
-# each group that is still early by the nearest whole number of buffers.
-# The delay of one buffer is measured after each round.
+# each group that is still early by the nearest whole number of buffers, so
+# a group that lacks less than half a buffer is left as it is: a whole
+# buffer would put it further from the target on the late side, and each
+# buffer carries the clock at full rate. The delay of one buffer is
+# measured after each round.
 set delay_count 0
 set arrivals    [group_arrivals $groups]
 set target      [tcl::mathfunc::max {*}[dict values $arrivals]]
@@ -389,7 +392,10 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
       if {$target - $arrival <= $tap_balance_ps / 2} {
         continue
       }
-      set cells [expr {max(1, int(round(($target - $arrival) / $step_ps)))}]
+      set cells [expr {int(round(($target - $arrival) / $step_ps))}]
+      if {$cells == 0} {
+        continue
+      }
       add_delay [lindex [dict get $groups $name] 0] $cells
       dict set added $name $cells
     }

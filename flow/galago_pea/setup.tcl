@@ -133,7 +133,11 @@ set clock_tap_cell         BUFx24_ASAP7_75t_L
 set clock_delay_cell       BUFx4_ASAP7_75t_L
 set clock_tree_cells       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_step             100.0
-set clock_cluster_size     24
+# Each leaf of the register and gate trees is a sink group that the tap
+# balance pads on its own, with buffers that carry the clock at full rate.
+# Leaves of up to 32 sinks gave 112 groups and 230 delay buffers, against
+# 125 and 252 with 24 (runs/top_place_7.rst, section 3).
+set clock_cluster_size     32
 set clock_cluster_diameter 40.0
 set register_skew_ps       30.0
 
