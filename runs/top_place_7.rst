@@ -150,8 +150,9 @@ Block (sign-off)       144.568           144.598           144.709           144
 
 The shift-path hold cells sit on QN nets whose flops toggle with the data,
 but their 3,600 fewer cells saved only 0.03 mW. Run 7a lost more than
-that in the clock: its stitch moved flops by a few sites in legalization,
-the tree builder then formed 125 leaves instead of 112, and the tap balance
+that in the clock: with the new scan nets, repair and legalization after
+the stitch left the flops a little apart from 1.1's, the tree builder's
+leaves then made 125 sink groups instead of 112, and the tap balance
 (section 10.1 of doc/plan.rst) padded 132 chains of delay buffers, 299
 buffers in all, each carrying the clock at 1.2 GHz. Three changes were
 tried from run 7a's placement:
