@@ -51,8 +51,10 @@ its own checks: the manifest, the standalone SDC against the sign-off's
 port delays, and the integrator's timing from the views
 (runs/release_2.rst). `signoff/pending` is empty.
 
-The releases are listed below. The repository carries each one's tag, and
-the table stands for a copy that holds the branch alone.
+The table of releases below is the record of the releases: each one's
+commit and run record. Tags (`v1.0`, `v1.1`, ...) are kept where the
+repository keeps its tags, so a copy that holds branch `main` alone carries
+none.
 
 | Release | Commit | Record | Change |
 |---|---|---|---|
@@ -99,8 +101,8 @@ The test command is
 
     make ci
 
-It runs the reference model's test, the test of the view derate script, the
-testbench at both levels, coverage
+It runs the reference model's test, the tests of the view derate script and
+of the scan hop classifier, the testbench at both levels, coverage
 and mutants under the sign-off command, the four-state reset check, both
 levels through synthesis, placement, the floorplan check, the early
 sign-off on the placed database, detailed routing, a gate on the routed
@@ -128,6 +130,7 @@ The other main targets are listed below.
 | `make tile_scan_check top_scan_check` | shift through every chain of the routed netlists |
 | `make equivalence-tile equivalence-top` | equivalence of the final netlists to the RTL |
 | `make vt-mix` | SLVT share of each level |
+| `make scan-hops` | the top's hold cells by interface, and every scan chain hop of each level by the clock branches it joins, with its hold cells and FF clock arrivals |
 
 Results go to `build/`, which is not part of the repository.
 
@@ -150,7 +153,7 @@ are fixed from then on (doc/plan.rst, section 9.3).
 | `model/` | bit-exact Python reference model and its test |
 | `constraints/` | SDC of each level by mode (`func`, `shift`) |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing and ECO scripts of each level |
-| `scripts/` | the project's own checks (floorplan, scan shift, routed slack, flat timing, Vt mix, hand-off SDC, integrator timing) and the view derate |
+| `scripts/` | the project's own checks (floorplan, scan shift, routed slack, flat timing, Vt mix, hand-off SDC, integrator timing), the view derate and the hold cell and scan hop counts |
 | `signoff/` | sign-off configurations, locked limits and open items |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | table of runs and the record of each run that decided something |
