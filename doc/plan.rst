@@ -670,23 +670,26 @@ registers.
 The hold cells of the top, counted by ``scripts/hold_cells.py`` on the
 routed netlists, are given below.
 
-======================  ====================  ====================  ====================
-Paths                   runs/top_route_3.rst  runs/top_route_4.rst  runs/release_2.rst
-======================  ====================  ====================  ====================
-Scan shift              10,091                4,065                 3,904
-Internal                4,360                 1,240                 463
-Lanes                   3,128                 917                   1,026
-Weights                 430                   128                   133
-AHB                     56                    74                    73
-Drain                   20                    6                     13
-Scan ports              22                    8                     18
-Tile outputs            21                    0                     0
-Total                   18,128                6,438                 5,630
-Top cells, routed       46,733                34,970                33,715
-======================  ====================  ====================  ====================
+======================  ====================  ====================  ====================  ====================
+Paths                   runs/top_route_3.rst  runs/top_route_4.rst  runs/release_2.rst    runs/release_3.rst
+======================  ====================  ====================  ====================  ====================
+Scan shift              10,091                4,065                 3,904                 212
+Internal                4,360                 1,240                 463                   411
+Lanes                   3,128                 917                   1,026                 1,000
+Weights                 430                   128                   133                   129
+AHB                     56                    74                    73                    77
+Drain                   20                    6                     13                    5
+Scan ports              22                    8                     18                    15
+Tile outputs            21                    0                     0                     0
+Total                   18,128                6,438                 5,630                 1,849
+Top cells, routed       46,733                34,970                33,715                28,905
+======================  ====================  ====================  ====================  ====================
 
-The scan shift paths hold the most. The chains are stitched by location,
-so neighbouring flops often sit on different clock gate branches.
+Up to release 1.1 the scan shift paths held the most, because the chains
+were stitched by location and neighbouring flops often sat on different
+clock gate branches. Since release 1.2 the chains follow the clock tree
+(section 7), and the lane inputs hold the most: each of the 448 lane bits
+needs about two hold cells for the reasons above.
 
 
 9. Floorplan
