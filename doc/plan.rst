@@ -796,7 +796,7 @@ buffer) with delay buffers, judged on global routes.
 
 The clock figures below come from the final layouts, the tile's from
 runs/tile_route_1.rst and the block's from flat timing at SS with all
-seven tiles' netlists and sign-off parasitics (runs/release_2.rst).
+seven tiles' netlists and sign-off parasitics (runs/release_3.rst).
 The flat session counts the port budgets from the mean clock arrival of
 the top's own registers, which the top's sign-off session takes and
 doc/integration.rst gives the integrator. Taken over every flop of the
@@ -806,18 +806,22 @@ with it (runs/flat_timing_1.rst).
 =========================================  =================  =========  =========
 Item                                       Measured           Plan       Limit
 =========================================  =================  =========  =========
-Pin to tile clock pins, late, SS           363.6 to 394.6 ps  380 ps
+Pin to tile clock pins, late, SS           363.9 to 394.0 ps  380 ps
 Tile pin to flop, final tile, mean, max    143.0, 151.8 ps    220 ps
-Top registers, late arrival, SS            511.4 to 569.9 ps
-Insertion delay, any flop, SS              600.5 ps (tile 6)  600 ps     650 ps
+Top registers, late arrival, SS            522.1 to 572.3 ps
+Insertion delay, any flop, SS              599.9 ps (tile 5)  600 ps     650 ps
 Skew within a tile, SS                     20.9 ps            50 ps      60 ps
-Skew across the block, SS                  89.1 ps            100 ps     120 ps
+Skew across the block, SS                  77.8 ps            100 ps     120 ps
 =========================================  =================  =========  =========
 
-The sink groups were balanced to between 521.2 and 558.8 ps with 214 delay
-buffers (the tree stage's log of release 1.1). On the sign-off extraction the far north-east tile (tile 6) is
-the latest, at 600.5 ps, 0.5 ps over the plan and 49.5 ps under the
-limit.
+The sink groups were balanced to between 520.6 and 546.1 ps with 230 delay
+buffers (the tree stage's log of release 1.2). The balance pads a group by
+the nearest whole number of delay buffers and leaves one that lacks less
+than half a buffer, and the register and gate trees have leaves of up to
+32 sinks, since each leaf is a group of its own (runs/top_place_7.rst,
+section 3). On the sign-off extraction tile 5 is the latest, at 599.9 ps,
+50.1 ps under the limit. The tile pins' arrivals are the tiles' earliest
+flops less the tile's own earliest pin-to-flop delay at SS, 185.0 ps.
 
 10.2 Power grid
 ---------------
@@ -951,20 +955,20 @@ Cells, planned       27,000                               20,000 own
 Cells, synthesized   49,947 (synth-2)                     15,062 at 7 tiles (synth-n7),
                                                           16,141 after the drain merge
                                                           change (synth-n7b)
-Cells, routed        52,196 (runs/tile_route_1.rst)       33,708 with the clock tree and hold
-                                                          cells (runs/release_2.rst)
+Cells, routed        52,196 (runs/tile_route_1.rst)       28,898 with the clock tree and hold
+                                                          cells (runs/release_3.rst)
 Cells, limit         54,000                               40,000
 Cell area            7,909.5 um2 synthesized,             2,989.1 um2 synthesized (synth-n7b)
                      9,235 um2 routed
 IR drop share        1.0%                                 2.0%
 Routing layers       M1 to M6                             M1 to M7
-SLVT share           7.2% routed                          5.4% routed (runs/release_2.rst)
+SLVT share           7.2% routed                          4.6% routed (runs/release_3.rst)
 ===================  ===================================  ====================================
 
 Synthesis figures are from runs/synthesis.rst and runs/runs.csv. The SLVT
 limit is 32% of cells at either level. The cell limits bound the
 synthesized cells without buffers and ties, which the sign-off command
 counts as 48,095 in the tile and 16,145 in the top. With the routed top,
-the block holds 7 x 52,196 + 33,708 = 399,080 cells, 16% over the planned
+the block holds 7 x 52,196 + 28,898 = 394,270 cells, 15% over the planned
 344,000. The tiles' own growth from synthesis makes most of the excess, and
-5,630 of the top's cells are hold cells (section 8).
+1,849 of the top's cells are hold cells (section 8).

@@ -47,3 +47,9 @@ handoff_1,both,handoff,2026-12-21,,,,,,,,manifest with checksums; integrator vie
 make_signoff_2,both,signoff,2026-12-21,,,,,,,,make -k signoff from a clean checkout beside the lock; SIGNOFF PASS at both levels; flat timing passes at SS and FF; every own check passes
 release_1,both,release,2026-12-21,400342,,19.4,0.0,8.1,0,0,signoff run --release SIGNOFF PASS at both levels on b7a46b4; CI 21 of 21 in 22 minutes; integrator view comparison misses at 2 ps
 release_2,both,release,2026-12-22,399080,,26.8,0.0,12.0,0,0,tile views from the OpenROAD extraction and derated clock-to-output arcs; top laid out again; standalone hand-off SDC; integrator views within 2 ps or pessimistic
+top_place_7a,galago_pea,route,2026-12-22,29205,,37.6,0.0,12.0,0,0,scan chains stitched by clock branch; shift-path hold cells 3907 to 265; block 144.598 mW from 299 clock delay buffers
+top_place_7b,galago_pea,route,2026-12-22,,,39.5,0.0,3.4,0,0,BUFx2 as clock delay cell: 599 delay buffers and 144.709 mW; not taken
+top_place_7c,galago_pea,route,2026-12-22,29402,,29.5,0.0,12.0,0,0,tap balance leaves a group that lacks under half a buffer: 252 delay buffers and 144.419 mW
+top_place_7d,galago_pea,route,2026-12-22,28905,,51.5,0.0,8.8,0,0,as 7c with leaves of up to 32 sinks: 230 delay buffers and 144.414 mW; 212 shift-path hold cells; taken
+top_place_7t,galago_tile,route,2026-12-22,52427,,,,-6.7,0,0,tile with ungated flops grouped by 20 um bins: 286 shift-path hold cells against 189; flow hold at FF; not taken
+release_3,both,release,2026-12-22,394270,,51.5,0.0,8.8,0,0,top's scan chains by clock branch (shift-path hold cells 3904 to 212); fewer clock delay buffers; cell area 4884 um2; 144.414 mW

@@ -16,40 +16,40 @@ specified in doc/interface.rst.
 
 ## Targets and results
 
-Release 1.1 is commit `b70f3ce`, tagged `v1.1`. Its record is
-runs/release_2.rst: `make signoff` from a clean checkout beside the locked
-limits, `signoff run --release` at each level, `make handoff` and
-`make integrator-timing`. The table below gives each target of the
+Release 1.2 is commit `74882cb`, tagged `v1.2`. Its record is
+runs/release_3.rst: `make signoff` from a clean checkout beside the locked
+limits and testbench, `signoff run --release` at each level, `make handoff`,
+`make integrator-timing`, `make handoff-sdc-check` and `make scan-hops`. The table below gives each target of the
 specification against the measured figure of that run. Slack and IR drop
 are the sign-off command's own figures on its own extraction, with 5% OCV.
 
 | Target | Limit | Tile | Block |
 |---|---|---|---|
-| Compute clock, setup at SS (0.63 V, 100 C) | 833 ps, slack >= 0 | +39.4 ps | +26.8 ps |
-| Hold at FF | slack >= 0 | +8.8 ps | +12.0 ps |
+| Compute clock, setup at SS (0.63 V, 100 C) | 833 ps, slack >= 0 | +39.4 ps | +51.5 ps |
+| Hold at FF | slack >= 0 | +8.8 ps | +8.8 ps |
 | Fabric clock and shift mode | 2.5 ns, 5 ns | met | met |
-| Flat timing across the hierarchy, SS setup / FF hold | slack >= 0 | n/a | +26.8 ps / +8.7 ps |
-| Insertion delay to any flop, SS | <= 650 ps | 186.0 ps mean (own tree) | 600.5 ps (tile 6, flat) |
-| Skew within a tile / across the block, SS | <= 60 / 120 ps | 18.2 ps (own tree) | 20.9 ps in each tile, 89.1 ps across (flat) |
+| Flat timing across the hierarchy, SS setup / FF hold | slack >= 0 | n/a | +39.4 ps / +8.7 ps |
+| Insertion delay to any flop, SS | <= 650 ps | 186.0 ps mean (own tree) | 599.9 ps (tile 5, flat) |
+| Skew within a tile / across the block, SS | <= 60 / 120 ps | 18.2 ps (own tree) | 20.9 ps in each tile, 77.8 ps across (flat) |
 | Sustained workload utilization | >= 75% of 112 MAC/cycle | n/a | 84.23% |
 | Operand acceptance to bank update | <= 9 cycles | n/a | 6 cycles |
 | Tile utilization | 68% | 67.6% (routed) | n/a |
 | Outline (locked goals) | tile <= 14,172 um2, block <= 156,765 um2 at 1.25 to 1.35 | 97.2 x 145.8 um (14,171.8 um2) | 453.6 x 345.6 um (156,764.2 um2, 1.3125) |
 | Static IR drop, worst rail | <= 3% (1% tile, 2% top) | 0.38% | 0.81% (top mesh) |
-| SLVT share of cells | <= 32% | 7.2% | 5.4% (top's own cells) |
+| SLVT share of cells | <= 32% | 7.2% | 4.6% (top's own cells) |
 | Line / branch coverage | >= 90% | 99.37% / 99.22% | 99.45% / 99.14% |
 | Mutants caught, all / control | >= 85% / 70% | 96.7% / 100% | 96.7% / 90% |
-| Power on the sustained workload, TT | reported | 19.24 mW | 144.57 mW (block) |
-| Cells | about 344,000 | 52,196 | 33,708 of the top, 399,080 in all |
-| Hand-off views against the layout, every port group | at most 2 ps optimistic | +0.1 ps worst | +0.3 ps worst |
+| Power on the sustained workload, TT | reported | 19.24 mW | 144.41 mW (block) |
+| Cells | about 344,000 | 52,196 | 28,898 of the top, 394,270 in all |
+| Hand-off views against the layout, every port group | at most 2 ps optimistic | +0.1 ps worst | +0.2 ps worst |
 
-1.1 is signed off. Both levels pass a whole run of the sign-off command and
+1.2 is signed off. Both levels pass a whole run of the sign-off command and
 its release run, and every project check of `make signoff` passes: flat
 timing at SS and FF, the scan shift checks, equivalence of both final
 netlists, the four-state reset check and the Vt mix. The hand-off passes
 its own checks: the manifest, the standalone SDC against the sign-off's
 port delays, and the integrator's timing from the views
-(runs/release_2.rst). `signoff/pending` is empty.
+(runs/release_3.rst). `signoff/pending` is empty.
 
 The table of releases below is the record of the releases: each one's
 commit and run record. Tags (`v1.0`, `v1.1`, ...) are kept where the
@@ -60,6 +60,7 @@ none.
 |---|---|---|---|
 | 1.0 | `b7a46b4` | runs/release_1.rst | first signed-off release |
 | 1.1 | `b70f3ce` | runs/release_2.rst | views with the OCV derate, from the sign-off's extraction at both levels; standalone hand-off SDC; top re-laid out on the new tile views |
+| 1.2 | `74882cb` | runs/release_3.rst | top's scan chains ordered by clock branch (3,904 shift-path hold cells to 212); fewer clock delay buffers; top re-laid out from placement, 7% less cell area, 0.15 mW less |
 
 The following weaknesses are known and recorded in runs/.
 
@@ -67,14 +68,17 @@ The following weaknesses are known and recorded in runs/.
   322 of 1,610 in the top). A rule broken at one spot of every tile was
   first seen at the top (runs/top_signoff_1.rst). The full deck has not
   been run on either level.
-- The block's AHB-Lite outputs read up to 8.4 ps less setup slack from the
+- The block's AHB-Lite outputs read up to 8.5 ps less setup slack from the
   views than from the layout, because the rising `hrdata` arcs of the
   timing model carry a path about 9 ps slower than the layout's worst one.
-  The cause was not traced further (runs/release_2.rst).
-- The routed top holds 5,630 hold cells, 3,904 of them on scan shift paths
-  between flops of different clock gate branches. The block holds 399,080
-  cells, 16% over the planned 344,000, mostly from the tiles' growth after
-  synthesis (doc/plan.rst, section 8 and 11.6).
+  The cause was not traced further (runs/release_2.rst, runs/release_3.rst).
+- The routed top holds 1,849 hold cells, 1,000 of them on the lane inputs
+  and 212 on scan shift paths. The order of the groups in the top's chains
+  follows the wire, not the clock arrivals, which are not known when the
+  chains are stitched. The tile keeps its 1.1 stitch and its 189
+  shift-path hold cells, since a grouped order gave more (runs/top_place_7.rst).
+  The block holds 394,270 cells, 15% over the planned 344,000, mostly from
+  the tiles' growth after synthesis (doc/plan.rst, section 8 and 11.6).
 - Three mutants of the top's draw survive and are shown equivalent at the
   ports (runs/bench_2.rst, runs/bench_3.rst). The bench case that catches
   a pair write at four queued entries reaches that state in tiles 0 and 1
@@ -142,7 +146,7 @@ are fixed from then on (doc/plan.rst, section 9.3).
 | Level | Die | Utilization |
 |---|---|---|
 | Tile | 97.2 x 145.8 um | 68% of 13,652 um2 of rows |
-| Block | 453.6 x 345.6 um (1.31:1) | 14.3% of the 36,892 um2 of rows outside the tiles (runs/release_2.rst) |
+| Block | 453.6 x 345.6 um (1.31:1) | 13.2% of the 36,892 um2 of rows outside the tiles (runs/release_3.rst) |
 
 ## Repository
 
