@@ -24,7 +24,7 @@ the early and late arrival at FF, so that it shows the tree and not the
 derate; the wire is the Manhattan distance between the two flops.
 
 =================================  =====  ==========  ==========  =======  ==============  ===========
-Release 1.1 top, by branches       Hops   With cells  Hold cells  Capture  Skew at FF (ps)  Wire (um)
+Release 1.1 top, by branches       Hops   With cells  Hold cells  Capture  Skew, FF (ps)    Wire (um)
                                                                   later    min / max
 =================================  =====  ==========  ==========  =======  ==============  ===========
 scan input port to first flop      3      1           2           -        -               -
@@ -48,16 +48,16 @@ one gate or on one leaf carried 30 cells in 3,203.
 The tile of release 1.1, classified the same way (no column taps, so every
 hop between two branches is one class):
 
-=================================  ======  ==========  ==========  =======  ==============  ===========
-Release 1.1 tile, by branches      Hops    With cells  Hold cells  Capture  Skew at FF (ps)  Wire (um)
+=================================  ======  ==========  ==========  =======  ================  ===========
+Release 1.1 tile, by branches      Hops    With cells  Hold cells  Capture  Skew, FF (ps)     Wire (um)
                                                                    later    min / max
-=================================  ======  ==========  ==========  =======  ==============  ===========
-scan input port to first flop      2       2           4           -        -               -
-same clock gate                    11,916  0           0           6,095    -4.6 / 6.4      40,716
-same leaf, no gate                 406     0           0           186      -1.6 / 1.1      890
-different branches                 830     177         185         404      -7.5 / 7.5      13,626
-total                              13,154  179         189         6,685                    55,232
-=================================  ======  ==========  ==========  =======  ==============  ===========
+=================================  ======  ==========  ==========  =======  ================  ===========
+scan input port to first flop      2       2           4           -        -                 -
+same clock gate                    11,916  0           0           6,095    -4.6 / 6.4        40,716
+same leaf, no gate                 406     0           0           186      -1.6 / 1.1        890
+different branches                 830     177         185         404      -7.5 / 7.5        13,626
+total                              13,154  179         189         6,685                      55,232
+=================================  ======  ==========  ==========  =======  ================  ===========
 
 The tile already keeps each gate's flops together (runs/tile_place_5.rst).
 Its 446 gates and 79 leaves of ungated flops are cut into two chains, so
@@ -84,7 +84,7 @@ The two ``clk`` chains hold 3,524 and 3,525 flops. The routed top of run
 7a by the same classes:
 
 =================================  =====  ==========  ==========  =======  ==============  ===========
-Run 7a top, by branches            Hops   With cells  Hold cells  Capture  Skew at FF (ps)  Wire (um)
+Run 7a top, by branches            Hops   With cells  Hold cells  Capture  Skew, FF (ps)    Wire (um)
                                                                   later    min / max
 =================================  =====  ==========  ==========  =======  ==============  ===========
 scan input port to first flop      3      2           4           -        -               -
@@ -136,9 +136,9 @@ The sign-off's power report gives each instance's power. Summed by kind of
 cell over the top's own cells (the tiles count 134.696 mW in every run,
 from the tile's own run):
 
-=====================  ================  ================  ================  ================  ================
+=====================  ================  ================  ================  ================  ==================
 Cells (count / mW)     Release 1.1       Run 7a            Run 7b            Run 7c            Run 7d
-=====================  ================  ================  ================  ================  ================
+=====================  ================  ================  ================  ================  ==================
 Scan flops             7,232 / 3.324     7,232 / 3.328     7,232 / 3.328     7,232 / 3.328     7,232 / 3.327
 Clock tree buffers     573 / 2.698       585 / 2.595       585 / 2.596       585 / 2.594       584 / 2.644
 Clock delay buffers    214 / 0.726       299 / 0.959       599 / 1.088       252 / 0.822       230 / 0.753
@@ -146,7 +146,7 @@ Hold cells             5,630 / 0.242     2,126 / 0.212     2,534 / 0.200     2,3
 Other cells            2.882             2.808             2.801             2.786             2.790
 Top's own cells        9.872             9.902             10.013            9.723             9.718
 Block (sign-off)       144.568           144.598           144.709           144.419           144.414
-=====================  ================  ================  ================  ================  ================
+=====================  ================  ================  ================  ================  ==================
 
 The shift-path hold cells sit on QN nets whose flops toggle with the data,
 but their 3,600 fewer cells saved only 0.03 mW. Run 7a lost more than
