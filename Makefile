@@ -138,19 +138,16 @@ vt-mix: build/galago_tile/7_final.odb build/galago_pea/7_final.odb
 .PHONY: scan-hops
 scan-hops: build/galago_tile/scan_hops.txt build/galago_pea/scan_hops.txt build/galago_pea/hold_cells.txt
 
-build/galago_tile/scan_hops.csv: build/galago_tile/7_final.odb build/galago_tile/7_final_rcx.spef \
-                                 scripts/scan_hops.tcl
-	HOPS_LEVEL=galago_tile HOPS_STAGE=7_final HOPS_SPEF=build/galago_tile/7_final_rcx.spef HOPS_OUT=$@.tmp \
-	  $(TILE_ENV) $(PNR_RUN) scripts/scan_hops.tcl > build/galago_tile/scan_hops.log 2>&1 \
-	  || { tail -20 build/galago_tile/scan_hops.log; exit 1; }
-	mv $@.tmp $@
-
-build/galago_pea/scan_hops.csv: build/galago_pea/7_final.odb build/galago_pea/7_final_rcx.spef \
-                                scripts/scan_hops.tcl
-	HOPS_LEVEL=galago_pea HOPS_STAGE=7_final HOPS_SPEF=build/galago_pea/7_final_rcx.spef HOPS_OUT=$@.tmp \
-	  $(TOP_ENV) $(PNR_RUN) scripts/scan_hops.tcl > build/galago_pea/scan_hops.log 2>&1 \
-	  || { tail -20 build/galago_pea/scan_hops.log; exit 1; }
-	mv $@.tmp $@
+# $(1) level, $(2) its make variables for the layout scripts
+define scan_hops_rule
+build/$(1)/scan_hops.csv: build/$(1)/7_final.odb build/$(1)/7_final_rcx.spef scripts/scan_hops.tcl
+	HOPS_LEVEL=$(1) HOPS_STAGE=7_final HOPS_SPEF=build/$(1)/7_final_rcx.spef HOPS_OUT=$$@.tmp \
+	  $$($(2)) $$(PNR_RUN) scripts/scan_hops.tcl > build/$(1)/scan_hops.log 2>&1 \
+	  || { tail -20 build/$(1)/scan_hops.log; exit 1; }
+	mv $$@.tmp $$@
+endef
+$(eval $(call scan_hops_rule,galago_tile,TILE_ENV))
+$(eval $(call scan_hops_rule,galago_pea,TOP_ENV))
 
 build/%/scan_hops.txt: build/%/scan_hops.csv scripts/scan_hop_classes.py
 	$(PYTHON) scripts/scan_hop_classes.py $< > $@.tmp || { cat $@.tmp; exit 1; }
