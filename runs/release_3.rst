@@ -68,6 +68,7 @@ Wire length, routed                595,579 um           585,231 um
 Power, block at TT                 144.568 mW           144.414 mW
 Power, the top's own cells         9.872 mW             9.718 mW
 Setup slack, SS (func / shift)     +26.8 / +551.4 ps    +51.5 / +561.5 ps
+Setup slack, FF (func)             +214.8 ps            +209.7 ps
 Hold slack, FF (both modes)        +12.0 ps             +8.8 ps
 Hold slack, SS                     +16.6 ps             +18.4 ps
 Flat timing, SS setup / hold       +26.8 / +16.6 ps     +39.4 / +18.4 ps
@@ -130,6 +131,20 @@ inputs (``act_data[424]`` into ``u_act_dist.g_lane[6].port_data[40]``),
 which the ECO stage repairs to its own 12 ps margin on its own port
 reference (doc/plan.rst, section 8). The flat hold at FF, which a path in
 the tiles sets, is unchanged.
+
+The top's setup slack at FF fell by 5.1 ps, from +214.8 to +209.7 ps. At
+both releases the worst end at FF is a tile's ``scan_out[1]`` to its top
+port, timed against the port's output budget. In 1.2 it is tile 5's
+(``scan_out[11]``, +230.3 ps in 1.1 and +209.7 ps now), because the tree
+stage's balance gave tile 5's tap one more delay buffer and tile 6's one
+fewer: on the global routes tile 5's tap arrives at 543.9 ps against
+522.6 ps in 1.1 and tile 6's at 523.0 against 542.0 ps (the tree stage's
+logs), and flat timing at SS puts tile 5's earliest flop 22.1 ps later.
+The tap delays are whole buffers of about 24 ps. Tile 5's tap took the
+extra buffer already in run 7a of runs/top_place_7.rst (541.3 ps), with the
+new stitch and the 1.1 balance, so it came with the placement that the new
+scan nets gave and not with the balance changes; tile 6's came down with
+the rounding change (550.3 ps in run 7a, 521.9 ps in run 7c).
 
 3. Verdicts
 ===========
