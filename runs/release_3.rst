@@ -68,6 +68,7 @@ Wire length, routed                595,579 um           585,231 um
 Power, block at TT                 144.568 mW           144.414 mW
 Power, the top's own cells         9.872 mW             9.718 mW
 Setup slack, SS (func / shift)     +26.8 / +551.4 ps    +51.5 / +561.5 ps
+Setup slack, TT (func)             +161.5 ps            +150.6 ps
 Setup slack, FF (func)             +214.8 ps            +209.7 ps
 Hold slack, FF (both modes)        +12.0 ps             +8.8 ps
 Hold slack, SS                     +16.6 ps             +18.4 ps
@@ -132,12 +133,13 @@ which the ECO stage repairs to its own 12 ps margin on its own port
 reference (doc/plan.rst, section 8). The flat hold at FF, which a path in
 the tiles sets, is unchanged.
 
-The top's setup slack at FF fell by 5.1 ps, from +214.8 to +209.7 ps. At
-both releases the worst end at FF is a tile's ``scan_out[1]`` to its top
-port, timed against the port's output budget. In 1.2 it is tile 5's
-(``scan_out[11]``, +230.3 ps in 1.1 and +209.7 ps now), because the tree
-stage's balance gave tile 5's tap one more delay buffer and tile 6's one
-fewer: on the global routes tile 5's tap arrives at 543.9 ps against
+The top's setup slack fell by 10.9 ps at TT, from +161.5 to +150.6 ps,
+and by 5.1 ps at FF, from +214.8 to +209.7 ps. At both releases the worst
+end at TT and FF is a tile's ``scan_out[1]`` to its top port, timed
+against the port's output budget. In 1.2 it is tile 5's (``scan_out[11]``,
++178.4 and +230.3 ps at TT and FF in 1.1, +150.6 and +209.7 ps now),
+because the tree stage's balance gave tile 5's tap one more delay buffer
+and tile 6's one fewer: on the global routes tile 5's tap arrives at 543.9 ps against
 522.6 ps in 1.1 and tile 6's at 523.0 against 542.0 ps (the tree stage's
 logs), and flat timing at SS puts tile 5's earliest flop 22.1 ps later.
 The tap delays are whole buffers of about 24 ps. Tile 5's tap took the
