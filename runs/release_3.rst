@@ -293,3 +293,23 @@ the equivalence steps under their new names, and ended::
 Its final DEF and GDS of both levels equal those of the release checkout
 byte for byte. An earlier CI run on ``be50a16`` (before the figures
 commit) also passed 23 of 23, in 21 minutes.
+
+6. Repeat on a new machine
+==========================
+
+Commit ``60221b5`` (the release's build inputs unchanged since
+``74882cb``) was checked out beside the locked limits and testbench on a
+new machine, with sign-off command 1.6d and ``build/`` a link to an empty
+folder. ``make -k signoff SIGNOFF_JOBS=6`` ran from 15:19 to 16:48 with
+exit status 0: ``SIGNOFF PASS galago_tile: 27 passed`` and ``SIGNOFF PASS
+galago_pea: 29 passed``, the lock passing; ``SCAN PASS`` on the 2 tile and
+3 top chains, equivalence PASS, ``FLAT TIMING PASS`` at SS and FF (FF
+setup +209.9 ps, hold +8.7 ps), Vt mix 7.2% and 4.6%, ``XPROP PASS`` at
+both levels. ``--record`` left ``runs/signoff.csv`` unchanged. Beside it,
+``.ci/run`` on a fresh clone of ``60221b5`` with an empty ``HOME`` ended
+``23 passed, 0 failed`` in 24 minutes, and its final GDS of both levels
+equals that of the ``make signoff`` run byte for byte.
+
+Each level's timing views are written one corner a session, from an SDC
+without ``set_driving_cell`` (``flow/galago_tile/abstract.tcl``,
+``flow/galago_pea/views.tcl``), as the sign-off command's notes now ask.
