@@ -3,7 +3,8 @@
 # eqcheck.sh : equivalence of a level's final netlist to the RTL
 # -----------------------------------------------------------------------------
 # Usage: tools/eqcheck.sh galago_tile|galago_pea [NETLIST] [WORK]
-# Runs from the repository root. Only exit 0 passes.
+# Runs from the repository root. EQCHECK_RTL_DIR names another RTL folder,
+# such as the ECO's patched copy. Only exit 0 passes.
 
 set -u
 
@@ -80,7 +81,8 @@ libs="[${libs#, }]"
 # =============================================================================
 # scan_out is tied low in the RTL and carries the stitched chains in the
 # netlist, so it is taken off both sides and scan_en is held at 0.
-rtl="rtl/galago_pkg.sv $(ls rtl/*.sv | grep -v galago_pkg.sv)"
+rtl_dir=${EQCHECK_RTL_DIR:-rtl}
+rtl="$rtl_dir/galago_pkg.sv $(ls $rtl_dir/*.sv | grep -v galago_pkg.sv)"
 ${SYNTH:-gatesyn} ref --top "$level" $lib_options $blackbox --remove-port scan_out \
   --findings "$work/in/ref.findings" -o "$work/in/ref.v" $rtl > "$work/ref.log" 2>&1
 status=$?

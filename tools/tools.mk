@@ -44,3 +44,9 @@ XPROP_RUN       = tools/xprop.sh
 # Equivalence of the flow's last netlists
 # ----------------------------------------------------------------------------
 EQUIV_RUN       = tools/eqcheck.sh
+
+# ----------------------------------------------------------------------------
+# Endpoints that a functional ECO changes
+# ----------------------------------------------------------------------------
+ECO_DIFF_SCRIPT := tools/eco_diff.sh
+ECO_DIFF_RUN     = $(ECO_DIFF_SCRIPT)
