@@ -3,6 +3,7 @@
 # xprop.sh : four-state reset check of one level
 # -----------------------------------------------------------------------------
 # Usage: tools/xprop.sh galago_tile|galago_pea [LOG]
+# XPROP_LIST names another file list, such as the ECO's patched sources.
 # Runs from the repository root. Exit status is the simulator's, and a run
 # that ends without the pass line fails too.
 
@@ -10,7 +11,7 @@ set -u
 
 level=${1:?level name, galago_tile or galago_pea}
 root=$(cd "$(dirname "$0")/.." && pwd)
-list=tests/xprop/${level}_xprop.f
+list=${XPROP_LIST:-tests/xprop/${level}_xprop.f}
 log=${2:-$root/build/xprop/$level.log}
 
 cd "$root" || exit 2
