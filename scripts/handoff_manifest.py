@@ -39,6 +39,16 @@ def git(*args):
     return result.stdout.strip()
 
 
+def read_config(path):
+    """A sign-off configuration with the [[macro]] entries of its includes."""
+    with open(path, "rb") as handle:
+        config = tomllib.load(handle)
+    included = config.get("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        config.setdefault("macro", []).extend(read_config(name).get("macro", []))
+    return config
+
+
 def read_report(path, failures):
     entry = {"report": path}
     if not os.path.isfile(path):
@@ -163,8 +173,7 @@ def main():
                 failures.append(f"{level}/{name} is not in the list of hand-off files")
 
     # Views of the hardened level, against the top's configuration and report
-    with open(args.config, "rb") as handle:
-        config = tomllib.load(handle)
+    config = read_config(args.config)
     top_level = config.get("name", os.path.splitext(os.path.basename(args.config))[0])
     top_inputs = inputs.get(top_level, {})
     macro_views = []

@@ -17,7 +17,24 @@ NETS = ("VDD", "VSS")
 PER_LINE = 4
 
 
+def holder(config):
+    """The configuration file that holds [power], following its includes."""
+    with open(config, "rb") as handle:
+        data = tomllib.load(handle)
+    if "power" in data:
+        return config
+    included = data.get("include", [])
+    for path in [included] if isinstance(included, str) else included:
+        try:
+            return holder(path)
+        except ValueError:
+            continue
+    raise ValueError(f"{config}: no [power] table, nor in its includes")
+
+
 def load(path, table):
+    if table:
+        path = holder(path)
     with open(path, "rb") as handle:
         data = tomllib.load(handle)
     if table:
@@ -63,6 +80,7 @@ def block(net, points):
 
 
 def update(config, flow_list):
+    config = holder(config)
     written = load(flow_list, None)
     with open(config) as handle:
         text = handle.read()
