@@ -89,6 +89,8 @@ early-top: $(EARLY_TOP)
 # ----------------------------------------------------------------------------
 -include flow/flow.mk
 
+-include eco/eco.mk
+
 # ----------------------------------------------------------------------------
 # Project checks
 # ----------------------------------------------------------------------------
@@ -183,7 +185,7 @@ SIGNOFF_JOBS ?= 6
 
 .PHONY: signoff signoff-tile signoff-top signoff-own
 
-signoff: signoff-top signoff-own
+signoff: signoff-top signoff-own signoff-eco signoff-own-eco
 signoff-tile: $(TILE_REPORT)
 signoff-top: $(TOP_REPORT)
 
@@ -192,7 +194,8 @@ $(TILE_REPORT): build/galago_tile/7_final.odb build/galago_tile/final.gds \
 	$(SIGNOFF) run signoff/galago_tile.toml -j $(SIGNOFF_JOBS) --record --out $(@D)
 
 $(TOP_REPORT): $(TILE_REPORT) build/galago_pea/7_final.odb build/galago_pea/final.gds \
-               $(TOP_SOURCES_CHECK) $(RTL_FILES) $(BENCH_FILES) signoff/galago_pea.toml
+               $(TOP_SOURCES_CHECK) $(RTL_FILES) $(BENCH_FILES) signoff/galago_pea.toml \
+               signoff/galago_pea.common.toml
 	$(SIGNOFF) run signoff/galago_pea.toml -j $(SIGNOFF_JOBS) --record --out $(@D)
 
 signoff-own: tile_scan_check top_scan_check equivalence-tile equivalence-top flat-timing vt-mix xprop
