@@ -252,31 +252,32 @@ sequencer.
 
 The registers are 32-bit words at ``haddr[11:0]``. The access types are RO
 (read only, writes ignored), WO (write only, reads 0), RW, and W1C (read,
-and cleared by writing 1). Bits not listed read 0 and ignore writes. The map
-is given below.
+and cleared by writing 1). Bits not listed read 0 and ignore writes.
+DRAIN_STALLS was added in release 1.3 by ECO 1. The map is given below.
 
-=======  ========  ===============  ======  ==========  ================================================
-Address  Register  Bits             Access  Reset       Function
-=======  ========  ===============  ======  ==========  ================================================
-0x000    ID        31:0             RO      0x47504541  identification ("GPEA")
-0x004    CONFIG    3:0              RO      N_TILES     number of tiles
-0x008    CTRL      0 START          WO      0           writing 1 requests a layer start
-0x008    CTRL      1 IRQ_EN         RW      0           enables ``irq``
-0x00C    STATUS    0 BUSY           RO      0           PENDING, or the compute side's layer running
-0x00C    STATUS    1 DONE           W1C     0           a layer completed
-0x00C    STATUS    2 START_DROPPED  W1C     0           a START was lost to a compute reset
-0x00C    STATUS    3 START_IGNORED  W1C     0           a START arrived while a layer ran
-0x00C    STATUS    4 COMPUTE_RESET  RO      1           compute reset, or its event not yet acknowledged
-0x00C    STATUS    5 PENDING        RO      0           a START waits for the acknowledge
-0x010    KERNEL    0 KERNEL3        RW      1           1 for 3x3, 0 for 1x1
-0x014    CHANNELS  11:0             RW      1           input channels ``C``, 1 to 4095
-0x018    STEPS     15:0             RW      1           steps per tile in the layer, 1 to 65535
-0x01C    CHUNK     8:0 F            RW      504         tuples per chunk, 1 to 511
-0x01C    CHUNK     24:16 PHASE      RW      0           first-chunk offset per tile
-0x020    TILE_EN   N_TILES-1:0      RW      all ones    enabled tiles, at least one
-0x030    LATENCY   7:0              RO      0           operand to bank update, in edges
-0x034    CYCLES    31:0             RO      0           ``clk`` cycles of the last completed layer
-=======  ========  ===============  ======  ==========  ================================================
+=======  ============  ===============  ======  ==========  ================================================
+Address  Register      Bits             Access  Reset       Function
+=======  ============  ===============  ======  ==========  ================================================
+0x000    ID            31:0             RO      0x47504541  identification ("GPEA")
+0x004    CONFIG        3:0              RO      N_TILES     number of tiles
+0x008    CTRL          0 START          WO      0           writing 1 requests a layer start
+0x008    CTRL          1 IRQ_EN         RW      0           enables ``irq``
+0x00C    STATUS        0 BUSY           RO      0           PENDING, or the compute side's layer running
+0x00C    STATUS        1 DONE           W1C     0           a layer completed
+0x00C    STATUS        2 START_DROPPED  W1C     0           a START was lost to a compute reset
+0x00C    STATUS        3 START_IGNORED  W1C     0           a START arrived while a layer ran
+0x00C    STATUS        4 COMPUTE_RESET  RO      1           compute reset, or its event not yet acknowledged
+0x00C    STATUS        5 PENDING        RO      0           a START waits for the acknowledge
+0x010    KERNEL        0 KERNEL3        RW      1           1 for 3x3, 0 for 1x1
+0x014    CHANNELS      11:0             RW      1           input channels ``C``, 1 to 4095
+0x018    STEPS         15:0             RW      1           steps per tile in the layer, 1 to 65535
+0x01C    CHUNK         8:0 F            RW      504         tuples per chunk, 1 to 511
+0x01C    CHUNK         24:16 PHASE      RW      0           first-chunk offset per tile
+0x020    TILE_EN       N_TILES-1:0      RW      all ones    enabled tiles, at least one
+0x030    LATENCY       7:0              RO      0           operand to bank update, in edges
+0x034    CYCLES        31:0             RO      0           ``clk`` cycles of the last completed layer
+0x038    DRAIN_STALLS  31:0             RO      0           cycles of that layer in which the drain was held
+=======  ============  ===============  ======  ==========  ================================================
 
 5.2 Register fields
 -------------------
@@ -316,11 +317,15 @@ lane and ``a`` is the edge at which the compute side takes the start
   enabled and with a partial TILE_EN.
 * CYCLES = ``L - a + 2``, where ``L`` is the edge of the layer's last
   ``drain_last`` handshake at the drain port.
+* DRAIN_STALLS is the number of edges ``e`` with ``a < e <= L + 2`` at which
+  ``drain_valid`` is 1 and ``drain_ready`` is 0 at the drain port, that is
+  the cycles of the CYCLES window in which the buffer partition held off a
+  beat. It never exceeds CYCLES.
 
-Both are measured in the compute domain and copied to the fabric side in the
-cycle in which DONE is set, so they describe the last completed layer and
-stay stable until the next one completes. A fabric reset clears them and a
-compute reset leaves them unchanged, apart from the case in section 9.
+All three are measured in the compute domain and copied to the fabric side
+in the cycle in which DONE is set, so they describe the last completed layer
+and stay stable until the next one completes. A fabric reset clears them and
+a compute reset leaves them unchanged, apart from the case in section 9.
 
 
 6. AHB-Lite Responses
@@ -337,13 +342,14 @@ Transfer                                        Response
 Read of a mapped register                       OKAY, no wait state
 Write to a setting while PENDING is set         wait states until PENDING clears, then OKAY
 Other write to a mapped register                OKAY, no wait state
-Write to ID, CONFIG, LATENCY or CYCLES          OKAY, ignored
+Write to ID, CONFIG or a counter                OKAY, ignored
 ``hsize`` other than 2, or an unmapped address  two-cycle ERROR, no effect
 ==============================================  ===========================================
 
 The two-cycle ERROR drives ``hresp`` high with ``hreadyout`` low in the first
 cycle and ``hresp`` high with ``hreadyout`` high in the second. The mapped
-addresses are the words from 0x000 to 0x020, 0x030 and 0x034. A word access
+addresses are the words from 0x000 to 0x020, 0x030, 0x034 and 0x038. The
+counters are LATENCY, CYCLES and DRAIN_STALLS. A word access
 with ``haddr[1:0]`` not zero also gets the ERROR response. Reads never wait.
 The slave takes a transfer in the first cycle after ``hresetn`` rises.
 
@@ -578,5 +584,5 @@ below. Where the order is free, the outcome holds for any order.
    * - DONE or an error flag set as it is cleared
      - The bit is set.
    * - Compute reset in the two ``hclk`` cycles in which DONE is captured
-     - If DONE is set for that layer, LATENCY and CYCLES can read partly
-       reset.
+     - If DONE is set for that layer, LATENCY, CYCLES and DRAIN_STALLS can
+       read partly reset.

@@ -312,21 +312,22 @@ falls.
 The registers are listed below. Bit fields, access types and reset values
 are given in doc/interface.rst, section 5.
 
-=======  =========  ======================================================
-Address  Name       Purpose
-=======  =========  ======================================================
-0x000    ID         identification
-0x004    CONFIG     number of tiles
-0x008    CTRL       START and IRQ_EN
-0x00C    STATUS     BUSY, DONE, error flags, COMPUTE_RESET, PENDING
-0x010    KERNEL     3x3 or 1x1
-0x014    CHANNELS   input channels ``C``
-0x018    STEPS      steps per tile in the layer
-0x01C    CHUNK      ``F`` and ``PHASE``
-0x020    TILE_EN    enabled tiles
-0x030    LATENCY    operand to bank update latency of the last completed layer
-0x034    CYCLES     length of the last completed layer
-=======  =========  ======================================================
+=======  =============  ======================================================
+Address  Name           Purpose
+=======  =============  ======================================================
+0x000    ID             identification
+0x004    CONFIG         number of tiles
+0x008    CTRL           START and IRQ_EN
+0x00C    STATUS         BUSY, DONE, error flags, COMPUTE_RESET, PENDING
+0x010    KERNEL         3x3 or 1x1
+0x014    CHANNELS       input channels ``C``
+0x018    STEPS          steps per tile in the layer
+0x01C    CHUNK          ``F`` and ``PHASE``
+0x020    TILE_EN        enabled tiles
+0x030    LATENCY        operand to bank update latency of the last completed layer
+0x034    CYCLES         length of the last completed layer
+0x038    DRAIN_STALLS   cycles of that layer in which the drain was held off
+=======  =============  ======================================================
 
 The settings (0x010 to 0x020) are copied into compute-domain shadow
 registers at start, so the next layer can be written while one runs.
@@ -341,8 +342,13 @@ limits at ``a + 1`` and each tile's ``cfg_kernel3``, ``cfg_chunk`` and
 the layer so that the readies rise at ``a + 5``. It marks each
 ``taps * C``-th tuple with ``wgt_step_last``. The layer is done when every
 enabled tile has sent ``STEPS`` beats with ``drain_last`` and the last of
-them has left the drain port. The sequencer then records CYCLES and raises
-the done request. The start timing at the ports is given in
+them has left the drain port. The sequencer then records CYCLES and
+DRAIN_STALLS and raises the done request. DRAIN_STALLS counts the cycles of
+the CYCLES window in which ``drain_valid`` was high and ``drain_ready`` low
+at the port. The stall is registered once before it is counted, because
+``drain_ready`` ends at a register, and the count is the same, since the
+drain holds no beat at the start edge or in the last two cycles of the
+window. DRAIN_STALLS was added in release 1.3 by ECO 1 (section 12). The start timing at the ports is given in
 doc/interface.rst, section 7.3.
 
 CHANNELS = 0 and STEPS = 0 lie outside the register ranges, and a layer
@@ -419,6 +425,7 @@ done request         clk to hclk   level, four-phase with done acknowledge
 done acknowledge     hclk to clk   level
 running              clk to hclk   level, for STATUS.BUSY
 LATENCY, CYCLES      clk to hclk   held data, copied when the done request rises
+DRAIN_STALLS         clk to hclk   held data, as CYCLES
 ``rst_n``            async to clk  ``reset_sync``, then applied synchronously
 ===================  ============  ==============================================
 
@@ -451,13 +458,14 @@ falling request is never a start.
 --------------
 
 The done request rises when the layer is done, one ``clk`` edge before the
-running level falls, so that DONE is never later than BUSY falling. LATENCY
-and CYCLES are held on the compute side while the done request is high, and
+running level falls, so that DONE is never later than BUSY falling. LATENCY,
+CYCLES and DRAIN_STALLS are held on the compute side while the done request
+is high, and
 the fabric side copies them in the ``hclk`` cycle in which it sets DONE.
 
 A compute reset inside the two ``hclk`` cycles in which the fabric side
 captures the done request can clear the compute-side counters while they
-are being copied. If DONE is set for that layer, LATENCY and CYCLES can
+are being copied. If DONE is set for that layer, the three counters can
 then read partly reset. The fabric side sets DONE on a rising done request that it has seen
 low since its own reset, and acknowledges it. A done request already high
 when ``hresetn`` ends is acknowledged without setting DONE. A compute reset
@@ -497,7 +505,7 @@ Settings and CTRL                 kept                                          
 PENDING                           cleared by the reset event (START_DROPPED)    cleared, request lowered
 STATUS                            COMPUTE_RESET reads 1                         defaults, BUSY shows the compute side
 AHB-Lite                          accesses complete                             no transfer while ``hresetn`` is low
-LATENCY, CYCLES                   kept                                          cleared
+LATENCY, CYCLES, DRAIN_STALLS     kept                                          cleared
 ================================  ============================================  ===============================================
 
 ``rst_n`` is asynchronous and passes a two-flop ``reset_sync``. The

@@ -34,6 +34,9 @@ $(ECO_SRC)/design.json: $(ECO_PATCHES) $(RTL_FILES) $(BENCH_FILES) design.json
 
 $(ECO_RTL): $(ECO_SRC)/design.json
 
+.PHONY: eco-sources
+eco-sources: $(ECO_SRC)/design.json
+
 # =============================================================================
 # Synthesis of the patched top, as the 1.2 top
 # =============================================================================
@@ -143,6 +146,14 @@ vt-mix-eco: $(ECO_STAGES)/7_final.odb
 xprop-eco: $(ECO_SRC)/design.json
 	sed 's#^rtl/#$(ECO_SRC)/rtl/#' tests/xprop/galago_pea_xprop.f > $(ECO_DIR)/galago_pea_xprop.f
 	XPROP_LIST=$(ECO_DIR)/galago_pea_xprop.f $(XPROP_RUN) galago_pea $(CURDIR)/build/xprop/galago_pea_eco.log
+
+# Picture of the new cells' region, for the documents
+doc/images/galago_pea_eco_region.png: $(ECO_STAGES)/7_final.odb eco/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_STAGES)/final.def PICTURE_PNG=$@ \
+	  PICTURE_START=$(TOP_STAGES)/final.def TILE_ABSTRACT=$(TOP_TILE_VIEWS) \
+	  $(OPENROAD) -gui -no_init -exit eco/picture.tcl > $(ECO_STAGES)/picture_region.log 2>&1 \
+	  || { tail -20 $(ECO_STAGES)/picture_region.log; exit 1; }
+	@grep 'added cells' $(ECO_STAGES)/picture_region.log
 
 # =============================================================================
 # Hand-off of the ECO top
