@@ -980,3 +980,60 @@ counts as 48,095 in the tile and 16,145 in the top. With the routed top,
 the block holds 7 x 52,196 + 28,898 = 394,270 cells, 15% over the planned
 344,000. The tiles' own growth from synthesis makes most of the excess, and
 1,849 of the top's cells are hold cells (section 8).
+
+
+12. ECO 1: Drain Stall Counter
+==============================
+
+Release 1.3 adds DRAIN_STALLS (section 5.1) to the signed-off 1.2 layout by
+a functional ECO. The tiles, the outline, the pins, the power grid and the
+clock tree's own cells are those of 1.2.
+
+12.1 Change
+-----------
+
+The sequencer registers ``drain_valid & !drain_ready`` once and counts it
+while the layer's cycle counter counts, in two 16-bit halves with a carry
+register, as CYCLES is counted (section 5.2). The count is held in
+``stalls_result`` when the layer finishes, and ``config_cdc`` copies it
+into ``stalls_held`` on the fabric side in the cycle in which DONE is set.
+``ahb_regs`` maps ``stalls_held`` at 0x038. The change adds 98 registers
+(66 on ``clk``, 32 on ``hclk``) and changes the read data and the address
+decode of the AHB-Lite slave. No other register's next state and no other
+output changes, which an equivalence run of the 1.2 and the patched
+netlists proves.
+
+12.2 Cells and placement
+------------------------
+
+The ECO copies the 98 registers and the 459 gates of their fan-in cones
+and of the changed read data and decode cones from the patched netlist,
+and removes the 102 gates of the 1.2 cones that are left without a load.
+It shares no gate of the 1.2 layout, so that no loaded 1.2 net takes new
+loads, and connects only to register outputs, port buffers and tile pins.
+Every 1.2 cell stays in place. The new cells stand in the south band, in
+the free sites of the region from x = 0 to 130 um and y = 18 to 54 um
+beside the AHB-Lite slave, the sequencer and the drain merge
+(doc/images/galago_pea_eco_region.png).
+
+12.3 Clock and scan
+-------------------
+
+Each new flop hangs on the leaf of the nearest flop whose clock reaches it
+through buffers alone, so that it joins no gated branch, and a leaf takes
+new flops up to 40 sinks. The ``clk`` flops went to nine leaves of the
+band's register tree and the ``hclk`` flops to three leaves of the
+``hclk`` tree. The new flops are scan flops and take the scan enable of
+their nearest neighbour. The flops of each clock form one segment, ordered
+by nearest neighbour, which enters that clock's chain at the hop that adds
+the least wire. Chain 14 grows from 3,524 to 3,590 flops and chain 16 from
+183 to 215, and no chain ends on a synchronizer's first stage.
+
+12.4 Crossing
+-------------
+
+``stalls_result`` is held data from ``clk`` to ``hclk``, held on the compute
+side while the done request is high and taken on the fabric side only on
+the synchronized request, as ``cycles_result``. It is listed as a qualified
+crossing in the ECO's sign-off configuration, and its paths are bounded to
+0.8 ns by the SDC's bound between the two clocks, which needed no change.

@@ -53,3 +53,7 @@ top_place_7c,galago_pea,route,2026-12-22,29402,,29.5,0.0,12.0,0,0,tap balance le
 top_place_7d,galago_pea,route,2026-12-22,28905,,51.5,0.0,8.8,0,0,as 7c with leaves of up to 32 sinks: 230 delay buffers and 144.414 mW; 212 shift-path hold cells; taken
 top_place_7t,galago_tile,route,2026-12-22,52427,,,,-6.7,0,0,tile with ungated flops grouped by 20 um bins: 286 shift-path hold cells against 189; flow hold at FF; not taken
 release_3,both,release,2026-12-22,394270,,51.5,0.0,8.8,0,0,top's scan chains by clock branch (shift-path hold cells 3904 to 212); fewer clock delay buffers; cell area 4884 um2; 144.414 mW
+eco-1a,galago_pea,global route,2026-12-22,,,-200.5,-3351.4,4.2,0,,stall counted straight from drain_ready and 1.2 gates shared: drain_ready to stalls_high at -200.5 ps; RTL registers the stall
+eco-1b,galago_pea,final,2026-12-22,29314,,-100.4,-779.7,7.4,0,0,stall registered; shared 1.2 nets took new loads (sequencer reset inverter at 35 loads); cone copy shares no 1.2 gate
+eco-1c,galago_pea,final,2026-12-22,29495,,10.5,0.0,7.4,0,0,setup met; frozen placement found one 1.2 buffer moved by repair_design; 1.2 cells locked through the repair
+eco-1d,galago_pea,final,2026-12-22,29488,4958.9,10.5,0.0,7.4,0,0,557 patch cells; 692 added; 102 swept; 0 moved; sign-off passes but record (52.1 ps SS setup; 9.0 ps FF hold); taken

@@ -12,6 +12,13 @@ per-tile pacing and the drain merge, which sends eight sums a cycle on a
 SRAM. The specification is doc/plan.rst, and the ports and registers are
 specified in doc/interface.rst.
 
+Release 1.3 is the 1.2 layout with ECO 1 applied. ECO 1 adds the read-only
+register DRAIN_STALLS (0x038), the cycles of the last layer in which the
+buffer partition held off a drain beat. Its RTL and testbench changes are
+patches in eco/, so the 1.2 sources are unchanged and `make` still builds
+the 1.2 database, and a script copies the changed logic into the routed
+1.2 top (eco/README.rst). The tile is unchanged.
+
 ![Routed block: seven tiles in two rows of four, with the operand, drain and AHB-Lite logic in the south and west bands](doc/images/galago_pea.png)
 
 ## Targets and results
@@ -89,7 +96,9 @@ The following weaknesses are known and recorded in runs/.
 The `signoff` command installed on the build machine is the project's
 sign-off, and it is required. Its configurations are in signoff/: the
 locked limits of each level (`*.limits.toml`), the project's own settings
-(`galago_tile.toml`, `galago_pea.toml`) and the open items
+(`galago_tile.toml`, `galago_pea.toml` for the 1.2 top and
+`galago_pea_eco.toml` for the ECO top, which share `galago_pea.common.toml`)
+and the open items
 (`signoff/pending`). Synthesis, place and route, simulation and
 equivalence run on the tools described in tools/README.rst, which gives
 their versions and the step that each one runs. Everything else uses the
@@ -111,8 +120,13 @@ and mutants under the sign-off command, the four-state reset check, both
 levels through synthesis, placement, the floorplan check, the early
 sign-off on the placed database, detailed routing, a gate on the routed
 layout (negative slack, router violations, unrouted nets and unconnected
-supply pins), the scan shift check and equivalence of the final netlists. A check whose key stands in `signoff/pending` may fail as a
-listed miss, and one that passes while still listed fails CI.
+supply pins), the scan shift check and equivalence of the final netlists.
+It also runs the patched testbench on the patched RTL under the ECO's
+configuration (`bench_eco`). The ECO's layout stage and the equivalence of
+its final netlist are left out of CI, which would then take about 40
+minutes against its 30; they run in `make signoff`. A check whose key
+stands in `signoff/pending` may fail as a listed miss, and one that passes
+while still listed fails CI.
 `.ci/run` installs what CI needs and calls `make ci`.
 
 The other main targets are listed below.
@@ -128,12 +142,17 @@ The other main targets are listed below.
 | `make handoff-sdc-check` | the standalone hand-off SDC of each level and mode against the sign-off SDC on the routed layout, port by port, at SS and FF |
 | `make integrator-timing` | each level's LEF and Liberty in a wrapper with the hand-off SDC, against the layout as the sign-off times it, every port group at SS setup, FF hold and TT setup |
 | `make power-sources` | rewrites the feed points of `signoff/galago_pea.toml` from the grid stage's list; the build stops while they differ |
-| `make -k signoff` | both levels rebuilt to GDS, the sign-off command on each, and the project's own checks, each run past any failure |
+| `make -k signoff` | both levels and the ECO top rebuilt to GDS, the sign-off command on the tile, the 1.2 top and the ECO top, and the project's own checks on each, each run past any failure |
 | `make top_eco` | the top's timing ECO at FF on the routes as the sign-off extracts them |
 | `make flat-timing` | flat timing of the block with all tiles' netlists and parasitics, at SS and FF |
 | `make tile_scan_check top_scan_check` | shift through every chain of the routed netlists |
 | `make equivalence-tile equivalence-top` | equivalence of the final netlists to the RTL |
 | `make vt-mix` | SLVT share of each level |
+| `make eco` | release 1.3's top: the patches applied to a copy in `build/eco/src`, the patched top synthesized, its changed cones copied into the routed 1.2 top, and that layout taken to GDS, with its shift check |
+| `make eco-views eco-handoff` | the ECO top's LEF and Liberty views, and the hand-off of the tile with the ECO top |
+| `make eco-integrator-timing eco-handoff-sdc-check` | the hand-off checks on the ECO top's views |
+| `make equivalence-eco flat-timing-eco vt-mix-eco xprop-eco` | the project's own checks on the ECO top |
+| `make eco-frozen-except` | rewrites the swept cells under `[frozen] except` of `signoff/galago_pea_eco.toml`; the sign-off stops while one is missing |
 | `make scan-hops` | the top's hold cells by interface, and every scan chain hop of each level by the clock branches it joins, with its hold cells and FF clock arrivals |
 
 Results go to `build/`, which is not part of the repository.
@@ -162,4 +181,5 @@ are fixed from then on (doc/plan.rst, section 9.3).
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | table of runs and the record of each run that decided something |
 | `tests/` | inputs of the project's own checks |
+| `eco/` | ECO 1 of release 1.3: RTL, testbench and design file patches, the cone copy and the layout script |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
