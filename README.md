@@ -23,40 +23,50 @@ the 1.2 database, and a script copies the changed logic into the routed
 
 ## Targets and results
 
-Release 1.2 is commit `74882cb`, tagged `v1.2`. Its record is
-runs/release_3.rst: `make signoff` from a clean checkout beside the locked
-limits and testbench, `signoff run --release` at each level, `make handoff`,
-`make integrator-timing`, `make handoff-sdc-check` and `make scan-hops`. The table below gives each target of the
-specification against the measured figure of that run. Slack and IR drop
-are the sign-off command's own figures on its own extraction, with 5% OCV.
+Release 1.3 is the 1.2 layout with ECO 1 applied, built from commit
+`6f7decc`. Its record is runs/release_4.rst, and the ECO's runs are in
+runs/eco_1.rst. From a clean checkout beside the locked limits and
+testbench, `make signoff` rebuilt the tile, the 1.2 top and the ECO top,
+and ran the sign-off command and the project's own checks on each;
+`signoff run --release` then ran on the tile and the ECO top, with the
+hand-off and its checks on the ECO top. The table below gives each target
+of the specification against the measured figure of that run. Slack and
+IR drop are the sign-off command's own figures on its own extraction, with
+5% OCV.
 
-| Target | Limit | Tile | Block |
+| Target | Limit | Tile | Block (ECO top) |
 |---|---|---|---|
-| Compute clock, setup at SS (0.63 V, 100 C) | 833 ps, slack >= 0 | +39.4 ps | +51.5 ps |
-| Hold at FF | slack >= 0 | +8.8 ps | +8.8 ps |
+| Compute clock, setup at SS (0.63 V, 100 C) | 833 ps, slack >= 0 | +39.4 ps | +52.1 ps |
+| Hold at FF | slack >= 0 | +8.8 ps | +9.0 ps |
 | Fabric clock and shift mode | 2.5 ns, 5 ns | met | met |
 | Flat timing across the hierarchy, SS setup / FF hold | slack >= 0 | n/a | +39.4 ps / +8.7 ps |
-| Insertion delay to any flop, SS | <= 650 ps | 186.0 ps mean (own tree) | 599.9 ps (tile 5, flat) |
+| Insertion delay to any flop, SS | <= 650 ps | 186.0 ps mean (own tree) | 600.1 ps (flat) |
 | Skew within a tile / across the block, SS | <= 60 / 120 ps | 18.2 ps (own tree) | 20.9 ps in each tile, 77.8 ps across (flat) |
 | Sustained workload utilization | >= 75% of 112 MAC/cycle | n/a | 84.23% |
 | Operand acceptance to bank update | <= 9 cycles | n/a | 6 cycles |
 | Tile utilization | 68% | 67.6% (routed) | n/a |
 | Outline (locked goals) | tile <= 14,172 um2, block <= 156,765 um2 at 1.25 to 1.35 | 97.2 x 145.8 um (14,171.8 um2) | 453.6 x 345.6 um (156,764.2 um2, 1.3125) |
 | Static IR drop, worst rail | <= 3% (1% tile, 2% top) | 0.38% | 0.81% (top mesh) |
-| SLVT share of cells | <= 32% | 7.2% | 4.6% (top's own cells) |
-| Line / branch coverage | >= 90% | 99.37% / 99.22% | 99.45% / 99.14% |
-| Mutants caught, all / control | >= 85% / 70% | 96.7% / 100% | 96.7% / 90% |
-| Power on the sustained workload, TT | reported | 19.24 mW | 144.41 mW (block) |
-| Cells | about 344,000 | 52,196 | 28,898 of the top, 394,270 in all |
-| Hand-off views against the layout, every port group | at most 2 ps optimistic | +0.1 ps worst | +0.2 ps worst |
+| SLVT share of cells | <= 32% | 7.2% | 4.5% (top's own cells) |
+| Line / branch coverage | >= 90% | 99.37% / 99.22% | 99.25% / 98.89% |
+| Mutants caught, all / control | >= 85% / 70% | 96.7% / 100% | 96.7% / 95% |
+| Power on the sustained workload, TT | reported | 19.24 mW | 144.59 mW (block) |
+| Cells | about 344,000 | 52,196 | 29,488 of the top, 394,860 in all |
+| ECO 1: 1.2 cells moved / removed / cells added | 0 / at most the 102 swept / at most 1,114 | n/a | 0 / 102 / 692 |
+| Hand-off views against the layout, every port group | at most 2 ps optimistic | runs/release_4.rst | runs/release_4.rst |
 
-1.2 is signed off. Both levels pass a whole run of the sign-off command and
-its release run, and every project check of `make signoff` passes: flat
-timing at SS and FF, the scan shift checks, equivalence of both final
-netlists, the four-state reset check and the Vt mix. The hand-off passes
-its own checks: the manifest, the standalone SDC against the sign-off's
-port delays, and the integrator's timing from the views
-(runs/release_3.rst). `signoff/pending` is empty.
+1.3 is signed off. The tile and the ECO top pass a whole run of the
+sign-off command and its release run, the 1.2 top still passes its whole
+run, and every project check of `make signoff` passes at each: flat timing
+at SS and FF, the scan shift checks, equivalence of each final netlist
+with its RTL (the patched RTL for the ECO top), the four-state reset check
+and the Vt mix. The hand-off of the ECO top passes its own checks
+(runs/release_4.rst). `signoff/pending` is empty.
+
+To build release 1.2's top, run `make top_final top_gds` (or `make
+signoff-top`); to build release 1.3's, run `make eco` (or `make
+signoff-eco`), which starts from the 1.2 top's routed database. Both read
+the same tile.
 
 The table of releases below is the record of the releases: each one's
 commit and run record. Tags (`v1.0`, `v1.1`, ...) are kept where the
@@ -68,6 +78,7 @@ none.
 | 1.0 | `b7a46b4` | runs/release_1.rst | first signed-off release |
 | 1.1 | `b70f3ce` | runs/release_2.rst | views with the OCV derate, from the sign-off's extraction at both levels; standalone hand-off SDC; top re-laid out on the new tile views |
 | 1.2 | `74882cb` | runs/release_3.rst | top's scan chains ordered by clock branch (3,904 shift-path hold cells to 212); fewer clock delay buffers; top re-laid out from placement, 7% less cell area, 0.15 mW less |
+| 1.3 | built from `6f7decc` | runs/release_4.rst | ECO 1 on the 1.2 layout: DRAIN_STALLS at 0x038; 557 patch cells, 692 added, 102 swept, no 1.2 cell moved; tile unchanged |
 
 The following weaknesses are known and recorded in runs/.
 
@@ -86,8 +97,16 @@ The following weaknesses are known and recorded in runs/.
   shift-path hold cells, since a grouped order gave more (runs/top_place_7.rst).
   The block holds 394,270 cells, 15% over the planned 344,000, mostly from
   the tiles' growth after synthesis (doc/plan.rst, section 8 and 11.6).
-- Three mutants of the top's draw survive and are shown equivalent at the
-  ports (runs/bench_2.rst, runs/bench_3.rst). The bench case that catches
+- ECO 1 added 33 hold cells, 30 of them on scan shift paths, and its 98
+  flops hang on twelve leaves that already served 1.2 flops
+  (runs/eco_1.rst).
+- The sign-off's mutant draw of the patched RTL holds no mutant in ECO 1's
+  logic. Eleven hand-made mutants of it were run on the patched testbench
+  outside `make`: nine fail a run, and two are equivalent at the ports
+  (runs/eco_1.rst).
+- Two mutants of the ECO top's draw survive, 26 and 107. They are two of
+  the three survivors of the 1.2 top's draw, which are shown equivalent at
+  the ports (runs/bench_2.rst, runs/bench_3.rst). The bench case that catches
   a pair write at four queued entries reaches that state in tiles 0 and 1
   only.
 
