@@ -158,7 +158,9 @@ doc/images/galago_pea_eco_region.png: $(ECO_STAGES)/7_final.odb eco/picture.tcl
 # =============================================================================
 # Hand-off of the ECO top
 # =============================================================================
-ECO_HANDOFF_MAKE = $(ECO_MAKE) HANDOFF_TOP_SIGNOFF=build/eco_signoff
+# The ECO's sign-off reads the 1.2 top's DEF as its [frozen] start, which
+# the hand-off does not carry.
+ECO_HANDOFF_MAKE = HANDOFF_REFERENCE=$(TOP_STAGES)/final.def $(ECO_MAKE) HANDOFF_TOP_SIGNOFF=build/eco_signoff
 
 .PHONY: eco-handoff eco-integrator-timing eco-handoff-sdc-check
 eco-handoff: $(ECO_RESULTS) $(ECO_VIEWS) $(ECO_STAGES)/power_sources.toml $(ECO_REPORT)

@@ -85,6 +85,10 @@ def main():
     parser.add_argument("--rules", required=True, help="extraction rules of the SPEF files")
     parser.add_argument("--derived", action="append", default=[], metavar="LEVEL/NAME=SOURCE",
                         help="file made from SOURCE, such as parasitics extracted from a DEF")
+    parser.add_argument("--reference", action="append",
+                        default=os.environ.get("HANDOFF_REFERENCE", "").split(), metavar="PATH",
+                        help="a sign-off input read only as a reference, such as an ECO's [frozen] "
+                             "start, which is not handed off (also HANDOFF_REFERENCE)")
     parser.add_argument("files", nargs="+", metavar="LEVEL/NAME=SOURCE")
     args = parser.parse_args()
 
@@ -156,6 +160,9 @@ def main():
     for level, listed in inputs.items():
         for source, digest in sorted(listed.items()):
             if not source.endswith(HANDED_OFF_SUFFIXES):
+                continue
+            if source in args.reference:
+                notes.append(f"the {level} sign-off read {source} as a reference only, and it is not handed off")
                 continue
             if digest is None:
                 notes.append(f"the {level} report lists {source} without a checksum")
