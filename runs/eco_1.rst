@@ -132,6 +132,13 @@ A first version of eco/eco.mk let the make that runs the top's rules on
 the ECO folder see the ECO's own rules again, which recursed until it was
 stopped; the ECO rules now stand only in the outer make.
 
+The ECO's own checks were each seen to fail on a bad input.
+``eco/frozen_except.py check`` failed with 102 swept cells missing before
+the list was written into the configuration. ``tools/eco_diff.sh`` with
+the two netlists swapped stopped with exit 5 (``registers of the frozen
+netlist missing from the patched one``), and ``eco/cones.py`` with a
+difference that names no endpoint stopped with exit 1.
+
 4. Not done or not met
 ======================
 

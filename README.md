@@ -53,7 +53,7 @@ IR drop are the sign-off command's own figures on its own extraction, with
 | Power on the sustained workload, TT | reported | 19.24 mW | 144.59 mW (block) |
 | Cells | about 344,000 | 52,196 | 29,488 of the top, 394,860 in all |
 | ECO 1: 1.2 cells moved / removed / cells added | 0 / at most the 102 swept / at most 1,114 | n/a | 0 / 102 / 692 |
-| Hand-off views against the layout, every port group | at most 2 ps optimistic | runs/release_4.rst | runs/release_4.rst |
+| Hand-off views against the layout, every port group | at most 2 ps optimistic | +0.1 ps worst | +0.2 ps worst |
 
 1.3 is signed off. The tile and the ECO top pass a whole run of the
 sign-off command and its release run, the 1.2 top still passes its whole
@@ -142,8 +142,8 @@ layout (negative slack, router violations, unrouted nets and unconnected
 supply pins), the scan shift check and equivalence of the final netlists.
 It also runs the patched testbench on the patched RTL under the ECO's
 configuration (`bench_eco`). The ECO's layout stage and the equivalence of
-its final netlist are left out of CI, which would then take about 40
-minutes against its 30; they run in `make signoff`. A check whose key
+its final netlist are left out of CI, which already takes 25 to 30
+minutes (runs/release_4.rst); they run in `make signoff`. A check whose key
 stands in `signoff/pending` may fail as a listed miss, and one that passes
 while still listed fails CI.
 `.ci/run` installs what CI needs and calls `make ci`.
