@@ -47,8 +47,12 @@ the galago_pea sign-off read it has no equal in the hand-off``. That file
 is the 1.2 top's DEF, which the ECO's sign-off reads as its ``[frozen]``
 start and which is no deliverable. Commit ``2fe87ea`` lets the manifest
 take such a reference input as a note, named by ``make eco-handoff``, and
-the hand-off and its checks were run again at ``2fe87ea``. The ECO top's
-release run had started at ``863b088`` and the checkout moved to
+the hand-off and its checks were run again at ``2fe87ea``.
+
+The ECO top's first release run, started with ``-j 6`` beside the tile's
+release run and the flat timing of both tops, was ended by the machine's
+out-of-memory killer after its ``macros`` check and gave no verdict. It
+was run again with ``-j 4``. That run had started at ``863b088`` and the checkout moved to
 ``2fe87ea`` while it ran; the two commits differ only in
 ``scripts/handoff_manifest.py`` and ``eco/eco.mk``, which the sign-off
 does not read.
@@ -71,6 +75,12 @@ Tile                ``a3073ec6e145b67b``
 ECO top             ``051b81bf32432c43``
 ==================  ====================
 
+Release 1.3 is commit ``50d5ae2``, which adds this record's first part to
+``2fe87ea`` and changes nothing that the build reads. CI (``.ci/run`` in a
+fresh clone of ``50d5ae2`` with an empty HOME) passed 24 checks with 0
+failed and no listed miss in 1,593 s. On ``863b088`` it had passed 24 in
+1,582 s, and on ``c90561a`` 24 in 1,753 s, beside other runs.
+
 2. Verdicts
 ===========
 
@@ -91,8 +101,10 @@ Flat timing, ECO top, SS / FF          FLAT TIMING PASS: setup +39.4 / +210.1 ps
 Vt mix                                 PASS: tile 7.2%, 1.2 top 4.6%, ECO top 4.5% SLVT
 Four-state reset, tile / 1.2 / ECO     XPROP PASS at each
 Release run, tile                      SIGNOFF PASS galago_tile: 28 passed, record 16 of 16
+Release run, ECO top                   SIGNOFF PASS galago_pea_eco: 31 passed, record 18 of 18
 Hand-off (``make eco-handoff``)        PASS: manifest of 34 files, 0 failures (second run, ``2fe87ea``)
 Hand-off SDC check                     PASS: every port within 0.01 ps (largest 0.0003 ps)
+CI on ``50d5ae2``                      24 passed, 0 failed, 1,593 s
 Integrator timing                      PASS at both levels: views at most +0.1 ps (tile) and +0.2 ps
                                        (ECO top) optimistic; AHB-Lite outputs 10.3 ps pessimistic at SS
 =====================================  ==========================================================

@@ -19,12 +19,14 @@ patches in eco/, so the 1.2 sources are unchanged and `make` still builds
 the 1.2 database, and a script copies the changed logic into the routed
 1.2 top (eco/README.rst). The tile is unchanged.
 
+![ECO 1's new cells, highlighted in the south band of the routed block beside the AHB-Lite slave, the sequencer and the drain merge](doc/images/galago_pea_eco_region.png)
+
 ![Routed block: seven tiles in two rows of four, with the operand, drain and AHB-Lite logic in the south and west bands](doc/images/galago_pea.png)
 
 ## Targets and results
 
-Release 1.3 is the 1.2 layout with ECO 1 applied, built from commit
-`6f7decc`. Its record is runs/release_4.rst, and the ECO's runs are in
+Release 1.3 is commit `50d5ae2`, tagged `v1.3`: the 1.2 layout with ECO 1
+applied, built from commit `6f7decc`. Its record is runs/release_4.rst, and the ECO's runs are in
 runs/eco_1.rst. From a clean checkout beside the locked limits and
 testbench, `make signoff` rebuilt the tile, the 1.2 top and the ECO top,
 and ran the sign-off command and the project's own checks on each;
@@ -78,7 +80,7 @@ none.
 | 1.0 | `b7a46b4` | runs/release_1.rst | first signed-off release |
 | 1.1 | `b70f3ce` | runs/release_2.rst | views with the OCV derate, from the sign-off's extraction at both levels; standalone hand-off SDC; top re-laid out on the new tile views |
 | 1.2 | `74882cb` | runs/release_3.rst | top's scan chains ordered by clock branch (3,904 shift-path hold cells to 212); fewer clock delay buffers; top re-laid out from placement, 7% less cell area, 0.15 mW less |
-| 1.3 | built from `6f7decc` | runs/release_4.rst | ECO 1 on the 1.2 layout: DRAIN_STALLS at 0x038; 557 patch cells, 692 added, 102 swept, no 1.2 cell moved; tile unchanged |
+| 1.3 | `50d5ae2` | runs/release_4.rst | ECO 1 on the 1.2 layout: DRAIN_STALLS at 0x038; 557 patch cells, 692 added, 102 swept, no 1.2 cell moved; tile unchanged |
 
 The following weaknesses are known and recorded in runs/.
 
