@@ -127,9 +127,10 @@ signoff-own-eco: eco-scan-check equivalence-eco flat-timing-eco vt-mix-eco xprop
 eco-scan-check: $(ECO_STAGES)/scan_shift.log
 	@tail -3 $(ECO_STAGES)/scan_shift.log
 
+equivalence-eco: EQUIV_RTL_DIR = $(ECO_SRC)/rtl
+equivalence-eco: EQUIV_STAGES = $(ECO_DIR)/synth/galago_pea/stages
 equivalence-eco: $(ECO_STAGES)/7_final.odb
-	EQCHECK_RTL_DIR=$(ECO_SRC)/rtl EQCHECK_STAGES=$(ECO_DIR)/synth/galago_pea/stages \
-	  $(EQUIV_RUN) galago_pea $(ECO_STAGES)/final.v build/eqcheck/galago_pea_eco
+	$(EQUIV_PATCHED_RUN) galago_pea $(ECO_STAGES)/final.v build/equivalence/galago_pea_eco
 
 flat-timing-eco: $(ECO_REPORT)
 	for corner in ss ff; do \

@@ -94,8 +94,8 @@ Sign-off, 1.2 top (``make signoff``)   SIGNOFF PASS galago_pea: 29 passed
 Sign-off, ECO top (``make signoff``)   SIGNOFF PASS galago_pea_eco: 30 passed, ``[frozen]`` 6 of 6
 Scan shift, tile                       SCAN PASS, chains of 6,577 and 6,577 flops
 Scan shift, 1.2 top / ECO top          SCAN PASS, chains of 3,524, 3,525, 183 / 3,590, 3,525, 215
-Equivalence, tile / 1.2 top            EQCHECK PASS (22 s / 5 s)
-Equivalence, ECO top, patched RTL      EQCHECK PASS (6 s)
+Equivalence, tile / 1.2 top            PASS, equivalent (22 s / 5 s)
+Equivalence, ECO top, patched RTL      PASS, equivalent (6 s)
 Flat timing, 1.2 top, SS / FF          FLAT TIMING PASS: setup +39.4 / +209.9 ps, hold +18.4 / +8.7 ps
 Flat timing, ECO top, SS / FF          FLAT TIMING PASS: setup +39.4 / +210.1 ps, hold +17.6 / +8.7 ps
 Vt mix                                 PASS: tile 7.2%, 1.2 top 4.6%, ECO top 4.5% SLVT
