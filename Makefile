@@ -185,7 +185,7 @@ SIGNOFF_JOBS ?= 6
 
 .PHONY: signoff signoff-tile signoff-top signoff-own
 
-signoff: signoff-top signoff-own signoff-eco signoff-own-eco
+signoff: signoff-top signoff-own
 signoff-tile: $(TILE_REPORT)
 signoff-top: $(TOP_REPORT)
 

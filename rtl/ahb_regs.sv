@@ -34,7 +34,8 @@ module ahb_regs #(
   input  logic                    start_aborted,
   input  logic                    layer_done,
   input  logic [7:0]              latency,
-  input  logic [31:0]             cycles
+  input  logic [31:0]             cycles,
+  input  logic [31:0]             drain_stalls
 );
 
   // ==========================================================================
@@ -52,6 +53,7 @@ module ahb_regs #(
   localparam logic [9:0] ADDR_TILE_EN  = 10'h008;
   localparam logic [9:0] ADDR_LATENCY  = 10'h00C;
   localparam logic [9:0] ADDR_CYCLES   = 10'h00D;
+  localparam logic [9:0] ADDR_STALLS   = 10'h00E;
 
   localparam logic [31:0] ID_VALUE     = 32'h4750_4541;
 
@@ -83,7 +85,8 @@ module ahb_regs #(
       ADDR_CHUNK,
       ADDR_TILE_EN,
       ADDR_LATENCY,
-      ADDR_CYCLES: address_mapped = 1'b1;
+      ADDR_CYCLES,
+      ADDR_STALLS: address_mapped = 1'b1;
       default:     address_mapped = 1'b0;
     endcase
   end
@@ -250,6 +253,9 @@ module ahb_regs #(
         end
         ADDR_CYCLES: begin
           hrdata = cycles;
+        end
+        ADDR_STALLS: begin
+          hrdata = drain_stalls;
         end
         default: begin
         end

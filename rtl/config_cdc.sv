@@ -22,6 +22,7 @@ module config_cdc #(
   output logic                    layer_done,
   output logic [7:0]              latency_held,
   output logic [31:0]             cycles_held,
+  output logic [31:0]             stalls_held,
 
   // Compute side
   input  logic                    clk,
@@ -37,7 +38,8 @@ module config_cdc #(
   input  logic                    layer_finished,
   output logic                    done_raised,
   input  logic [7:0]              latency_result,
-  input  logic [31:0]             cycles_result
+  input  logic [31:0]             cycles_result,
+  input  logic [31:0]             stalls_result
 );
 
   // ==========================================================================
@@ -198,6 +200,7 @@ module config_cdc #(
       layer_done    <= 1'b0;
       latency_held  <= '0;
       cycles_held   <= '0;
+      stalls_held   <= '0;
     end else begin
       done_ack   <= done_req_seen;
       layer_done <= done_rise;
@@ -207,6 +210,7 @@ module config_cdc #(
       if (done_rise) begin
         latency_held <= latency_result;
         cycles_held  <= cycles_result;
+        stalls_held  <= stalls_result;
       end
     end
   end

@@ -112,6 +112,7 @@ module galago_pea
   logic                    layer_done;
   logic [7:0]              latency_held;
   logic [31:0]             cycles_held;
+  logic [31:0]             stalls_held;
 
   logic                    start_take;
   logic                    xfer_kernel3;
@@ -125,6 +126,7 @@ module galago_pea
   logic                    done_raised;
   logic [7:0]              latency_result;
   logic [31:0]             cycles_result;
+  logic [31:0]             stalls_result;
 
   ahb_regs #(
     .N_TILES (N_TILES)
@@ -156,7 +158,8 @@ module galago_pea
     .start_aborted    (start_aborted),
     .layer_done       (layer_done),
     .latency          (latency_held),
-    .cycles           (cycles_held)
+    .cycles           (cycles_held),
+    .drain_stalls     (stalls_held)
   );
 
   config_cdc #(
@@ -179,6 +182,7 @@ module galago_pea
     .layer_done       (layer_done),
     .latency_held     (latency_held),
     .cycles_held      (cycles_held),
+    .stalls_held      (stalls_held),
     .clk              (clk),
     .rst_n            (cdc_rst_n),
     .start_take       (start_take),
@@ -192,7 +196,8 @@ module galago_pea
     .layer_finished   (layer_finished),
     .done_raised      (done_raised),
     .latency_result   (latency_result),
-    .cycles_result    (cycles_result)
+    .cycles_result    (cycles_result),
+    .stalls_result    (stalls_result)
   );
 
   // ==========================================================================
@@ -244,7 +249,10 @@ module galago_pea
     .cfg_first         (cfg_first),
     .lane_accepted     (lane_accepted),
     .tile_bank_update  (tile_bank_update),
-    .last_beat_taken   (last_beat_taken)
+    .last_beat_taken   (last_beat_taken),
+    .drain_valid       (drain_valid),
+    .drain_ready       (drain_ready),
+    .stalls_result     (stalls_result)
   );
 
   // ==========================================================================

@@ -20,6 +20,7 @@ module sequencer #(
   input  logic                    done_raised,
   output logic [7:0]              latency_result,
   output logic [31:0]             cycles_result,
+  output logic [31:0]             stalls_result,
 
   output logic                    layer_begin,
   output logic                    layer_open,
@@ -36,7 +37,10 @@ module sequencer #(
 
   input  logic [N_TILES-1:0]      lane_accepted,
   input  logic [N_TILES-1:0]      tile_bank_update,
-  input  logic                    last_beat_taken
+  input  logic                    last_beat_taken,
+
+  input  logic                    drain_valid,
+  input  logic                    drain_ready
 );
 
   logic                new_layer;
@@ -248,6 +252,48 @@ module sequencer #(
       cycles_result <= '0;
     end else if (layer_finished) begin
       cycles_result <= {cycles_high, cycles_low};
+    end
+  end
+
+  // Drain stall counter (release 1.3, ECO 1). drain_ready ends at a
+  // register, so the stall is registered before it is counted. The count is
+  // one edge late, which changes nothing, because the drain holds no beat at
+  // the start edge or in the last two cycles of the window.
+  logic [15:0] stalls_low;
+  logic [15:0] stalls_high;
+  logic        stalls_low_at_max;
+  logic        stall_seen;
+  logic        stalling;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stall_seen <= 1'b0;
+    end else begin
+      stall_seen <= drain_valid & !drain_ready;
+    end
+  end
+
+  assign stalling = counting & stall_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || new_layer) begin
+      stalls_low        <= '0;
+      stalls_high       <= '0;
+      stalls_low_at_max <= 1'b0;
+    end else if (stalling) begin
+      stalls_low        <= stalls_low + 16'd1;
+      stalls_low_at_max <= (stalls_low == 16'hFFFE);
+      if (stalls_low_at_max) begin
+        stalls_high <= stalls_high + 16'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stalls_result <= '0;
+    end else if (layer_finished) begin
+      stalls_result <= {stalls_high, stalls_low};
     end
   end
 

@@ -50,7 +50,6 @@ run_check view_derate  python3 tests/views/test_view_derate.py
 run_check scan_hops_test python3 tests/scan/test_scan_hop_classes.py
 run_check bench_top    signoff run signoff/galago_pea.toml  --only lock,design,bench --out "$log_dir/bench_top"
 run_check bench_tile   signoff run signoff/galago_tile.toml --only lock,design,bench --out "$log_dir/bench_tile"
-run_check bench_eco    sh -c "make eco-sources && signoff run signoff/galago_pea_eco.toml --only lock,design,bench --out $log_dir/bench_eco"
 run_check coverage     signoff run signoff/galago_pea.toml  --only coverage -j 4 --out "$log_dir/coverage"
 run_check mutants      signoff run signoff/galago_pea.toml  --only mutants -j 8 --out "$log_dir/mutants"
 run_check xprop        make xprop

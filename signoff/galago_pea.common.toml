@@ -364,6 +364,11 @@ scheme = "qualified"
 from   = ["u_config_cdc.ignored", "u_sequencer.latency_result", "u_sequencer.cycles_result"]
 reason = "ignored flag and result counters held on the compute side while their acknowledge or done request is high, and taken on the fabric side only on the synchronized level"
 
+[[crossing]]
+scheme = "qualified"
+from   = ["u_sequencer.stalls_result"]
+reason = "drain stall count held on the compute side while the done request is high, and taken on the fabric side only on the synchronized level, as the cycle count"
+
 # ----------------------------------------------------------------------------
 # Unread inputs
 # ----------------------------------------------------------------------------

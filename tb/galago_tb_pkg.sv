@@ -52,6 +52,7 @@ package galago_tb_pkg;
   localparam logic [11:0] REG_TILE_EN  = 12'h020;
   localparam logic [11:0] REG_LATENCY  = 12'h030;
   localparam logic [11:0] REG_CYCLES   = 12'h034;
+  localparam logic [11:0] REG_DRAIN_STALLS = 12'h038;
 
   // STATUS bits
   localparam int ST_BUSY          = 0;
