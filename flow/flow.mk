@@ -39,8 +39,12 @@ $(TILE_DIR)/3_scan.odb: $(TILE_DIR)/2_pdn.odb $(TILE_FLOW)/scan_swap.tcl $(TILE_
 	$(call run_tile_stage,scan_swap,3_scan)
 
 $(TILE_DIR)/4_place.odb: $(TILE_DIR)/3_scan.odb $(TILE_FLOW)/place.tcl flow/scripts/place_slices.py \
-                           $(TILE_SETTINGS)
+                           $(TILE_FLOW)/spares.tcl $(TILE_SETTINGS)
 	$(call run_tile_stage,place,4_place)
+
+# Spare clusters, written by the placement stage and again as laid out
+$(TILE_DIR)/spares_placed.csv: $(TILE_DIR)/4_place.odb
+$(TILE_DIR)/spares.csv: $(TILE_DIR)/7_final.odb
 
 $(TILE_DIR)/5_cts.odb: $(TILE_DIR)/4_place.odb $(TILE_FLOW)/cts.tcl $(TILE_SETTINGS)
 	$(call run_tile_stage,cts,5_cts)
@@ -184,8 +188,11 @@ $(TOP_STAGES)/3_scan.odb: $(TOP_STAGES)/2_pdn.odb $(TOP_FLOW)/scan_swap.tcl $(TO
 	$(call run_top_stage,scan_swap,3_scan)
 
 $(TOP_STAGES)/4_place.odb: $(TOP_STAGES)/3_scan.odb $(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan_stitch.tcl \
-                           $(TOP_SETTINGS) $(wildcard tools/hooks/galago_pea_place.tcl)
+                           $(TOP_FLOW)/spares.tcl $(TOP_SETTINGS) $(wildcard tools/hooks/galago_pea_place.tcl)
 	$(call run_top_stage,place,4_place)
+
+$(TOP_STAGES)/spares_placed.csv: $(TOP_STAGES)/4_place.odb
+$(TOP_STAGES)/spares.csv: $(TOP_STAGES)/7_final.odb
 
 $(TOP_STAGES)/5_cts.odb: $(TOP_STAGES)/4_place.odb $(TOP_FLOW)/cts.tcl $(TOP_SETTINGS) \
                          $(wildcard tools/hooks/galago_pea_cts.tcl)
@@ -295,3 +302,17 @@ top_eco:        $(TOP_STAGES)/6_eco.odb
 top_scan_check: $(TOP_STAGES)/scan_shift.log
 top_picture:    doc/images/galago_pea.png
 top_views:      $(TOP_VIEW_LIBS) $(TOP_VIEWS)/galago_pea.lef
+
+# =============================================================================
+# Spare cells
+# =============================================================================
+# Each level's final stage writes spares.csv: one line a cell, with its
+# cluster, the cluster's centre, the cell's place and a flop's clock leaf.
+.PHONY: spares
+spares: $(TILE_DIR)/spares.csv $(TOP_STAGES)/spares.csv
+	@for list in $^; do \
+	  echo "$$list"; \
+	  awk -F, 'NR > 1 { cells[$$1]++; centre[$$1] = $$2 " " $$3; if ($$8 != "") clock[$$1] = $$8 } \
+	    END { for (cluster in cells) printf "  %s at %s um, %d cells, flops on %s\n", cluster, centre[cluster], cells[cluster], clock[cluster] }' \
+	    $$list | sort; \
+	done

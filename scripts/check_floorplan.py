@@ -42,6 +42,20 @@ LATCH        = re.compile(r"^(DHL|DLL)")
 CHAIN_BUFFER = re.compile(r"^(BUF|HB|INV)")
 CHAIN_BUFFER_DEPTH = 12
 
+# Spare clusters
+SPARE_PREFIX            = "spare_c"
+SPARE_NAME              = re.compile(r"^spare_c(\d{2})_")
+SPARE_FLOP              = "SDFHx1_ASAP7_75t_L"
+SPARE_TIE               = re.compile(r"^TIE(LO|HI)")
+SPARE_BUFFER            = re.compile(r"^BUF(x[0-9a-z]+)_")
+SPARE_FLOPS_MIN         = 4
+SPARE_GATES_MIN         = 20
+SPARE_GATE_KINDS        = ("NAND2", "NOR2", "INV", "AOI", "OAI", "XOR2", "XNOR2", "BUF")
+SPARE_BUFFER_DRIVES_MIN = 2
+
+# Boxes that share an edge do not overlap, within half a DEF unit of rounding
+OVERLAP_TOLERANCE = 0.0005
+
 
 class InputError(Exception):
     pass
@@ -123,6 +137,7 @@ class Library:
         self.sizes = {}
         self.outputs = {}
         self.inputs = {}
+        self.clocks = {}
         self.sites = {}
         self.routing_layers = []
 
@@ -142,6 +157,7 @@ class Library:
                     macro = words[1]
                     self.outputs.setdefault(macro, set())
                     self.inputs.setdefault(macro, set())
+                    self.clocks.setdefault(macro, set())
                 elif key == "SITE" and len(words) == 2 and macro is None:
                     layer = ("site", words[1])
                 elif key == "LAYER" and len(words) == 2 and macro is None:
@@ -162,6 +178,8 @@ class Library:
                         self.outputs[macro].add(pin)
                     elif words[1] == "INPUT":
                         self.inputs[macro].add(pin)
+                elif key == "USE" and pin is not None and words[1] == "CLOCK":
+                    self.clocks[macro].add(pin)
                 elif key == "END" and len(words) == 2:
                     if pin is not None and words[1] == pin:
                         pin = None
@@ -411,6 +429,20 @@ def pin_edge(design, name):
     return edges[0][0], edges[0][1], layers
 
 
+def is_spare(name):
+    return name.startswith(SPARE_PREFIX)
+
+
+def is_register(master):
+    return bool(SCAN_FLOP.match(master) or PLAIN_FLOP.match(master) or LATCH.match(master))
+
+
+def overlaps(first, second):
+    gap = OVERLAP_TOLERANCE
+    return (first[0] < second[2] - gap and second[0] < first[2] - gap
+            and first[1] < second[3] - gap and second[1] < first[3] - gap)
+
+
 def signal_pins(design):
     return sorted(name for name, (use, _) in design.pins.items() if use not in ("POWER", "GROUND"))
 
@@ -537,7 +569,7 @@ def trace_chains(design, library):
     faults = []
     for port in sorted(name for name in design.pins if name.startswith("scan_in")):
         net = next((n for n, c in design.nets.items() if ("PIN", port) in c), None)
-        flops = 0
+        members = []
         end = None
         seen = set()
         while net is not None and net not in seen:
@@ -557,22 +589,45 @@ def trace_chains(design, library):
                 faults.append(f"{port}: chain loops back to {inst}")
                 break
             seen.add(inst)
-            flops += 1
+            members.append(inst)
             outputs = outputs_of.get(inst, [])
             net = outputs[0] if len(outputs) == 1 else None
-        chains.append((port, flops, end))
+        chains.append((port, len(members), end, members))
     return chains, faults
 
 
+def functional_flops(design):
+    """Scan flops, other flops and latches of the design, spare cells apart."""
+    scan = set()
+    other = {}
+    spare = 0
+    for name, (master, _) in design.components.items():
+        if not is_register(master):
+            continue
+        if is_spare(name):
+            spare += 1
+        elif SCAN_FLOP.match(master):
+            scan.add(name)
+        else:
+            other[name] = master
+    return scan, other, spare
+
+
+def check_flops_on_chains(report, item, scan, complete):
+    on_chains = {inst for chain in complete for inst in chain[3]}
+    spare_on = sorted(inst for inst in on_chains if is_spare(inst))
+    report.check(scan <= on_chains and not spare_on, item,
+                 f"{len(scan & on_chains)} of {len(scan)}"
+                 + (f", spare on chains: {summarize(spare_on, 2)}" if spare_on else ""),
+                 "all scan flops, no spare flop")
+
+
 def check_scan(report, design, library, settings, settings_path):
-    masters = [master for master, _ in design.components.values()]
-    scan = sum(1 for master in masters if SCAN_FLOP.match(master))
-    plain = sorted({master for master in masters if PLAIN_FLOP.match(master)})
-    latches = sorted({master for master in masters if LATCH.match(master)})
-    plain_count = sum(1 for master in masters if PLAIN_FLOP.match(master) or LATCH.match(master))
-    report.check(scan > 0 and plain_count == 0, "scan flops",
-                 f"{scan} SDF*, {plain_count} other" + (f" ({summarize(plain + latches, 3)})" if plain_count else ""),
-                 "every flop SDF*")
+    scan, other, spare = functional_flops(design)
+    names = sorted(set(other.values()))
+    report.check(scan and not other, "scan flops",
+                 f"{len(scan)} SDF*, {len(other)} other" + (f" ({summarize(names, 3)})" if other else "")
+                 + f", {spare} spare apart", "every flop SDF*")
 
     chains, faults = trace_chains(design, library)
     stitched = [chain for chain in chains if chain[1] > 0]
@@ -588,18 +643,306 @@ def check_scan(report, design, library, settings, settings_path):
             report.add("OPEN", "scan chains", "chains not stitched", "settings set no scan_chains yet")
         return
     complete = [chain for chain in chains if chain[1] > 0 and chain[2] is not None]
-    on_chains = sum(chain[1] for chain in complete)
-    lengths = ", ".join(f"{port} {flops}" + ("" if end else " open") for port, flops, end in chains)
+    lengths = ", ".join(f"{port} {flops}" + ("" if end else " open") for port, flops, end, _ in chains)
     report.check(not faults and len(complete) == TILE_SCAN_CHAINS == len(chains), "scan chains",
                  f"{len(complete)} complete ({lengths})" + (f", {faults[0]}" if faults else ""),
                  f"{TILE_SCAN_CHAINS} chains")
-    report.check(on_chains == scan, "flops on chains", f"{on_chains} of {scan}", "all scan flops")
+    check_flops_on_chains(report, "flops on chains", scan, complete)
+
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+def read_slices(path):
+    """Registers that the slice script places, by DEF name."""
+    if not path.is_file():
+        raise InputError(f"slices file {path} missing")
+    names = []
+    in_list = False
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        text = line.strip()
+        if not text or text.startswith("#"):
+            continue
+        if in_list:
+            if text == "}":
+                in_list = False
+            elif not re.fullmatch(r"\{[^{}]+\}", text):
+                raise InputError(f"{path}:{number}: line not understood")
+            continue
+        match = re.match(r"^place_inst\s+-name\s+\{([^{}]+)\}\s", text)
+        if match:
+            names.append(unescape(match.group(1)))
+        elif re.fullmatch(r"set\s+\w+\s+\{", text):
+            in_list = True
+        else:
+            raise InputError(f"{path}:{number}: line not understood")
+    if in_list:
+        raise InputError(f"{path}: list not closed")
+    if not names:
+        raise InputError(f"{path} places no register")
+    return names
+
+
+class Spares:
+    def __init__(self, design, library):
+        self.design = design
+        self.library = library
+        self.cells = {}
+        self.cluster_of = {}
+        self.clusters = {}
+        for name, (master, placed) in design.components.items():
+            if not is_spare(name):
+                continue
+            match = SPARE_NAME.match(name)
+            if not match:
+                raise InputError(f"spare cell {name} has no cluster number")
+            if master not in library.sizes:
+                raise InputError(f"cell {master} not in the LEFs")
+            if placed is None:
+                raise InputError(f"spare cell {name} is not placed")
+            self.cells[name] = master
+            self.cluster_of[name] = match.group(1)
+            self.clusters.setdefault(match.group(1), []).append(name)
+        if not self.cells:
+            raise InputError("no spare cell in the DEF")
+        self.ties = {name for name, master in self.cells.items() if SPARE_TIE.match(master)}
+
+        # Cluster boxes and centres in um
+        self.boxes = {}
+        for number, names in self.clusters.items():
+            cell_boxes = [macro_box(design, library, name) for name in names]
+            self.boxes[number] = (min(box[0] for box in cell_boxes), min(box[1] for box in cell_boxes),
+                                  max(box[2] for box in cell_boxes), max(box[3] for box in cell_boxes))
+
+        # Nets on spare pins, whether each is driven, and the tie nets
+        self.net_of = {}
+        self.driven = set()
+        self.tie_of = {}
+        for net, connections in design.nets.items():
+            driven = False
+            for inst, pin in connections:
+                if inst == "PIN":
+                    driven = True
+                    continue
+                master = design.components.get(inst, (None,))[0]
+                if master is None:
+                    raise InputError(f"net {net} names component {inst}, which the DEF does not hold")
+                if pin in library.outputs.get(master, ()):
+                    driven = True
+                    if inst in self.ties:
+                        self.tie_of[net] = inst
+                if inst in self.cells:
+                    self.net_of[(inst, pin)] = net
+            if driven:
+                self.driven.add(net)
+
+    def pins(self, name, kind):
+        master = self.cells[name]
+        if kind == "input":
+            return sorted(self.library.inputs.get(master, ()))
+        if kind == "clock":
+            return sorted(self.library.clocks.get(master, ()))
+        return sorted(self.library.outputs.get(master, ()))
+
+    def share(self, settings, settings_path):
+        bounds = setting(settings, "spare_share", settings_path)
+        try:
+            low, high = (float(value) for value in bounds)
+        except (TypeError, ValueError):
+            raise InputError(f"{settings_path}: spare_share = {bounds} is not two numbers") from None
+        design_cells = sum(1 for name, (master, _) in self.design.components.items()
+                           if not is_spare(name) and not FILL_PATTERN.match(master) and master != TILE_MASTER)
+        if design_cells == 0:
+            raise InputError("no design cells")
+        share = len(self.cells) / design_cells
+        return (low <= share <= high,
+                f"{100 * share:.2f}% ({len(self.cells)} spare, {design_cells} design cells)",
+                f"{100 * low:.1f}% to {100 * high:.1f}%")
+
+    def mix(self):
+        faults = []
+        counts = {}
+        for number, names in sorted(self.clusters.items()):
+            masters = [self.cells[name] for name in names]
+            flops = sum(1 for master in masters if master == SPARE_FLOP)
+            ties = sum(1 for master in masters if SPARE_TIE.match(master))
+            others = sorted({master for master in masters if is_register(master) and master != SPARE_FLOP})
+            gates = [master for master in masters if not is_register(master) and not SPARE_TIE.match(master)]
+            missing = [kind for kind in SPARE_GATE_KINDS if not any(gate.startswith(kind) for gate in gates)]
+            drives = {match.group(1) for match in map(SPARE_BUFFER.match, gates) if match}
+            counts[number] = (len(names), flops, len(gates), ties)
+            lacks = []
+            if flops < SPARE_FLOPS_MIN:
+                lacks.append(f"{flops} {SPARE_FLOP.split('_')[0]}")
+            if len(gates) < SPARE_GATES_MIN:
+                lacks.append(f"{len(gates)} gates")
+            if missing:
+                lacks.append("no " + "/".join(missing))
+            if len(drives) < SPARE_BUFFER_DRIVES_MIN:
+                lacks.append(f"{len(drives)} buffer drive")
+            if not ties:
+                lacks.append("no tie")
+            if others:
+                lacks.append(f"other register {others[0]}")
+            if lacks:
+                faults.append(f"c{number} " + ", ".join(lacks))
+        smallest = min(counts, key=lambda number: (counts[number][0], number))
+        _, flops, gates, ties = counts[smallest]
+        measured = f"{len(self.clusters)} clusters, smallest c{smallest}: {flops} flops, {gates} gates, {ties} ties"
+        if faults:
+            measured += f"; {faults[0]}" + (f" and {len(faults) - 1} more" if len(faults) > 1 else "")
+        return (not faults, measured,
+                f"each {SPARE_FLOPS_MIN} flops, {SPARE_GATES_MIN} gates of {len(SPARE_GATE_KINDS)} kinds, a tie")
+
+    def inputs_driven(self):
+        floating = []
+        total = 0
+        for name in sorted(self.cells):
+            for pin in self.pins(name, "input"):
+                total += 1
+                if self.net_of.get((name, pin)) not in self.driven:
+                    floating.append(f"{name}/{pin}")
+        return (total > 0 and not floating,
+                f"{total - len(floating)} of {total}" + (f", floating: {summarize(floating, 2)}" if floating else ""),
+                "every input on a driven net")
+
+    def inputs_tied(self):
+        untied = []
+        total = 0
+        for name in sorted(self.cells):
+            clocks = self.pins(name, "clock")
+            for pin in self.pins(name, "input"):
+                net = self.net_of.get((name, pin))
+                if pin in clocks or net not in self.driven:
+                    continue
+                total += 1
+                tie = self.tie_of.get(net)
+                if tie is None or self.cluster_of[tie] != self.cluster_of[name]:
+                    untied.append(f"{name}/{pin}")
+        return (total > 0 and not untied,
+                f"{total - len(untied)} of {total}" + (f", not tied: {summarize(untied, 2)}" if untied else ""),
+                "every non-clock input, own cluster's tie")
+
+    def tie_fanout(self, settings, settings_path):
+        bound = setting_number(settings, "spare_tie_fanout", settings_path)
+        if not self.tie_of:
+            raise InputError("no net is driven by a spare tie cell")
+        loads = {}
+        for net in self.tie_of:
+            loads[net] = sum(1 for inst, pin in self.design.nets[net]
+                             if not (inst in self.ties and pin in self.pins(inst, "output")))
+        largest = max(loads, key=lambda net: (loads[net], net))
+        over = sum(1 for count in loads.values() if count > bound)
+        return (over == 0, f"largest {loads[largest]} ({largest}), {over} of {len(loads)} nets over",
+                f"at most {bound:g} loads")
+
+    def outputs_open(self):
+        connected = []
+        total = 0
+        for name in sorted(self.cells):
+            if name in self.ties:
+                continue
+            for pin in self.pins(name, "output"):
+                total += 1
+                net = self.net_of.get((name, pin))
+                if net is not None and len(self.design.nets[net]) > 1:
+                    connected.append(f"{name}/{pin}")
+        return (total > 0 and not connected,
+                f"{total - len(connected)} of {total}" + (f", on nets: {summarize(connected, 2)}" if connected else ""),
+                "no other pin on any output")
+
+    def flop_clocks(self):
+        flops = sorted(name for name, master in self.cells.items() if is_register(master))
+        if not flops:
+            raise InputError("no spare flops")
+        wrong = []
+        for name in flops:
+            clocks = self.pins(name, "clock")
+            nets = [self.net_of.get((name, pin)) for pin in clocks]
+            if not clocks or any(net not in self.driven or net in self.tie_of for net in nets):
+                wrong.append(name)
+        return (not wrong, f"{len(flops) - len(wrong)} of {len(flops)}"
+                + (f", off: {summarize(wrong, 2)}" if wrong else ""), "driven net, not a tie net")
+
+    def reach(self, settings, settings_path):
+        limit = setting_number(settings, "spare_reach", settings_path)
+        centres = [((box[0] + box[2]) / 2, (box[1] + box[3]) / 2) for box in self.boxes.values()]
+        largest = (-1.0, None)
+        beyond = 0
+        registers = 0
+        for name, (master, placed) in self.design.components.items():
+            if is_spare(name) or not is_register(master) or placed is None:
+                continue
+            x0, y0, x1, y1 = macro_box(self.design, self.library, name)
+            x, y = (x0 + x1) / 2, (y0 + y1) / 2
+            distance = min(abs(x - cx) + abs(y - cy) for cx, cy in centres)
+            registers += 1
+            beyond += distance > limit
+            largest = max(largest, (distance, name))
+        if registers == 0:
+            raise InputError("no placed register")
+        return (beyond == 0, f"largest {largest[0]:.1f} um, {beyond} of {registers} beyond ({largest[1]})",
+                f"at most {limit:g} um")
+
+    def clear_of_slices(self, slices_path):
+        names = read_slices(slices_path)
+        missing = [name for name in names if name not in self.design.components]
+        if missing:
+            raise InputError(f"{len(missing)} slice registers not in the DEF ({summarize(missing, 1)})")
+        inside = []
+        for name in names:
+            box = macro_box(self.design, self.library, name)
+            inside += [f"{name} in c{number}" for number, cluster in sorted(self.boxes.items())
+                       if overlaps(box, cluster)]
+        return (not inside, f"{len(inside)} of {len(names)} inside" + (f", {inside[0]}" if inside else ""),
+                "none inside a cluster's box")
+
+    def clear_of_channels(self, channels):
+        if not channels:
+            raise InputError("channels not known, the tile array did not pass")
+        inside = sorted(name for name in self.cells
+                        if any(overlaps(macro_box(self.design, self.library, name), channel)
+                               for channel in channels))
+        return (not inside, f"{len(inside)} of {len(self.cells)} in {len(channels)} channels"
+                + (f", {summarize(inside, 2)}" if inside else ""), "none in a channel")
+
+    def fixed(self):
+        loose = sorted(name for name in self.cells if self.design.components[name][1][0] != "FIXED")
+        status = f", {loose[0]} {self.design.components[loose[0]][1][0]}" if loose else ""
+        return (not loose, f"{len(self.cells) - len(loose)} of {len(self.cells)} FIXED{status}", "all FIXED")
+
+
+def check_spares(report, design, library, settings, settings_path, keepout):
+    checks = (
+        ("spare share",              "share",         (settings, settings_path)),
+        ("spare clusters",           "mix",           ()),
+        ("spare inputs connected",   "inputs_driven", ()),
+        ("spare inputs on tie nets", "inputs_tied",   ()),
+        ("spare tie fan-out",        "tie_fanout",    (settings, settings_path)),
+        ("spare outputs open",       "outputs_open",  ()),
+        ("spare flop clocks",        "flop_clocks",   ()),
+        ("spare reach",              "reach",         (settings, settings_path)),
+        keepout,
+        ("spare cells fixed",        "fixed",         ()),
+    )
+    try:
+        spares = Spares(design, library)
+    except InputError as error:
+        for item, _, _ in checks:
+            report.check(False, item, str(error), "check not run")
+        return
+    for item, method, arguments in checks:
+        try:
+            passed, measured, limit = getattr(spares, method)(*arguments)
+        except InputError as error:
+            passed, measured, limit = False, str(error), "check not run"
+        report.check(passed, item, measured, limit)
 
 
 # ============================================================================
 # Tile
 # ============================================================================
-def check_tile(report, design, library, settings, settings_path):
+def check_tile(report, design, library, settings, settings_path, slices_path):
     die_width, die_height = check_die_setting(report, design, settings, settings_path)
     check_placed(report, design)
 
@@ -613,16 +956,19 @@ def check_tile(report, design, library, settings, settings_path):
     if row_area == 0:
         raise InputError("DEF has no rows")
     cell_area = 0.0
-    for master, _ in design.components.values():
+    spare_area = 0.0
+    for name, (master, _) in design.components.items():
         if FILL_PATTERN.match(master):
             continue
         if master not in library.sizes:
             raise InputError(f"cell {master} not in the LEFs")
         width, height = library.sizes[master]
         cell_area += width * height
+        if is_spare(name):
+            spare_area += width * height
     utilization = cell_area / row_area
     report.check(utilization <= TILE_UTILIZATION_LIMIT, "utilization",
-                 f"{100 * utilization:.1f}% ({cell_area:.0f} of {row_area:.0f} um2)",
+                 f"{100 * utilization:.1f}% ({cell_area:.0f} of {row_area:.0f} um2, {spare_area:.0f} spare)",
                  f"at most {100 * TILE_UTILIZATION_LIMIT:.0f}% (target {100 * TILE_UTILIZATION_TARGET:.0f}%)")
 
     # Pin sides
@@ -640,6 +986,8 @@ def check_tile(report, design, library, settings, settings_path):
     check_pin_layers(report, design, library, TILE_TOP_LAYER)
     check_routing_setting(report, settings, settings_path, TILE_TOP_LAYER)
     check_scan(report, design, library, settings, settings_path)
+    check_spares(report, design, library, settings, settings_path,
+                 ("spare clear of slices", "clear_of_slices", (slices_path,)))
 
 
 # ============================================================================
@@ -657,6 +1005,13 @@ def macro_box(design, library, name):
 
 
 def check_top(report, design, library, settings, settings_path):
+    channels = check_top_floorplan(report, design, library, settings, settings_path)
+    check_spares(report, design, library, settings, settings_path,
+                 ("spare clear of channels", "clear_of_channels", (channels,)))
+
+
+def check_top_floorplan(report, design, library, settings, settings_path):
+    """Array, bands, pins and scan of the top, and its channel areas."""
     x0, y0, x1, y1 = design.die
     die_width = microns(design, x1 - x0)
     die_height = microns(design, y1 - y0)
@@ -689,7 +1044,7 @@ def check_top(report, design, library, settings, settings_path):
                  f"N_TILES, {low} to {high}")
     if len(placed) != tile_count or not low <= tile_count <= high:
         report.check(False, "tile array", "not checked", f"rows of {TOP_TILE_COLUMNS}")
-        return
+        return None
 
     # Rows of four from the south, the last row partly filled
     row_count = (tile_count + TOP_TILE_COLUMNS - 1) // TOP_TILE_COLUMNS
@@ -706,7 +1061,7 @@ def check_top(report, design, library, settings, settings_path):
     report.check(in_grid, "tile array", f"{len(rows)} rows, {len(columns)} columns",
                  f"{row_count} rows of {TOP_TILE_COLUMNS}, tile t in row t/4, column t%4")
     if not in_grid:
-        return
+        return None
 
     grid = {(t // TOP_TILE_COLUMNS, t % TOP_TILE_COLUMNS): boxes[t] for t in boxes}
     gaps_x = [grid[(r, c + 1)][0] - grid[(r, c)][2]
@@ -718,6 +1073,19 @@ def check_top(report, design, library, settings, settings_path):
             continue
         report.check(min(gaps) >= 0 and max(gaps) <= TOP_CHANNEL_MAX, item,
                      f"{min(gaps):.3f} to {max(gaps):.3f} um", f"0 to {TOP_CHANNEL_MAX} um")
+
+    # Channel areas, with the crossing where four tiles meet
+    channels = []
+    for (r, c), box in grid.items():
+        if (r, c + 1) in grid:
+            east = grid[(r, c + 1)]
+            channels.append((box[2], max(box[1], east[1]), east[0], min(box[3], east[3])))
+        if (r + 1, c) in grid:
+            north = grid[(r + 1, c)]
+            channels.append((max(box[0], north[0]), box[3], min(box[2], north[2]), north[1]))
+        if (r, c + 1) in grid and (r + 1, c) in grid and (r + 1, c + 1) in grid:
+            channels.append((box[2], box[3], grid[(r, c + 1)][0], grid[(r + 1, c)][1]))
+
     south_band = min(box[1] for box in boxes.values()) - microns(design, y0)
     west_band = min(box[0] for box in boxes.values()) - microns(design, x0)
     low, high = TOP_SOUTH_BAND_RANGE
@@ -775,26 +1143,24 @@ def check_top(report, design, library, settings, settings_path):
     check_pin_layers(report, design, library, TOP_TOP_LAYER)
     check_routing_setting(report, settings, settings_path, TOP_TOP_LAYER)
     check_top_scan(report, design, library, len(placed))
+    return channels
 
 
 def check_top_scan(report, design, library, tile_count):
     """The top's own chains follow the tiles' chains on the scan ports."""
-    masters = [master for master, _ in design.components.values()]
-    scan = sum(1 for master in masters if SCAN_FLOP.match(master))
-    plain_count = sum(1 for master in masters if PLAIN_FLOP.match(master) or LATCH.match(master))
-    report.check(scan > 0 and plain_count == 0, "scan flops", f"{scan} SDF*, {plain_count} other",
+    scan, other, spare = functional_flops(design)
+    report.check(scan and not other, "scan flops", f"{len(scan)} SDF*, {len(other)} other, {spare} spare apart",
                  "every flop SDF*")
 
     chains, faults = trace_chains(design, library)
     first = 2 * tile_count
     own = [chain for chain in chains if int(chain[0].split("[")[1].rstrip("]")) >= first]
     complete = [chain for chain in own if chain[1] > 0 and chain[2] is not None]
-    on_chains = sum(chain[1] for chain in complete)
-    lengths = ", ".join(f"{port} {flops}" + ("" if end else " open") for port, flops, end in own)
+    lengths = ", ".join(f"{port} {flops}" + ("" if end else " open") for port, flops, end, _ in own)
     report.check(not faults and len(complete) == TOP_SCAN_CHAINS == len(own), "top scan chains",
                  f"{len(complete)} complete ({lengths})" + (f", {faults[0]}" if faults else ""),
                  f"{TOP_SCAN_CHAINS} chains from scan_in[{first}]")
-    report.check(on_chains == scan, "flops on top chains", f"{on_chains} of {scan}", "all scan flops")
+    check_flops_on_chains(report, "flops on top chains", scan, complete)
 
 
 # ============================================================================
@@ -805,6 +1171,7 @@ def main():
     parser.add_argument("level", choices=("galago_tile", "galago_pea"))
     parser.add_argument("def_file", metavar="DEF")
     parser.add_argument("--settings", help="settings file, flow/LEVEL/setup.tcl by default")
+    parser.add_argument("--slices", help="scripted slice placement of the tile, slices.tcl beside the DEF by default")
     parser.add_argument("--lef", action="append", default=[],
                         help="extra LEF; the kit LEFs are read from the platform, and the tile "
                              "LEF from build/galago_tile/views for the top")
@@ -829,7 +1196,8 @@ def main():
         if design.name != arguments.level:
             raise InputError(f"DEF holds design {design.name}, not {arguments.level}")
         if tile_level:
-            check_tile(report, design, library, settings, settings_path)
+            slices_path = Path(arguments.slices or Path(arguments.def_file).parent / "slices.tcl")
+            check_tile(report, design, library, settings, settings_path, slices_path)
         else:
             check_top(report, design, library, settings, settings_path)
     except InputError as error:

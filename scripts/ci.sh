@@ -61,6 +61,7 @@ run_check xprop        make xprop
 run_check synth        make synth
 run_check place_tile   make tile_place
 run_check floorplan_tile make check-floorplan-tile
+run_check spares_test_tile python3 tests/floorplan/test_spare_checks.py build/galago_tile/4_place.def
 run_check early_tile   make early-tile EARLY_TILE=build/galago_tile/4_place.def
 run_check route_tile   make tile_final tile_gds tile_views
 run_check gate_tile    python3 scripts/route_gate.py galago_tile
@@ -68,6 +69,7 @@ run_check scan_tile    make tile_scan_check
 run_check equivalence_tile make equivalence-tile
 run_check place_top    make top_place
 run_check floorplan_top make check-floorplan-top
+run_check spares_test_top python3 tests/floorplan/test_spare_checks.py build/galago_pea/4_place.def
 run_check early_top    make early-top  EARLY_TOP=build/galago_pea/4_place.def
 run_check route_top    make top_final top_gds
 run_check gate_top     python3 scripts/route_gate.py galago_pea

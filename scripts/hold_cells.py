@@ -11,6 +11,7 @@ A chain of hold cells that ends on a scan input (SI) counts as a shift path.
 Otherwise the cone ahead of the chain is traced back through combinational
 cells: a chain fed from input ports counts for their interface, one fed from
 a tile's outputs for the tile outputs, and the rest as internal paths.
+Spare cells (instances named spare_c*) are counted on a line of their own.
 """
 
 import collections
@@ -27,6 +28,7 @@ INTERFACES = (
     ("reset", re.compile(r"^rst_n")),
 )
 SEQUENTIAL = re.compile(r"^(SDF|DFF|DHL|DLL|ICG|galago_tile)")
+SPARE = re.compile(r"^\\?spare_c")
 
 
 def tile_outputs(lef_path):
@@ -85,6 +87,7 @@ def main(argv):
     except (OSError, ValueError) as error:
         print(f"FAIL input: {error}")
         return 2
+    spares = {name for name in cells if SPARE.match(name)}
     hold = {name for name in cells if name.startswith("hold")}
     if not hold:
         print("FAIL input: no hold cells found")
@@ -135,6 +138,7 @@ def main(argv):
     for label, count in counts.most_common():
         print(f"{label:<28} {count:>10} {chains[label]:>7}")
     print(f"{'total':<28} {sum(counts.values()):>10} {sum(chains.values()):>7}")
+    print(f"{len(spares)} spare cells, not counted")
     return 0
 
 

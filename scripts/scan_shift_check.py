@@ -19,6 +19,8 @@ SIMULATOR = ROOT / "tools" / "scan_shift.sh"
 
 CHAIN_LINE = re.compile(r"^chain\s+(\d+)\s+scan_in\[(\d+)\]\s+scan_out\[(\d+)\]\s+(\d+)$")
 INSTANCE = re.compile(r"^\s*(\w+_ASAP7_75t_(?:L|SL|R))\s+\S+\s*\(", re.MULTILINE)
+# Spare flops stand outside the chains until an ECO uses them
+SPARE_FLOP = re.compile(r"^\s*SDF\w+_ASAP7_75t_(?:L|SL|R)\s+spare_c\d+_\S+\s*\(", re.MULTILINE)
 MODULE = re.compile(r"^\s*module\s+(\w+)", re.MULTILINE)
 RESULT = re.compile(r"SCAN chain (\d+) length (\d+) compared (\d+) mismatches (\d+)")
 
@@ -88,9 +90,11 @@ def main():
         netlist = args.netlist.read_text()
         masters = INSTANCE.findall(netlist)
         used = set(masters)
-        scan_flops = sum(1 for master in masters if master.startswith("SDF"))
+        spare_flops = len(SPARE_FLOP.findall(netlist))
+        scan_flops = sum(1 for master in masters if master.startswith("SDF")) - spare_flops
         if scan_flops != sum(lengths.values()):
             raise CheckError(f"netlist holds {scan_flops} scan flops, the chains {sum(lengths.values())}")
+        print(f"{scan_flops} scan flops on {len(lengths)} chains, {spare_flops} spare flops apart")
 
         kit = os.environ.get("ASAP7_DIR") or os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7")
         models = write_models(kit, used, args.work / "cells")

@@ -68,9 +68,11 @@ def main():
             raise tile_check.CheckError(f"netlist holds {tiles} tiles, expected 6 to 12")
         lengths = read_chains(args.chains, tiles)
         masters = tile_check.INSTANCE.findall(netlist)
-        scan_flops = sum(1 for master in masters if master.startswith("SDF"))
+        spare_flops = len(tile_check.SPARE_FLOP.findall(netlist))
+        scan_flops = sum(1 for master in masters if master.startswith("SDF")) - spare_flops
         if scan_flops != sum(lengths):
             raise tile_check.CheckError(f"netlist holds {scan_flops} scan flops, the chains {sum(lengths)}")
+        print(f"{scan_flops} scan flops on {len(lengths)} chains, {spare_flops} spare flops apart")
 
         kit = os.environ.get("ASAP7_DIR") or \
             Path(os.environ.get("FLOW_HOME", ""), "platforms", "asap7")

@@ -2,7 +2,8 @@
 # reports.tcl : timing, utilization and congestion reports
 # -----------------------------------------------------------------------------
 # report_stage_timing NAME              slack, TNS and worst paths, setup and hold
-# report_stage_area NAME                cell count, Vt mix, area and utilization
+# report_stage_area NAME                cell count (spares apart), Vt mix, area
+#                                       and utilization
 # report_stage_congestion NAME          global route overflow estimate
 # report_register_loop NAME REGISTERS   worst path among REGISTERS and its
 #                                       longest net
@@ -37,6 +38,7 @@ proc report_stage_area {name} {
   set block [ord::get_db_block]
   set cells 0
   set tap_cells 0
+  set spare_cells 0
   array set vt_cells {L 0 R 0 SL 0}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -47,12 +49,16 @@ proc report_stage_area {name} {
     if {[$master getType] eq "CORE_SPACER"} {
       continue
     }
+    if {[string match spare_c* [$inst getName]]} {
+      incr spare_cells
+      continue
+    }
     incr cells
     if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt]} {
       incr vt_cells($vt)
     }
   }
-  stage_log "$name cells $cells taps $tap_cells"
+  stage_log "$name cells $cells spare_cells $spare_cells taps $tap_cells"
   foreach vt {L R SL} {
     set share [expr {$cells > 0 ? 100.0 * $vt_cells($vt) / $cells : 0.0}]
     stage_log "$name vt_${vt}_pct [format %.1f $share]"

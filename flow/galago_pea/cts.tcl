@@ -234,6 +234,10 @@ if {[file exists $hook]} {
 }
 detailed_placement
 
+# Spare flops are sinks of the trees now, and are held from here on
+source [file join $flow_dir common spares.tcl]
+stage_log "spares: [hold_spare_cells 1] cells held"
+
 set_propagated_clock [all_clocks]
 
 # Arrivals are judged on global routes, because placement estimates put the

@@ -21,6 +21,11 @@ report_stage_timing 4_global_place
 source [file join $flow_dir galago_pea scan_stitch.tcl]
 
 # =============================================================================
+# Spare cells
+# =============================================================================
+source [file join $flow_dir galago_pea spares.tcl]
+
+# =============================================================================
 # Electrical repair and legalization
 # =============================================================================
 # Every switching port gets its own buffer. repair_design then builds the

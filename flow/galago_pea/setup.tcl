@@ -282,3 +282,43 @@ proc load_top_stage {name corners} {
   }
   stage_log "loaded $name at [join $corners { and }]"
 }
+
+# =============================================================================
+# Spare cells
+# =============================================================================
+# One cluster builds a fix of four registers and about sixteen gates in the
+# register decode, status and control: NAND3, NAND and NOR for address
+# decode, AOI22 and OAI22 for read data selects, AOI and OAI for enables and
+# flags, XOR and XNOR for a counter bit, and two buffer strengths to drive a
+# leg out of the cluster.
+set spare_mix {
+  SDFHx1_ASAP7_75t_L   4
+  NAND3x1_ASAP7_75t_L  2
+  NAND2x1_ASAP7_75t_L  4
+  NOR2x1_ASAP7_75t_L   4
+  INVx1_ASAP7_75t_L    4
+  AOI22x1_ASAP7_75t_L  1
+  OAI22x1_ASAP7_75t_L  1
+  AOI21x1_ASAP7_75t_L  2
+  OAI21x1_ASAP7_75t_L  2
+  XOR2x1_ASAP7_75t_L   1
+  XNOR2x1_ASAP7_75t_L  1
+  BUFx2_ASAP7_75t_L    2
+  BUFx4_ASAP7_75t_L    1
+}
+set spare_tie_cell     TIELOx1_ASAP7_75t_L
+set spare_clock_pin    CLK
+set spare_tie_fanout   12
+set spare_cluster_rows 4
+
+# Eight clusters of 35 cells are 0.9% of the top's 30,500 placed cells:
+# six along the middle of the south band and two in the west band. A fix
+# through one cluster can reach a register 265 um away on M6 and M7, where
+# an x1 driver's leg meets its 46 fF load limit. The tile reset registers
+# in the channels beside the north row are the farthest.
+set spare_south_clusters 6
+set spare_west_clusters  2
+set spare_main_clock     clk
+set spare_minor_clocks   {hclk}
+set spare_share {0.008 0.015}
+set spare_reach 265.0

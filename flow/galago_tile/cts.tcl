@@ -25,6 +25,10 @@ set_propagated_clock [all_clocks]
 report_stage_clock 5_cts_tree clk
 report_stage_timing 5_cts_tree
 
+# Spare flops are sinks of the tree now, and are held from here on
+source [file join $flow_dir common spares.tcl]
+stage_log "spares: [hold_spare_cells 1] cells held"
+
 # =============================================================================
 # Timing repair
 # =============================================================================

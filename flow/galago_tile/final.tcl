@@ -22,6 +22,10 @@ save_stage 7_final
 write_def [file join $stage_dir final.def]
 write_verilog -remove_cells [concat $fill_cells $kit_tap_master] [file join $stage_dir final.v]
 
+# Spare clusters as laid out, with each flop's clock leaf
+source [file join $flow_dir common spares.tcl]
+stage_log "spares: [write_spare_list [file join $stage_dir spares.csv]] clusters listed"
+
 # =============================================================================
 # Extracted parasitics
 # =============================================================================

@@ -72,6 +72,11 @@ global_placement -timing_driven -density $place_density -skip_io
 source [file join $flow_dir galago_tile scan_stitch.tcl]
 
 # =============================================================================
+# Spare cells
+# =============================================================================
+source [file join $flow_dir galago_tile spares.tcl]
+
+# =============================================================================
 # Design repair
 # =============================================================================
 # Every switching port gets its own buffer. repair_design then builds the

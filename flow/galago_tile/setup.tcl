@@ -130,3 +130,38 @@ set route_top_layer    M6
 
 # Fillers of each Vt, so that each gap takes the implant of its neighbours
 set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+
+# =============================================================================
+# Spare cells
+# =============================================================================
+# One cluster builds a fix of four registers and about sixteen gates in the
+# bank, tag, pacing and flush control: XNOR and XOR for tag and index
+# compares, AOI and OAI for hit selects and enables, NAND, NOR and inverters
+# for decode, and two buffer strengths to drive a leg out of the cluster.
+set spare_mix {
+  SDFHx1_ASAP7_75t_L   4
+  XNOR2x1_ASAP7_75t_L  3
+  XOR2x1_ASAP7_75t_L   1
+  NAND2x1_ASAP7_75t_L  4
+  NOR2x1_ASAP7_75t_L   4
+  INVx1_ASAP7_75t_L    4
+  AOI21x1_ASAP7_75t_L  2
+  OAI21x1_ASAP7_75t_L  2
+  AOI22x1_ASAP7_75t_L  1
+  NAND3x1_ASAP7_75t_L  1
+  BUFx2_ASAP7_75t_L    2
+  BUFx4_ASAP7_75t_L    1
+}
+set spare_tie_cell     TIELOx1_ASAP7_75t_L
+set spare_clock_pin    CLK
+set spare_tie_fanout   12
+set spare_cluster_rows 4
+
+# Fifteen clusters of 35 cells, three columns by five rows over the core,
+# are 1.0% of the 52,800 placed cells. A fix through one cluster can reach a
+# register 250 um away on M5 and M6, where an x1 driver's leg meets its
+# 46 fF load limit, so any cluster reaches the whole tile and the grid only
+# keeps the fix's wires short.
+set spare_grid  {3 5}
+set spare_share {0.008 0.015}
+set spare_reach 250.0
