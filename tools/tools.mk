@@ -50,7 +50,3 @@ EQUIV_RUN       = tools/eqcheck.sh
 # ----------------------------------------------------------------------------
 ECO_DIFF_SCRIPT := tools/eco_diff.sh
 ECO_DIFF_RUN     = $(ECO_DIFF_SCRIPT)
-
-# Equivalence of a final netlist with another RTL folder and its synthesis
-# stages, such as an ECO's patched copy
-EQUIV_PATCHED_RUN = EQCHECK_RTL_DIR=$(EQUIV_RTL_DIR) EQCHECK_STAGES=$(EQUIV_STAGES) $(EQUIV_RUN)
