@@ -982,15 +982,189 @@ the block holds 7 x 52,196 + 28,898 = 394,270 cells, 15% over the planned
 1,849 of the top's cells are hold cells (section 8).
 
 
-12. ECO 1: Drain Stall Counter
-==============================
+12. Spare Cells
+===============
 
-Release 1.3 adds DRAIN_STALLS (section 5.1) to the signed-off 1.2 layout by
-a functional ECO. The tiles, the outline, the pins, the power grid and the
-clock tree's own cells are those of 1.2.
+Both levels carry spare cells from release 2.0 on, so that a late fix can
+be made in the metal layers alone. They stand in clusters, each able to
+build a fix of four registers and about sixteen gates, which is the ratio
+of ECO 1 (98 registers and 459 gates, section 13). Spare cells are counted
+apart from the design's cells in every cell count of this document, the
+flow's reports and the project's checks.
 
-12.1 Change
+12.1 Mix
+--------
+
+The mix follows the changes that late fixes of each level are likely to
+need: bank, tag, pacing and flush control in the tile, and register
+decode, status and control in the top. Each cluster also holds its tie
+cells. The cells of one cluster are listed below (all LVT).
+
+==================  ====  ====  ==============================================
+Cell                Tile  Top   Use
+==================  ====  ====  ==============================================
+``SDFHx1``          4     4     registers, with scan
+``NAND2x1``         4     4     decode, enables
+``NOR2x1``          4     4     decode, flags
+``INVx1``           4     4     polarity
+``NAND3x1``         1     2     address decode
+``AOI21x1``         2     2     enables, hit selects
+``OAI21x1``         2     2     enables, flags
+``AOI22x1``         1     1     read data and hit selects
+``OAI22x1``         0     1     read data selects
+``XNOR2x1``         3     1     tag and index compares, counter bit
+``XOR2x1``          1     1     compares, counter bit
+``BUFx2``           2     2     short legs
+``BUFx4``           1     1     a long leg out of the cluster
+``TIELOx1``         6     6     input ties
+Cells               35    35
+==================  ====  ====  ==============================================
+
+12.2 Amount and placement
+-------------------------
+
+Each level holds about 1% of its own placed cells as spares. The tile has
+15 clusters on a grid of three columns by five rows over its core, and the
+top 8 clusters: six along the middle of the south band and two in the west
+band, at a quarter and three quarters of its height. The placement step
+(``spares.tcl`` of each level, after global placement and the scan stitch)
+puts each cluster in four rows at the nearest place to its grid point where
+its whole bounding box lies on free sites, away from fixed cells, tiles and
+placement blockages. So no cluster covers a scripted slice register in the
+tile, and none stands in a channel between tiles at the top, whose soft
+blockages count as taken. The cells are fixed at once, and legalization
+moves the design's cells off them. The counts of the release 2.0 layout
+(runs/spares_1.rst) are given below.
+
+=========================  ==================  ==================
+Item                       Tile                Top
+=========================  ==================  ==================
+Clusters                   15                  8
+Spare cells                525                 280
+Design cells, routed       52,781              30,749
+Share                      0.99%               0.91%
+Spare cell area            64.7 um2            34.2 um2
+Largest move from grid     4.9 um              0.0 um
+=========================  ==================  ==================
+
+The tile's utilization counts the spare cells as cells. It is 65.7% at
+placement, within the floorplan check's bound of 70%.
+
+.. image:: images/galago_tile_spares.png
+   :width: 300
+
+The routed tile is shown above with its clusters highlighted
+(``make doc/images/galago_tile_spares.png``).
+
+12.3 Reach
+----------
+
+A fix through one cluster is a path from a register to the cluster, through
+up to four of its gates, and on to a register. Its first leg is driven by
+the source register's ``QN`` (an x1 output, 5.8 kohm at SS) and its last
+by the cluster's ``BUFx4`` (1.3 kohm), both unbuffered on the level's two
+upper signal layers. The reach is the length of each leg at which the
+path still fits in the 833 ps period and the x1 driver stays within its
+46.08 fF load limit. The budget at SS is derived below, from the kit's
+Liberty tables and the flow's layer resistance and capacitance.
+
+=====================================  ============  ============
+Item                                   Tile          Top
+=====================================  ============  ============
+Layers of the legs                     M5, M6        M6, M7
+Wire resistance, capacitance per um    15.6 ohm,     12.2 ohm,
+                                       0.174 fF      0.162 fF
+Clock to ``QN`` of ``SDFHx1``          55 ps         55 ps
+Four gates at 3 fF                     120 ps        120 ps
+``BUFx4`` at light load                28 ps         28 ps
+Setup, slow input slew                 45 ps         45 ps
+Setup uncertainty, 5% derate           62 ps         62 ps
+Left for the two legs                  523 ps        523 ps
+Leg length at the 46 fF limit          259 um        278 um
+Two legs at that length                502 ps        472 ps
+Reach (``spare_reach``)                255 um        275 um
+=====================================  ============  ============
+
+The load limit binds at both levels. A leg is counted as the Manhattan
+distance from a register's centre to the centre of the cluster's bounding
+box. Any cluster reaches the whole tile, so the tile's grid only keeps a
+fix's wires short. At the top the farthest register is a tile reset
+register in the channel beside tile 6.
+
+=========================  ===================================  ===================================
+Item                       Tile                                 Top
+=========================  ===================================  ===================================
+Farthest register          33.8 um                              259.4 um (``tile_rst_n[6]``)
+Registers beyond reach     0 of 13,154                          0 of 7,330
+=========================  ===================================  ===================================
+
+12.4 Connections
+----------------
+
+Every spare input is tied low through a ``TIELOx1`` of its own cluster, and
+each tie cell holds at most 12 inputs, the inputs of the cells that follow
+it in the cluster's rows, so that each tie net stays within about a quarter
+of the cluster. Outputs are left open. A spare flop's ``D``, ``SI`` and
+``SE`` are tied, its ``QN`` is open, and its ``CLK`` is a sink of the clock
+tree from the start: the tile's flops hang on ungated leaves of ``clk``,
+and the top's on the band registers' taps of ``clk``, except cluster 0 of
+the top, beside the AHB-Lite slave, whose flops are on ``hclk``. The tree
+builder balances them with the other sinks.
+
+A fix that uses a spare flop cuts its ``D`` from the tie net and joins it
+to the fix's cone. ``SE`` joins the scan enable net of the nearest
+functional flop, and ``SI`` and ``QN`` are spliced into the chain of the
+flop's clock at the hop that adds the least wire, as in ECO 1. The flop
+keeps its clock leaf. A register that needs a gated clock takes the gated
+leaf net instead, and a synchronous reset is built from the cluster's
+gates, since ``SDFHx1`` has no reset. A spare gate is used by cutting its
+inputs from the tie net and joining its output.
+
+The spare gates, tie cells and tie nets are marked dont_touch at placement,
+and the flops once the clock tree is built, because the tree builder will
+not take a sink that it may not touch. Being fixed, they keep their sites
+through repair, the clock tree, the hold ECO and fill, which the flow's
+fixed-site check confirms on the final layout.
+
+12.5 Checks
 -----------
+
+The floorplan check (``scripts/check_floorplan.py``, in CI) measures on the
+placed DEF of each level: the share against ``spare_share`` (0.8% to
+1.5%), each cluster's mix, every spare input on its own cluster's tie net,
+the tie fan-out against ``spare_tie_fanout``, open outputs, clocked flops,
+the reach against ``spare_reach``, no slice register inside a cluster and
+no spare cell in a channel, and fixed placement. Its test
+(``tests/floorplan/test_spare_checks.py``) sees it fail on four bad copies
+of each level's DEF. Spare flops are kept off the scan chains, and the scan
+shift check and the floorplan check count them apart from the functional
+flops, every one of which is still on a chain. The sign-off command needed
+no new entry for the spare cells.
+
+
+13. ECOs
+========
+
+Release 1.3 added DRAIN_STALLS (section 5.1) to the signed-off 1.2 layout by
+a functional ECO (runs/eco_1.rst). Release 2.0 takes the register into the
+RTL and the testbench after the RTL freeze, because release 1.3 had already
+added it to the block, and lays both levels out again with spare cells
+(section 12). The sections below keep ECO 1 as it was made. Release 1.3
+still builds from its commit, ``50d5ae2`` (``make eco``).
+
+A later fix starts, as ECO 1 did, from the frozen netlist and one
+synthesized from the changed sources. ``make eco-differences`` lists the
+register inputs and output ports whose function differs, and
+``make eco-cones`` lists the registers and gates that the layout must gain
+(``eco/README.rst``). A metal-only fix then maps them onto the spare
+clusters within reach (section 12.3), from the list that each level's final
+stage writes (``make spares``).
+
+ECO 1 kept the tiles, the outline, the pins, the power grid and the clock
+tree's own cells of 1.2.
+
+13.1 ECO 1 change
+-----------------
 
 The sequencer registers ``drain_valid & !drain_ready`` once and counts it
 while the layer's cycle counter counts, in two 16-bit halves with a carry
@@ -1003,8 +1177,8 @@ decode of the AHB-Lite slave. No other register's next state and no other
 output changes, which an equivalence run of the 1.2 and the patched
 netlists proves.
 
-12.2 Cells and placement
-------------------------
+13.2 ECO 1 cells and placement
+------------------------------
 
 The ECO copies the 98 registers and the 459 gates of their fan-in cones
 and of the changed read data and decode cones from the patched netlist,
@@ -1016,8 +1190,8 @@ the free sites of the region from x = 0 to 130 um and y = 18 to 54 um
 beside the AHB-Lite slave, the sequencer and the drain merge
 (doc/images/galago_pea_eco_region.png).
 
-12.3 Clock and scan
--------------------
+13.3 ECO 1 clock and scan
+-------------------------
 
 Each new flop hangs on the leaf of the nearest flop whose clock reaches it
 through buffers alone, so that it joins no gated branch, and a leaf takes
@@ -1029,11 +1203,11 @@ by nearest neighbour, which enters that clock's chain at the hop that adds
 the least wire. Chain 14 grows from 3,524 to 3,590 flops and chain 16 from
 183 to 215, and no chain ends on a synchronizer's first stage.
 
-12.4 Crossing
--------------
+13.4 ECO 1 crossing
+-------------------
 
 ``stalls_result`` is held data from ``clk`` to ``hclk``, held on the compute
 side while the done request is high and taken on the fabric side only on
 the synchronized request, as ``cycles_result``. It is listed as a qualified
-crossing in the ECO's sign-off configuration, and its paths are bounded to
+crossing in the top's sign-off configuration, and its paths are bounded to
 0.8 ns by the SDC's bound between the two clocks, which needed no change.

@@ -1,57 +1,49 @@
-=====================================
-ECO 1: drain stall counter, release 1.3
-=====================================
+.. ----------------------------------------------------------------------------
+.. README.rst : functional ECO tools
+.. ----------------------------------------------------------------------------
 
-ECO 1 adds the read-only register DRAIN_STALLS (0x038) to the top of the
-signed-off 1.2 block. The 1.2 sources (``rtl/``, ``tb/``, ``constraints/``,
-``flow/`` and ``design.json``) are left as they are, so that ``make`` still
-builds the 1.2 database, and the change is applied to a copy.
+=====================
+Functional ECO tools
+=====================
 
-1. Files
+A functional ECO changes the logic of a routed block without laying it out
+again. The sources carry the change as ordinary RTL, and the layout gains
+only the cells that the change needs. This folder holds the steps that find
+those cells. ECO 1 (release 1.3, runs/eco_1.rst) was made with them and
+built from commit ``50d5ae2`` (``make eco`` there). Its RTL is part of the
+sources from release 2.0 on.
+
+1. Steps
 ========
 
-The files of the ECO are listed below.
+Both steps read two synthesized netlists of the top: the frozen one, from
+which the routed database was built, and one synthesized from the changed
+sources with the same script and settings. The make rules are in
+``eco.mk``.
 
-==============================  ==========================================================
-File                            Content
-==============================  ==========================================================
-``patches/1_rtl.patch``         stall counter in the sequencer, its crossing in
-                                ``config_cdc``, the register in ``ahb_regs``, top wiring
-``patches/2_tb.patch``          the testbench's own stall count and the register checks
-``patches/3_design.patch``      ``design.json`` of the patched copy, which names its files
-``cones.py``                    changed fan-in cones between the two synthesized netlists
-``functional_eco.tcl``          the cones copied into the routed 1.2 top
-``eco.mk``                      make rules, included by the top-level Makefile
-==============================  ==========================================================
+==========================  ==================================================
+Target                      Result
+==========================  ==================================================
+``make eco-differences``    ``build/eco/differences.txt``: each register data
+                            input and output port bit whose function differs
+``make eco-cones``          ``build/eco/cones.txt``: the new registers and the
+                            gates of their fan-in cones and of the changed
+                            endpoints' cones, back to registers, ports and
+                            tiles
+==========================  ==================================================
 
-2. Build
-========
+The netlists are named by ``ECO_FROZEN_NET`` (the top's synthesized netlist
+by default) and ``ECO_CHANGED_NET``. The difference search runs the
+equivalence checker on both netlists with the new registers' outputs taken
+as inputs, cuts each difference found and runs again, until the rest is
+proved equal.
 
-``make eco`` runs the steps below. Each writes under ``build/eco``.
+2. Spare cells
+==============
 
-1. The patches are applied to a copy of ``rtl/``, ``tb/`` and
-   ``design.json`` in ``build/eco/src``.
-2. The patched top is synthesized with the 1.2 top's script and settings.
-3. The equivalence checker compares the 1.2 and the patched netlists
-   register by register, with the new registers' outputs taken as inputs
-   (``tools/eco_diff.sh``). Each register input or output port found to
-   differ is cut and the check runs again, until the rest is proved equal.
-   The result is the list of changed endpoints.
-4. ``cones.py`` lists the new registers and the gates of their fan-in cones
-   and of the changed endpoints' cones, back to registers, ports and tiles.
-5. ``functional_eco.tcl`` reads the routed 1.2 top (``7_final.odb``),
-   removes the fill, creates the new scan flops and gates, moves the changed
-   endpoints to the new cones, and sweeps the gates left without a load.
-   New cells are placed at the mean of the cells they join and legalized
-   with every 1.2 cell locked. Each new flop joins the leaf of the nearest
-   ungated flop of its clock and that flop's scan enable, and the new flops
-   of each clock enter their chain as one segment at the hop that adds the
-   least wire. The changed nets are routed incrementally, extracted, and
-   setup is repaired with the 1.2 cells held, before a second incremental
-   route.
-6. The top's own rules then run on ``build/eco/galago_pea``: extraction,
-   the 1.2 hold ECO stage at FF, fill, the final DEF and netlist, the GDS
-   merged with the 1.2 tile, and the scan shift check.
-
-The ECO's sign-off configuration is ``signoff/galago_pea_eco.toml``. Its
-``[frozen]`` table compares the result with the 1.2 top's final DEF.
+From release 2.0 both levels hold spare clusters (doc/plan.rst, section
+12). The final stage of each level lists them in ``build/LEVEL/spares.csv``,
+one line a cell, with its cluster, the cluster's centre, the cell's place
+and a flop's clock leaf. ``make spares`` prints the clusters of both levels.
+A metal-only fix maps the registers and gates of ``cones.txt`` onto the
+clusters within reach of the endpoints it changes.

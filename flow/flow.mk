@@ -316,3 +316,10 @@ spares: $(TILE_DIR)/spares.csv $(TOP_STAGES)/spares.csv
 	    END { for (cluster in cells) printf "  %s at %s um, %d cells, flops on %s\n", cluster, centre[cluster], cells[cluster], clock[cluster] }' \
 	    $$list | sort; \
 	done
+
+# Picture of the routed tile with its clusters highlighted, for the documents
+doc/images/galago_tile_spares.png: $(TILE_DIR)/7_final.odb flow/common/spare_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TILE_DIR)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=600 \
+	  $(OPENROAD) -gui -no_init -exit flow/common/spare_picture.tcl > $(TILE_DIR)/picture_spares.log 2>&1 \
+	  || { tail -20 $(TILE_DIR)/picture_spares.log; exit 1; }
+	@grep 'spare cells highlighted' $(TILE_DIR)/picture_spares.log

@@ -24,6 +24,7 @@ HANDOFF_TILE_FILES := \
   galago_tile/galago_tile_func_signoff.sdc=constraints/galago_tile_func.sdc \
   galago_tile/galago_tile_shift_signoff.sdc=constraints/galago_tile_shift.sdc \
   galago_tile/scan_chains.txt=$(TILE_DIR)/scan_chains.txt \
+  galago_tile/spares.csv=$(TILE_DIR)/spares.csv \
   galago_tile/place_slices.py=flow/scripts/place_slices.py \
   galago_tile/registers.txt=$(TILE_DIR)/registers.txt \
   galago_tile/slices.tcl=$(TILE_DIR)/slices.tcl
@@ -37,6 +38,7 @@ HANDOFF_TOP_FILES := \
   galago_pea/galago_pea_func_signoff.sdc=constraints/galago_pea_func.sdc \
   galago_pea/galago_pea_shift_signoff.sdc=constraints/galago_pea_shift.sdc \
   galago_pea/scan_chains.txt=$(TOP_STAGES)/scan_chains.txt \
+  galago_pea/spares.csv=$(TOP_STAGES)/spares.csv \
   galago_pea/power_sources.toml=$(TOP_STAGES)/power_sources.toml
 
 HANDOFF_COPIES := $(HANDOFF_TILE_FILES) $(HANDOFF_TOP_FILES)
