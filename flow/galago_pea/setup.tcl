@@ -313,7 +313,7 @@ set spare_cluster_rows 4
 
 # Eight clusters of 35 cells are 0.9% of the top's 30,500 placed cells:
 # six along the middle of the south band and two in the west band. A fix
-# through one cluster can reach a register 265 um away on M6 and M7, where
+# through one cluster can reach a register 275 um away on M6 and M7, where
 # an x1 driver's leg meets its 46 fF load limit. The tile reset registers
 # in the channels beside the north row are the farthest.
 set spare_south_clusters 6
@@ -321,4 +321,4 @@ set spare_west_clusters  2
 set spare_main_clock     clk
 set spare_minor_clocks   {hclk}
 set spare_share {0.008 0.015}
-set spare_reach 265.0
+set spare_reach 275.0

@@ -159,9 +159,9 @@ set spare_cluster_rows 4
 
 # Fifteen clusters of 35 cells, three columns by five rows over the core,
 # are 1.0% of the 52,800 placed cells. A fix through one cluster can reach a
-# register 250 um away on M5 and M6, where an x1 driver's leg meets its
+# register 255 um away on M5 and M6, where an x1 driver's leg meets its
 # 46 fF load limit, so any cluster reaches the whole tile and the grid only
 # keeps the fix's wires short.
 set spare_grid  {3 5}
 set spare_share {0.008 0.015}
-set spare_reach 250.0
+set spare_reach 255.0
