@@ -199,3 +199,29 @@ $(TOP_REPORT): $(TILE_REPORT) build/galago_pea/7_final.odb build/galago_pea/fina
 	$(SIGNOFF) run signoff/galago_pea.toml -j $(SIGNOFF_JOBS) --record --out $(@D)
 
 signoff-own: tile_scan_check top_scan_check equivalence-tile equivalence-top flat-timing vt-mix xprop
+
+# ----------------------------------------------------------------------------
+# Drain idle at the ends of the CYCLES window
+# ----------------------------------------------------------------------------
+# The testbench checks at every layer that the drain holds no beat at the
+# CYCLES window's start edge or in its last two cycles. This target runs
+# test=drain_stall on a copy of the sources with a beat after the layer's
+# last drain_last, and passes only when that run fails on the check.
+CLAIM_PROBE_DIR   ?= build/claim_probe
+CLAIM_PROBE_PATCH := tests/cases/drain_last_early.patch
+CLAIM_PROBE_TEXT  := of the CYCLES window
+
+.PHONY: bench-claim-probe
+bench-claim-probe:
+	rm -rf $(CLAIM_PROBE_DIR)
+	mkdir -p $(CLAIM_PROBE_DIR)
+	cp -r rtl tb $(CLAIM_PROBE_DIR)/
+	patch -p1 -d $(CLAIM_PROBE_DIR) --no-backup-if-mismatch --quiet < $(CLAIM_PROBE_PATCH)
+	@if $(SIM_RUN) $(addprefix $(CLAIM_PROBE_DIR)/,$(RTL_FILES) $(BENCH_FILES)) --top galago_pea_tb \
+	        +test=drain_stall > $(CLAIM_PROBE_DIR)/drain_stall.log 2>&1 \
+	    && tail -n 1 $(CLAIM_PROBE_DIR)/drain_stall.log | grep -q '^BENCH PASS'; then \
+	    echo "FAIL bench-claim-probe: test=drain_stall passed on the patched copy"; exit 1; \
+	fi
+	@grep '$(CLAIM_PROBE_TEXT)' $(CLAIM_PROBE_DIR)/drain_stall.log \
+	    || { echo "FAIL bench-claim-probe: test=drain_stall failed without the window check"; exit 1; }
+	@echo "PASS bench-claim-probe ($(CLAIM_PROBE_DIR)/drain_stall.log)"

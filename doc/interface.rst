@@ -253,7 +253,7 @@ sequencer.
 The registers are 32-bit words at ``haddr[11:0]``. The access types are RO
 (read only, writes ignored), WO (write only, reads 0), RW, and W1C (read,
 and cleared by writing 1). Bits not listed read 0 and ignore writes.
-DRAIN_STALLS was added in release 1.3 by ECO 1. The map is given below.
+The map is given below.
 
 =======  ============  ===============  ======  ==========  ================================================
 Address  Register      Bits             Access  Reset       Function
@@ -302,10 +302,10 @@ after a fabric reset alone COMPUTE_RESET and BUSY show the compute side's
 state at once. The reset value 1 of COMPUTE_RESET holds when both domains
 are reset together. ``irq`` is high while DONE and IRQ_EN are both 1.
 
-LATENCY and CYCLES are defined by the ``clk`` edges below, where ``H`` is
-the edge of the layer's first activation handshake on the lowest enabled
-lane and ``a`` is the edge at which the compute side takes the start
-(section 7.3).
+LATENCY, CYCLES and DRAIN_STALLS are defined by the ``clk`` edges below,
+where ``H`` is the edge of the layer's first activation handshake on the
+lowest enabled lane and ``a`` is the edge at which the compute side takes
+the start (section 7.3).
 
 * LATENCY = ``U - H - 3``, where ``U`` is the edge at which the sequencer's
   registered ``bank_update`` of that tile rises. The three registers
@@ -320,7 +320,9 @@ lane and ``a`` is the edge at which the compute side takes the start
 * DRAIN_STALLS is the number of edges ``e`` with ``a < e <= L + 2`` at which
   ``drain_valid`` is 1 and ``drain_ready`` is 0 at the drain port, that is
   the cycles of the CYCLES window in which the buffer partition held off a
-  beat. It never exceeds CYCLES.
+  beat. It never exceeds CYCLES. ``drain_valid`` is 0 at edge ``a`` and at
+  edges ``L + 1`` and ``L + 2``, since a layer sends no beat before its
+  readies rise or after its last ``drain_last`` beat.
 
 All three are measured in the compute domain and copied to the fabric side
 in the cycle in which DONE is set, so they describe the last completed layer
@@ -586,3 +588,9 @@ below. Where the order is free, the outcome holds for any order.
    * - Compute reset in the two ``hclk`` cycles in which DONE is captured
      - If DONE is set for that layer, LATENCY, CYCLES and DRAIN_STALLS can
        read partly reset.
+
+
+10. Revisions
+=============
+
+Release 1.3 added DRAIN_STALLS at 0x038.

@@ -348,8 +348,10 @@ the CYCLES window in which ``drain_valid`` was high and ``drain_ready`` low
 at the port. The stall is registered once before it is counted, because
 ``drain_ready`` ends at a register, and the count is the same, since the
 drain holds no beat at the start edge or in the last two cycles of the
-window. DRAIN_STALLS was added in release 1.3 by ECO 1 (section 12). The start timing at the ports is given in
-doc/interface.rst, section 7.3.
+window, which the testbench checks in every run. DRAIN_STALLS came in
+release 1.3 by ECO 1 and is part of the RTL from release 2.0 on (section
+13). The start timing at the ports is given in doc/interface.rst, section
+7.3.
 
 CHANNELS = 0 and STEPS = 0 lie outside the register ranges, and a layer
 started with either has an undefined outcome.

@@ -57,3 +57,4 @@ eco-1a,galago_pea,global route,2026-12-22,,,-200.5,-3351.4,4.2,0,,stall counted 
 eco-1b,galago_pea,final,2026-12-22,29314,,-100.4,-779.7,7.4,0,0,stall registered; shared 1.2 nets took new loads (sequencer reset inverter at 35 loads); cone copy shares no 1.2 gate
 eco-1c,galago_pea,final,2026-12-22,29495,,10.5,0.0,7.4,0,0,setup met; frozen placement found one 1.2 buffer moved by repair_design; 1.2 cells locked through the repair
 eco-1d,galago_pea,final,2026-12-22,29488,4958.9,10.5,0.0,7.4,0,0,557 patch cells; 692 added; 102 swept; 0 moved; sign-off passes but record (52.1 ps SS setup; 9.0 ps FF hold); taken
+bench_4,galago_pea,bench,2026-12-23,,,,,,,,DRAIN_STALLS window check in every run and CYCLES exact; claim probe fails the bench; draw 29 of 30 and 19 of 20; 18 hand mutants of the stall logic: 14 caught and 4 equivalent at the ports

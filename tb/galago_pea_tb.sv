@@ -220,6 +220,44 @@ module galago_pea_tb;
   end
 
   // ==========================================================================
+  // Drain idle at the ends of the CYCLES window
+  // ==========================================================================
+
+  // The sequencer counts the stall from a register, one edge late, so
+  // DRAIN_STALLS matches the stalls of edges a < e <= L + 2 only while the
+  // drain holds no beat at edge a or at edges L + 1 and L + 2. The readies
+  // rise at edge a + 5 and are first sampled high at a + 6, so the last six
+  // samples of drain_valid are kept. A miss is also an $error, which fails
+  // the run even after the bench has stopped printing its errors.
+  localparam int READY_EDGES = 6;
+
+  logic [READY_EDGES-1:0] drain_valid_seen = '0;
+  bit                     window_open      = 1'b0;
+  longint                 window_start     = -1;
+
+  always @(posedge clk) begin
+    if (!port_check || !layer_open) begin
+      window_open = 1'b0;
+      window_start = -1;
+    end else if (!window_open && ((act_ready & layer.tile_enable) != '0 || wgt_ready === 1'b1)) begin
+      window_open = 1'b1;
+      window_start = cycle - READY_EDGES;
+      if (drain_valid_seen[READY_EDGES-1] !== 1'b0) begin
+        fail($sformatf("drain beat at edge a = %0d of the CYCLES window", window_start));
+        $error("drain beat at edge a = %0d of the CYCLES window", window_start);
+      end
+    end
+
+    if (layer_open && tiles_finished == enabled_tiles() && last_drain_cycle >= 0
+        && cycle - last_drain_cycle inside {[1:2]} && drain_valid !== 1'b0) begin
+      fail($sformatf("drain beat at edge L + %0d of the CYCLES window", cycle - last_drain_cycle));
+      $error("drain beat at edge L + %0d of the CYCLES window", cycle - last_drain_cycle);
+    end
+
+    drain_valid_seen = {drain_valid_seen[READY_EDGES-2:0], drain_valid};
+  end
+
+  // ==========================================================================
   // Interrupt monitor
   // ==========================================================================
 
@@ -422,6 +460,10 @@ module galago_pea_tb;
     span = last_drain_cycle - first_handshake_cycle;
     if (first_handshake_cycle >= 0 && (longint'(cycles_read) < span || longint'(cycles_read) > done_cycle - start_cycle)) begin
       fail($sformatf("CYCLES %0d outside %0d to %0d", cycles_read, span, done_cycle - start_cycle));
+    end
+    if (window_start >= 0 && longint'(cycles_read) != last_drain_cycle - window_start + 2) begin
+      fail($sformatf("CYCLES %0d, the window from edge a = %0d to L = %0d gives %0d", cycles_read, window_start,
+                     last_drain_cycle, last_drain_cycle - window_start + 2));
     end
 
     u_ahb.read(REG_DRAIN_STALLS, stalls_read);
