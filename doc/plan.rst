@@ -772,7 +772,9 @@ top-to-tile and tile-to-top signals are registered on both sides.
 
 The RTL was frozen at commit ``86070d3``, which set ``N_TILES`` to 7. The
 outlines below hold from then on, and each later RTL change names the
-report, review or failing test that calls for it. The utilizations are
+report, review or failing test that calls for it. Release 2.0 took
+DRAIN_STALLS into the RTL, because release 1.3 had added it to the block by
+ECO 1 (section 13, runs/eco_1.rst). The utilizations are
 those of the routed layouts of runs/tile_route_1.rst and
 runs/top_route_3.rst.
 

@@ -9,7 +9,7 @@ ECO 1: drain stall counter
 1. Result
 =========
 
-ECO 1 adds DRAIN_STALLS (doc/plan.rst, section 12) to the routed 1.2 top by
+ECO 1 adds DRAIN_STALLS (doc/plan.rst, section 13) to the routed 1.2 top by
 ``make eco`` (eco/README.rst). The final run (eco-1d) and its sign-off ran
 on this machine from the 1.2 database that ``make signoff`` had rebuilt
 from the committed sources, with ``signoff run signoff/galago_pea_eco.toml
