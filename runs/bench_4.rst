@@ -223,3 +223,142 @@ layer can clear it. Mutant 11 leaves ``stall_seen`` unknown only until
   mutant in either upper half would therefore survive.
 * The gate-level runs and the whole sign-off of either level were not run
   with this bench, and the tile's mutant draw was not repeated.
+
+8. Mutant draw with seed 2
+==========================
+
+A second draw of the top's mutants was run with another seed, to see how
+the bench does on mutants that the fixed draw does not hold.
+
+::
+
+    signoff run signoff/galago_pea.toml --only mutants --seed 2 -j 4
+
+It passed the bars but left one survivor, as listed below. Mutant 90, bit
+13 of ``stalls_high`` stuck at 1 in the new stall counter of the
+sequencer, was caught by ``test=latency``.
+
+======  =======  =========  ===========================================================
+Draw    Class    Verdict    Mutant
+======  =======  =========  ===========================================================
+90      control  caught     ``u_sequencer.stalls_high[13]`` stuck at 1
+                            (``rtl/sequencer.sv:278``)
+102     control  survived   ``pop`` stuck at 1 in the slot 2 select of ``slot_take_b``,
+                            bank queue 0 of kernel 3 in tile 5 (``rtl/bank_queue.sv:64``)
+======  =======  =========  ===========================================================
+
+8.1 Analysis of mutant 102
+--------------------------
+
+The mutant gives slot 2 the pop case's select, ``write_b_valid`` and a
+count of 2, whatever the pop. With a pop, nothing changes. Without one, a
+pair that arrives at a count of 2 is unchanged too, because slot 2 then
+takes product A, which has priority over B. A pair that arrives at a count
+of 1 with no pop should put A in slot 1 and B in slot 2, but the mutant
+leaves slot 2 unwritten. B is lost, the count still rises to 3, and the
+stale product and tag of slot 2 are later retired in its place. The sums of
+kernel 3 in class 0 of tile 5 are then wrong at B's position and at the
+stale tag's, so the mutant is not equivalent at the ports.
+
+The head of a bank queue is held only when it misses in a full bank and
+its slot queue has no room (``rtl/acc_bank.sv``). The case therefore needs
+a head held alone while a pair of products lands. A copy of the RTL with a
+print of every pair that lands on a held head showed that the twelve runs
+reached it at a count of 1 in 114 of the 224 bank queues, but not in bank
+queue 0 of kernel 3 in tile 5. The mutant was applied by hand to a copy of
+the RTL, limited to its one instance by comparing the instance path at
+elaboration. All twelve runs of the old bench passed on it.
+
+8.2 Cases added
+---------------
+
+``test=bank_conflict`` gained three 3x3 layers of 12 channels on all
+tiles. Every tile takes the same channels, each channel holds one to four
+pixels of one random diagonal, and every kernel is valid, so the four banks
+of a class hold and release together in every tile. The drain is open one
+cycle in four, so heads wait for slot room with one to four products
+queued as pairs land. Each layer reseeds the bench's generator, and seeds
+1, 2 and 6 were kept because together they reach every class. No check was
+changed or removed.
+
+The same print counted the bank queues in which a pair lands on a held
+head, by the count at which it lands, over all twelve runs. The counts are
+given below.
+
+=========  ===============  ===============
+Count      Before, queues   After, queues
+=========  ===============  ===============
+1          114 of 224       223 of 224
+2          132 of 224       170 of 224
+3          134 of 224       168 of 224
+4          106 of 224       166 of 224
+=========  ===============  ===============
+
+On the hand-applied mutant the new bench fails ``test=bank_conflict`` in
+the first added layer, and the other eleven runs pass. Its first errors
+were the following.
+
+::
+
+    ERROR 6005000 ps: tile 5 step 0 kernel 3 position 24: sum 9186, expected 7581
+    ERROR 6005000 ps: tile 5 step 0 kernel 3 position 40: sum -14102, expected -6036
+    BENCH FAIL (7 errors, test bank_conflict, seed 1)
+
+8.3 Checks
+----------
+
+All twelve runs pass on the unchanged RTL in the simulator of ``make
+bench``. The sign-off command was then run as follows, each with its own
+``--out`` folder in build/.
+
+::
+
+    signoff run signoff/galago_pea.toml --only lock,design,bench
+    signoff run signoff/galago_pea.toml --only coverage -j 3
+    signoff run signoff/galago_pea.toml --only mutants -j 4
+    signoff run signoff/galago_pea.toml --only mutants --seed 2 -j 4
+
+Each ended in SIGNOFF PARTIAL with the lines below.
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 29 s
+    PASS  bench        16 of 16 items passed, 91 s
+    PASS  coverage     3 of 3 items passed, 137 s
+    PASS  mutants      2 of 2 items passed, 974 s
+    PASS  mutants      2 of 2 items passed, 562 s
+    102,control,caught,test=bank_conflict,"rtl/bank_queue.sv:64: g_tile[5].u_tile.g_kernel[3]...
+
+The figures are given below. The earlier column holds section 5's run and,
+for the cycles of ``test=bank_conflict`` and the seed 2 draw, the draw
+at the head of this section.
+
+==================================  ==================  ==================
+Figure                              Before              This run
+==================================  ==================  ==================
+Bench runs passed                   12 of 12            12 of 12
+``test=bank_conflict``, cycles      5,279               10,897
+Simulation time of the twelve runs  18.0 s              25.1 s
+Line coverage                       99.25%              99.25% (929 of 936)
+Branch coverage                     98.89%              98.89% (356 of 360)
+Fixed draw, all                     29 of 30 (96.7%)    29 of 30 (96.7%)
+Fixed draw, control                 19 of 20 (95%)      19 of 20 (95%)
+Seed 2 draw, all                    29 of 30 (96.7%)    30 of 30 (100%)
+Seed 2 draw, control                19 of 20 (95%)      20 of 20 (100%)
+==================================  ==================  ==================
+
+The fixed draw keeps its survivors 26 and 107 of section 6, and the figures
+of ``test=workload`` (84.23%, 7,644 cycles) are unchanged. The run of
+``test=bank_conflict`` took 6.2 s of the 25.1 s.
+
+8.4 Not done
+------------
+
+Bank queue 3 of kernel 2 in tile 0 still sees no pair on a held head with
+one entry queued, although the other three kernels of that class in tile 0
+do, so a mutant of 102's kind in that one queue would survive. A fourth
+seeded layer would cost about 2,000 cycles more and was not added. The
+counts of section 8.2 were taken in the simulator of ``make bench``, not in
+that of the sign-off command. The gate-level runs and the tile's mutant
+draw were not repeated.

@@ -661,6 +661,43 @@ module galago_pea_tb;
     clk_cycles(2);
   endtask
 
+  // Every tile takes the same channels, one to four pixels of one diagonal
+  // each, and every kernel is valid, so the four banks of a class hold and
+  // release together in all seven tiles. With the drain open one cycle in
+  // four, heads wait for slot room with one to four products queued when
+  // the next pair lands. Seeds 1, 2 and 6 were kept because together they
+  // reach every class.
+  task automatic run_held_pair_layer(int unsigned layer_seed);
+    int pixel_list[$];
+    int diagonal;
+    int count;
+
+    random_seed(layer_seed);
+    u_drain.mode = READY_PERIODIC;
+    u_drain.high_cycles = 1;
+    u_drain.low_cycles = 3;
+    layer_begin(settings(1'b1, 12, 1, 504, 0, 12'(ALL_TILES)));
+    fill_weights(100);
+    for (int tap = 0; tap < taps; tap++) begin
+      for (int c = 0; c < layer.channels; c++) begin
+        diagonal = below(10);
+        count = 1 + below(4);
+        pixel_list.delete();
+        for (int y = 0; y < 4; y++) begin
+          if (diagonal - y >= 0 && diagonal - y < 7 && pixel_list.size() < count) begin
+            pixel_list.push_back(7 * y + diagonal - y);
+          end
+        end
+        for (int t = 0; t < tile_count; t++) begin
+          set_channel_pixels(t, 0, c, pixel_list);
+        end
+      end
+    end
+    layer_build();
+    run_layer(layer);
+    u_drain.mode = READY_ALWAYS;
+  endtask
+
   // ==========================================================================
   // Tests
   // ==========================================================================
@@ -1290,6 +1327,11 @@ module galago_pea_tb;
     layer_build();
     run_layer(layer);
     u_drain.mode = READY_ALWAYS;
+
+    // Pairs that land on a held head, in every tile and bank class
+    run_held_pair_layer(1);
+    run_held_pair_layer(2);
+    run_held_pair_layer(6);
   endtask
 
   task automatic test_tap_evict();
