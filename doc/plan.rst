@@ -1045,14 +1045,14 @@ Item                       Tile                Top
 =========================  ==================  ==================
 Clusters                   15                  8
 Spare cells                525                 280
-Design cells, routed       52,781              30,749
+Design cells, routed       52,781              30,742
 Share                      0.99%               0.91%
 Spare cell area            64.7 um2            34.2 um2
 Largest move from grid     4.9 um              0.0 um
 =========================  ==================  ==================
 
 The tile's utilization counts the spare cells as cells. It is 65.7% at
-placement, within the floorplan check's bound of 70%.
+placement and 68.0% routed, within the floorplan check's bound of 70%.
 
 .. image:: images/galago_tile_spares.png
    :width: 300
