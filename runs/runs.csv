@@ -58,3 +58,8 @@ eco-1b,galago_pea,final,2026-12-22,29314,,-100.4,-779.7,7.4,0,0,stall registered
 eco-1c,galago_pea,final,2026-12-22,29495,,10.5,0.0,7.4,0,0,setup met; frozen placement found one 1.2 buffer moved by repair_design; 1.2 cells locked through the repair
 eco-1d,galago_pea,final,2026-12-22,29488,4958.9,10.5,0.0,7.4,0,0,557 patch cells; 692 added; 102 swept; 0 moved; sign-off passes but record (52.1 ps SS setup; 9.0 ps FF hold); taken
 bench_4,galago_pea,bench,2026-12-23,,,,,,,,DRAIN_STALLS window check in every run and CYCLES exact; claim probe fails the bench; draw 29 of 30 and 19 of 20; 18 hand mutants of the stall logic: 14 caught and 4 equivalent at the ports
+spares-1c,galago_tile,final,2026-12-23,52781,,82.4,0.0,-1.4,0,0,15 spare clusters; sign-off stopped: tie nets named as their tie cells; nets renamed spare_cNN_lowK
+spares-1d,galago_tile,final,2026-12-23,52781,9284.3,36.8,0.0,9.0,0,0,partial sign-off passes 19 checks; 525 spare cells; reach 33.8 um; taken
+spares-1e,galago_pea,final,2026-12-23,30742,5194.1,24.1,0.0,11.9,0,0,top from synthesis with 8 spare clusters; partial sign-off passes 19 checks; tile 5 drain bit 234 detour; taken
+spares-1x,galago_pea,final,2026-12-23,31468,,15.3,0.0,8.9,0,0,same netlist without spare cells for comparison; flow slack; 2826 hold cells; same drain detour; not taken
+release_5,both,release,2026-12-23,404164,,24.1,0.0,9.0,0,0,DRAIN_STALLS in the RTL; 525 spare cells in each tile and 280 at the top; 147.35 mW; CI gate_tile hold -1.4 ps listed

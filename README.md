@@ -12,63 +12,62 @@ per-tile pacing and the drain merge, which sends eight sums a cycle on a
 SRAM. The specification is doc/plan.rst, and the ports and registers are
 specified in doc/interface.rst.
 
-Release 1.3 is the 1.2 layout with ECO 1 applied. ECO 1 adds the read-only
-register DRAIN_STALLS (0x038), the cycles of the last layer in which the
-buffer partition held off a drain beat. Its RTL and testbench changes are
-patches in eco/, so the 1.2 sources are unchanged and `make` still builds
-the 1.2 database, and a script copies the changed logic into the routed
-1.2 top (eco/README.rst). The tile is unchanged.
-
-![ECO 1's new cells, highlighted in the south band of the routed block beside the AHB-Lite slave, the sequencer and the drain merge](doc/images/galago_pea_eco_region.png)
+Release 2.0 is the function of release 1.3 on a new base layout with spare
+cells. The drain stall register DRAIN_STALLS (0x038), which release 1.3
+added to the 1.2 layout by ECO 1, is an ordinary register of the RTL and
+the testbench. Both levels carry clusters of spare flops, gates and tie
+cells for later metal-only fixes: 15 in each tile and 8 at the top
+(doc/plan.rst, section 12). The tile was laid out again from placement and
+the top from synthesis.
 
 ![Routed block: seven tiles in two rows of four, with the operand, drain and AHB-Lite logic in the south and west bands](doc/images/galago_pea.png)
 
 ## Targets and results
 
-Release 1.3 is commit `50d5ae2`, tagged `v1.3`: the 1.2 layout with ECO 1
-applied, built from commit `6f7decc`. Its record is runs/release_4.rst, and the ECO's runs are in
-runs/eco_1.rst. From a clean checkout beside the locked limits and
-testbench, `make signoff` rebuilt the tile, the 1.2 top and the ECO top,
-and ran the sign-off command and the project's own checks on each;
-`signoff run --release` then ran on the tile and the ECO top, with the
-hand-off and its checks on the ECO top. The table below gives each target
-of the specification against the measured figure of that run. Slack and
-IR drop are the sign-off command's own figures on its own extraction, with
-5% OCV.
+Release 2.0 is commit `75bb80f`. Its record is runs/release_5.rst,
+and the spare cells' record is runs/spares_1.rst. From a clean checkout
+beside the locked limits, `make signoff` rebuilt both levels and ran the
+sign-off command and the project's own checks on each; `signoff run
+--release` then ran on the tile and the top, with the hand-off and its
+checks. The table below gives each target of the specification against the
+measured figure of that run. Slack and IR drop are the sign-off command's
+own figures on its own extraction, with 5% OCV.
 
-| Target | Limit | Tile | Block (ECO top) |
+| Target | Limit | Tile | Block |
 |---|---|---|---|
-| Compute clock, setup at SS (0.63 V, 100 C) | 833 ps, slack >= 0 | +39.4 ps | +52.1 ps |
-| Hold at FF | slack >= 0 | +8.8 ps | +9.0 ps |
+| Compute clock, setup at SS (0.63 V, 100 C) | 833 ps, slack >= 0 | +36.8 ps | +24.1 ps |
+| Hold at FF | slack >= 0 | +9.0 ps | +11.9 ps |
 | Fabric clock and shift mode | 2.5 ns, 5 ns | met | met |
-| Flat timing across the hierarchy, SS setup / FF hold | slack >= 0 | n/a | +39.4 ps / +8.7 ps |
-| Insertion delay to any flop, SS | <= 650 ps | 186.0 ps mean (own tree) | 600.1 ps (flat) |
-| Skew within a tile / across the block, SS | <= 60 / 120 ps | 18.2 ps (own tree) | 20.9 ps in each tile, 77.8 ps across (flat) |
+| Flat timing across the hierarchy, SS setup / FF hold | slack >= 0 | n/a | +24.8 ps / +9.0 ps |
+| Insertion delay to any flop, SS | <= 650 ps | 193.5 ps mean (own tree) | 610.8 ps (flat) |
+| Skew within a tile / across the block, SS | <= 60 / 120 ps | 16.3 ps (own tree) | 16.4 ps in each tile, 95.1 ps across (flat) |
 | Sustained workload utilization | >= 75% of 112 MAC/cycle | n/a | 84.23% |
 | Operand acceptance to bank update | <= 9 cycles | n/a | 6 cycles |
-| Tile utilization | 68% | 67.6% (routed) | n/a |
+| Tile utilization | 68% | 68.0% (routed, spare cells counted) | n/a |
 | Outline (locked goals) | tile <= 14,172 um2, block <= 156,765 um2 at 1.25 to 1.35 | 97.2 x 145.8 um (14,171.8 um2) | 453.6 x 345.6 um (156,764.2 um2, 1.3125) |
-| Static IR drop, worst rail | <= 3% (1% tile, 2% top) | 0.38% | 0.81% (top mesh) |
-| SLVT share of cells | <= 32% | 7.2% | 4.5% (top's own cells) |
+| Static IR drop, worst rail | <= 3% (1% tile, 2% top) | 0.41% | 0.83% (top mesh) |
+| SLVT share of cells | <= 32% | 8.4% | 6.3% (top's own cells) |
 | Line / branch coverage | >= 90% | 99.37% / 99.22% | 99.25% / 98.89% |
 | Mutants caught, all / control | >= 85% / 70% | 96.7% / 100% | 96.7% / 95% |
-| Power on the sustained workload, TT | reported | 19.24 mW | 144.59 mW (block) |
-| Cells | about 344,000 | 52,196 | 29,488 of the top, 394,860 in all |
-| ECO 1: 1.2 cells moved / removed / cells added | 0 / at most the 102 swept / at most 1,114 | n/a | 0 / 102 / 692 |
+| Power on the sustained workload, TT | reported | 19.59 mW | 147.35 mW (block) |
+| Cells | about 344,000 | 52,781, and 525 spare | 30,742 of the top and 280 spare, 404,164 in all |
+| Spare cells, share of the level's own cells | about 1% | 525 in 15 clusters (0.99%) | 280 in 8 clusters (0.91%) |
+| Spare reach, farthest own register | <= 255 / 275 um (plan) | 33.8 um | 259.4 um |
 | Hand-off views against the layout, every port group | at most 2 ps optimistic | +0.1 ps worst | +0.2 ps worst |
 
-1.3 is signed off. The tile and the ECO top pass a whole run of the
-sign-off command and its release run, the 1.2 top still passes its whole
-run, and every project check of `make signoff` passes at each: flat timing
-at SS and FF, the scan shift checks, equivalence of each final netlist
-with its RTL (the patched RTL for the ECO top), the four-state reset check
-and the Vt mix. The hand-off of the ECO top passes its own checks
-(runs/release_4.rst). `signoff/pending` is empty.
+2.0 is signed off. Both levels pass a whole run of the sign-off command
+and its release run, and every project check of `make signoff` passes:
+flat timing at SS and FF, the scan shift checks, equivalence of each final
+netlist with the RTL, the four-state reset check and the Vt mix. The
+hand-off passes its own checks (runs/release_5.rst). `signoff/pending`
+lists one miss of CI's routed gate: the flow's own report of the routed
+tile reads -1.4 ps of hold at FF on one scan hop, which the sign-off reads
+at +9.0 ps or more.
 
-To build release 1.2's top, run `make top_final top_gds` (or `make
-signoff-top`); to build release 1.3's, run `make eco` (or `make
-signoff-eco`), which starts from the 1.2 top's routed database. Both read
-the same tile.
+Release 1.2 builds from commit `74882cb` (`make top_final top_gds`) and
+release 1.3, the 1.2 layout with ECO 1, from commit `50d5ae2` (`make eco`).
+The tools of the functional ECO, the changed-endpoint search and the cone
+listing, stay in eco/ (eco/README.rst).
 
 The table of releases below is the record of the releases: each one's
 commit and run record. Tags (`v1.0`, `v1.1`, ...) are kept where the
@@ -81,6 +80,7 @@ none.
 | 1.1 | `b70f3ce` | runs/release_2.rst | views with the OCV derate, from the sign-off's extraction at both levels; standalone hand-off SDC; top re-laid out on the new tile views |
 | 1.2 | `74882cb` | runs/release_3.rst | top's scan chains ordered by clock branch (3,904 shift-path hold cells to 212); fewer clock delay buffers; top re-laid out from placement, 7% less cell area, 0.15 mW less |
 | 1.3 | `50d5ae2` | runs/release_4.rst | ECO 1 on the 1.2 layout: DRAIN_STALLS at 0x038; 557 patch cells, 692 added, 102 swept, no 1.2 cell moved; tile unchanged |
+| 2.0 | `75bb80f` | runs/release_5.rst | DRAIN_STALLS in the RTL; spare clusters at both levels (525 cells in the tile, 280 at the top); tile re-laid out from placement, top from synthesis |
 
 The following weaknesses are known and recorded in runs/.
 
@@ -88,37 +88,37 @@ The following weaknesses are known and recorded in runs/.
   322 of 1,610 in the top). A rule broken at one spot of every tile was
   first seen at the top (runs/top_signoff_1.rst). The full deck has not
   been run on either level.
-- The block's AHB-Lite outputs read up to 8.5 ps less setup slack from the
-  views than from the layout, because the rising `hrdata` arcs of the
-  timing model carry a path about 9 ps slower than the layout's worst one.
-  The cause was not traced further (runs/release_2.rst, runs/release_3.rst).
-- The routed top holds 1,849 hold cells, 1,000 of them on the lane inputs
-  and 212 on scan shift paths. The order of the groups in the top's chains
-  follows the wire, not the clock arrivals, which are not known when the
-  chains are stitched. The tile keeps its 1.1 stitch and its 189
-  shift-path hold cells, since a grouped order gave more (runs/top_place_7.rst).
-  The block holds 394,270 cells, 15% over the planned 344,000, mostly from
-  the tiles' growth after synthesis (doc/plan.rst, section 8 and 11.6).
-- ECO 1 added 33 hold cells, 30 of them on scan shift paths, and its 98
-  flops hang on twelve leaves that already served 1.2 flops
-  (runs/eco_1.rst).
-- The sign-off's mutant draw of the patched RTL holds no mutant in ECO 1's
-  logic. Eleven hand-made mutants of it were run on the patched testbench
-  outside `make`: nine fail a run, and two are equivalent at the ports
-  (runs/eco_1.rst).
-- Two mutants of the ECO top's draw survive, 26 and 107. They are two of
-  the three survivors of the 1.2 top's draw, which are shown equivalent at
-  the ports (runs/bench_2.rst, runs/bench_3.rst). The bench case that catches
-  a pair write at four queued entries reaches that state in tiles 0 and 1
-  only.
+- The block's AHB-Lite outputs read less setup slack from the views than
+  from the layout, because the rising `hrdata` arcs of the timing model
+  carry a path slower than the layout's worst one. The cause was not
+  traced further (up to 7.9 ps at SS, runs/release_5.rst).
+- The top's SS setup slack fell from +52.1 ps (1.3) to +24.1 ps, on
+  bit 234 of tile 5's drain, whose repair chain on the new placement takes
+  a detour through the channel between the rows (runs/spares_1.rst,
+  section 3). The routed top holds 2,278 hold cells against
+  1,882 in 1.3, and the block 404,164 cells in all, against the
+  planned 344,000, mostly from the tiles' growth after synthesis.
+- The tile keeps its 1.1 scan stitch and its shift-path hold cells, since a
+  grouped order gave more (runs/top_place_7.rst).
+- The sign-off's mutant draw holds no mutant in the drain stall logic. A
+  second draw (seed 2) caught both its mutant there and, after the
+  bank_conflict run gained three layers, all 30 and 20 of its mutants, and
+  18 hand-made mutants of the stall logic were run: 14 fail a run and 4 are
+  equivalent at the ports (runs/bench_4.rst). No run reaches the upper 16
+  bits of the CYCLES or DRAIN_STALLS counters, and one of the 224 bank
+  queues (tile 0, kernel 2, queue 3) never sees a pair land on a held head
+  with one entry queued.
+- Mutants 26 and 107 of the top's draw and 6 of the tile's survive, each
+  shown equivalent at the ports (runs/bench_2.rst, runs/bench_3.rst).
+- A spare flop that an ECO puts behind a clock gate, or on a leaf other
+  than its own, changes that leaf's balance, which the ECO must time.
 
 ## Required tools
 
 The `signoff` command installed on the build machine is the project's
 sign-off, and it is required. Its configurations are in signoff/: the
 locked limits of each level (`*.limits.toml`), the project's own settings
-(`galago_tile.toml`, `galago_pea.toml` for the 1.2 top and
-`galago_pea_eco.toml` for the ECO top, which share `galago_pea.common.toml`)
+(`galago_tile.toml`, and `galago_pea.toml` with `galago_pea.common.toml`)
 and the open items
 (`signoff/pending`). Synthesis, place and route, simulation and
 equivalence run on the tools described in tools/README.rst, which gives
@@ -135,19 +135,16 @@ The test command is
 
     make ci
 
-It runs the reference model's test, the tests of the view derate script and
-of the scan hop classifier, the testbench at both levels, coverage
-and mutants under the sign-off command, the four-state reset check, both
-levels through synthesis, placement, the floorplan check, the early
-sign-off on the placed database, detailed routing, a gate on the routed
-layout (negative slack, router violations, unrouted nets and unconnected
-supply pins), the scan shift check and equivalence of the final netlists.
-It also runs the patched testbench on the patched RTL under the ECO's
-configuration (`bench_eco`). The ECO's layout stage and the equivalence of
-its final netlist are left out of CI, which already takes 25 to 30
-minutes (runs/release_4.rst); they run in `make signoff`. A check whose key
-stands in `signoff/pending` may fail as a listed miss, and one that passes
-while still listed fails CI.
+It runs the reference model's test, the tests of the view derate script,
+of the scan hop classifier and of the floorplan check's spare lines, the
+testbench at both levels, coverage and mutants under the sign-off command,
+the four-state reset check, both levels through synthesis, placement, the
+floorplan check, the early sign-off on the placed database, detailed
+routing, a gate on the routed layout (negative slack, router violations,
+unrouted nets and unconnected supply pins), the scan shift check and
+equivalence of the final netlists. CI takes 25 to 30 minutes
+(runs/release_5.rst). A check whose key stands in `signoff/pending` may
+fail as a listed miss, and one that passes while still listed fails CI.
 `.ci/run` installs what CI needs and calls `make ci`.
 
 The other main targets are listed below.
@@ -163,17 +160,16 @@ The other main targets are listed below.
 | `make handoff-sdc-check` | the standalone hand-off SDC of each level and mode against the sign-off SDC on the routed layout, port by port, at SS and FF |
 | `make integrator-timing` | each level's LEF and Liberty in a wrapper with the hand-off SDC, against the layout as the sign-off times it, every port group at SS setup, FF hold and TT setup |
 | `make power-sources` | rewrites the feed points of `signoff/galago_pea.toml` from the grid stage's list; the build stops while they differ |
-| `make -k signoff` | both levels and the ECO top rebuilt to GDS, the sign-off command on the tile, the 1.2 top and the ECO top, and the project's own checks on each, each run past any failure |
+| `make -k signoff` | both levels rebuilt to GDS, the sign-off command on the tile and then the top, and the project's own checks on each, each run past any failure |
 | `make top_eco` | the top's timing ECO at FF on the routes as the sign-off extracts them |
 | `make flat-timing` | flat timing of the block with all tiles' netlists and parasitics, at SS and FF |
 | `make tile_scan_check top_scan_check` | shift through every chain of the routed netlists |
 | `make equivalence-tile equivalence-top` | equivalence of the final netlists to the RTL |
-| `make vt-mix` | SLVT share of each level |
-| `make eco` | release 1.3's top: the patches applied to a copy in `build/eco/src`, the patched top synthesized, its changed cones copied into the routed 1.2 top, and that layout taken to GDS, with its shift check |
-| `make eco-views eco-handoff` | the ECO top's LEF and Liberty views, and the hand-off of the tile with the ECO top |
-| `make eco-integrator-timing eco-handoff-sdc-check` | the hand-off checks on the ECO top's views |
-| `make equivalence-eco flat-timing-eco vt-mix-eco xprop-eco` | the project's own checks on the ECO top |
-| `make eco-frozen-except` | rewrites the swept cells under `[frozen] except` of `signoff/galago_pea_eco.toml`; the sign-off stops while one is missing |
+| `make vt-mix` | SLVT share of each level, spare cells apart |
+| `make spares` | each level's spare clusters with their places, cells and flop clocks, from `build/LEVEL/spares.csv` |
+| `make doc/images/galago_tile_spares.png` | picture of the routed tile with its spare clusters highlighted |
+| `make eco-differences eco-cones` | for a functional ECO, the changed endpoints and the cones to add between the frozen and a changed top netlist (eco/README.rst) |
+| `make bench-claim-probe` | the testbench's drain idle check seen to fail on a copy of the RTL that breaks it |
 | `make scan-hops` | the top's hold cells by interface, and every scan chain hop of each level by the clock branches it joins, with its hold cells and FF clock arrivals |
 
 Results go to `build/`, which is not part of the repository.
@@ -181,7 +177,9 @@ Results go to `build/`, which is not part of the repository.
 ## RTL freeze
 
 The RTL was frozen at commit `86070d3` with `N_TILES` = 7. The outlines
-are fixed from then on (doc/plan.rst, section 9.3).
+are fixed from then on (doc/plan.rst, section 9.3). The RTL changed once
+after the freeze: release 2.0 took in DRAIN_STALLS, which release 1.3 had
+added to the layout by ECO 1 (runs/eco_1.rst).
 
 | Level | Die | Utilization |
 |---|---|---|
@@ -202,5 +200,5 @@ are fixed from then on (doc/plan.rst, section 9.3).
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | table of runs and the record of each run that decided something |
 | `tests/` | inputs of the project's own checks |
-| `eco/` | ECO 1 of release 1.3: RTL, testbench and design file patches, the cone copy and the layout script |
+| `eco/` | the functional ECO tools: changed-endpoint search and cone listing |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
