@@ -1,4 +1,4 @@
-# Galago-PEA top: settings shared by the 1.2 layout and ECO 1
+# Galago-PEA top: settings shared by the top's configurations
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
