@@ -10,6 +10,9 @@
 # report_corner_slack NAME              setup and hold slack of each corner
 # report_stage_clock NAME CLOCK         insertion delay and skew by corner
 # read_register_list PATH               instances named in a list file
+# read_signoff_extraction NAME SCRIPT STAGE_VAR DEF CONSTRAINTS
+#                                       routed parasitics as sign-off extracts
+#                                       them, read by the timer around the SDC
 # Reports go to $report_dir/NAME_*.rpt; summary lines start with "FLOW:".
 
 proc report_file {name kind} {
@@ -199,4 +202,34 @@ proc report_connectivity {name} {
     }
   }
   stage_log "$name unrouted_nets $unrouted unconnected_supply_pins $unconnected"
+}
+
+# Routed parasitics as the sign-off extracts them. OpenROAD runs the level's
+# extract script on the DEF in a folder of its own, because the router's own
+# extraction has no cut resistances and reaches the timer only once its SPEF
+# is read back. As in the sign-off, the SPEF is read before and after the
+# constraints, whose port budgets count from the extracted clock arrivals.
+proc read_signoff_extraction {name script stage_var def constraints} {
+  set folder [file join $::report_dir ${name}_rcx]
+  file delete -force $folder
+  file mkdir $folder
+  file link -symbolic [file join $folder [file tail $def]] [file normalize $def]
+  set openroad openroad
+  if {[info exists ::env(OPENROAD)] && $::env(OPENROAD) ne ""} {
+    set openroad $::env(OPENROAD)
+  }
+  set log [file join $folder extract.log]
+  if {[catch {exec env $stage_var=$folder $openroad -no_init -no_splash -threads 4 -exit $script >& $log}]} {
+    error "read_signoff_extraction $name: extraction failed, see $log"
+  }
+  set spefs [glob -nocomplain -directory $folder *.spef]
+  if {[llength $spefs] != 1} {
+    error "read_signoff_extraction $name: expected one SPEF in $folder, found [llength $spefs]"
+  }
+  set spef [lindex $spefs 0]
+  read_spef $spef
+  uplevel #0 $constraints
+  read_spef $spef
+  file delete $spef
+  stage_log "$name parasitics openroad_rcx [file tail $spef]"
 }

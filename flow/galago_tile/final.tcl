@@ -30,12 +30,18 @@ stage_log "spares: [write_spare_list [file join $stage_dir spares.csv]] clusters
 # Extracted parasitics
 # =============================================================================
 # The kit has one set of extraction rules, so SS and FF share the SPEF.
+# The router's extraction is kept as final.spef. The timer sees none of it
+# unless the SPEF is read back.
 extract_parasitics -ext_model_file [kit_file rcx_patterns.rules]
 write_spef [file join $stage_dir final.spef]
 
-# The port budgets are set again from the extracted clock arrival
-read_sdc $sdc_file
-free_flow_ports
+# The routes are timed on the extraction of the sign-off and the tile's views
+# (extract.tcl), one SPEF for both corners
+read_signoff_extraction 7_final [file join $flow_dir galago_tile extract.tcl] TILE_STAGES \
+  [file join $stage_dir final.def] {
+    read_sdc $sdc_file
+    free_flow_ports
+  }
 
 # =============================================================================
 # Routed timing
