@@ -59,12 +59,13 @@ def bits(text):
 
 
 class Netlist:
-    def __init__(self, path, outputs, macros):
+    def __init__(self, path, outputs, macros, text=None):
+        self.text = Path(path).read_text() if text is None else text
         self.cells = {}
         self.inputs = set()
         self.outputs = set()
         self.driver = {}
-        lines = Path(path).read_text().splitlines()
+        lines = self.text.splitlines()
         index = 0
         while index < len(lines):
             line = lines[index]
@@ -129,7 +130,7 @@ def write_cut(source, target, netlist, flops, outputs, unread=()):
     """A copy of a netlist for the equivalence run: each register of flops
     is taken out and its output becomes an input port, and each output port
     bit of outputs is tied low, with its logic left on an internal net."""
-    text = Path(source).read_text()
+    text = netlist.text
     ports = []
     for flop, port in flops.items():
         qn = netlist.cells[flop][1]["QN"][0]
@@ -146,7 +147,9 @@ def write_cut(source, target, netlist, flops, outputs, unread=()):
     ties = []
     for index, bit in enumerate(outputs):
         internal = f"eco_po_{index}"
-        text, count = re.subn(r"(?<![\w$\\])" + re.escape(bit) + r"(?![\w$])", internal, text)
+        # Connections only, so that a scalar port keeps its declaration
+        text, count = re.subn(r"(?m)^(\s*\..*?)(?<![\w$\\])" + re.escape(bit) + r"(?![\w$])",
+                              lambda match: match.group(1) + internal, text)
         if count == 0:
             raise NetlistError(f"{source}: output {bit} is not driven")
         ties.append(f"  TIELOx1_ASAP7_75t_L eco_tie_{index} (\n    .L({bit})\n  );\n")
@@ -159,6 +162,25 @@ def write_cut(source, target, netlist, flops, outputs, unread=()):
     end = text.rindex("endmodule")
     text = text[:end] + "".join(ties) + text[end:]
     Path(target).write_text(text)
+
+
+def register_base(name):
+    return name.split("$_", 1)[0]
+
+
+def matching_registers(frozen, patched):
+    """Patched registers that differ from a frozen one only by suffix."""
+    lost = [cell for cell in frozen.cells
+            if frozen.is_leaf(cell) and cell not in patched.cells and "$_" in cell]
+    new = [cell for cell in patched.cells
+           if patched.is_leaf(cell) and cell not in frozen.cells and "$_" in cell]
+    renames = {}
+    for cell in lost:
+        same = [other for other in new if register_base(other) == register_base(cell)]
+        others = [other for other in lost if register_base(other) == register_base(cell)]
+        if len(same) == 1 and len(others) == 1:
+            renames[same[0]] = cell
+    return renames
 
 
 def read_differences(path):
@@ -201,6 +223,19 @@ def main():
 
     frozen = Netlist(args.frozen, outputs, macros)
     patched = Netlist(args.patched, outputs, macros)
+
+    # A register whose RTL changed its enable or reset form keeps its name
+    # but not the cell-type suffix that synthesis appends. Such a register
+    # takes its frozen name again when exactly one on each side matches.
+    renames = matching_registers(frozen, patched)
+    if renames:
+        text = patched.text
+        for new, old in sorted(renames.items()):
+            print(f"register {new} taken as {old}")
+            text, count = re.subn(r"(?<=\\)" + re.escape(new) + r"(?=\s)", old, text)
+            if count != 1:
+                raise NetlistError(f"{args.patched}: register {new} found {count} times")
+        patched = Netlist(args.patched, outputs, macros, text)
 
     # Changed and new endpoints
     frozen_ends = frozen.endpoints()
