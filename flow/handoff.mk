@@ -6,11 +6,17 @@ HANDOFF_RUN         ?= $(shell git describe --always --dirty 2>/dev/null)
 HANDOFF_THREADS     ?= 3
 HANDOFF_TILE_SIGNOFF ?= build/tile_signoff
 HANDOFF_TOP_SIGNOFF  ?= build/top_signoff
+HANDOFF_TOP_CONFIG   ?= signoff/galago_pea.toml
+
+# The top handed off: its final folder and views
+HANDOFF_TOP_DIR      ?= $(TOP_STAGES)
+HANDOFF_TOP_VIEWS    := $(HANDOFF_TOP_DIR)/views
+HANDOFF_TOP_LIBS     := $(foreach corner,$(TILE_CORNERS),$(HANDOFF_TOP_VIEWS)/galago_pea_$(corner).lib)
 
 # The GDS files default to the flow's. Point these at the files that the
 # sign-off read where the GDS has been streamed again since.
 HANDOFF_TILE_GDS    ?= $(TILE_GDS)
-HANDOFF_TOP_GDS     ?= $(TOP_GDS)
+HANDOFF_TOP_GDS     ?= $(HANDOFF_TOP_DIR)/final.gds
 
 # =============================================================================
 # Files, as LEVEL/NAME=SOURCE
@@ -31,15 +37,15 @@ HANDOFF_TILE_FILES := \
 
 HANDOFF_TOP_FILES := \
   galago_pea/galago_pea.gds=$(HANDOFF_TOP_GDS) \
-  galago_pea/galago_pea.lef=$(TOP_VIEWS)/galago_pea.lef \
-  $(foreach corner,$(TILE_CORNERS),galago_pea/galago_pea_$(corner).lib=$(TOP_VIEWS)/galago_pea_$(corner).lib) \
-  galago_pea/galago_pea.v=$(TOP_STAGES)/final.v \
-  galago_pea/galago_pea.def=$(TOP_STAGES)/final.def \
+  galago_pea/galago_pea.lef=$(HANDOFF_TOP_VIEWS)/galago_pea.lef \
+  $(foreach corner,$(TILE_CORNERS),galago_pea/galago_pea_$(corner).lib=$(HANDOFF_TOP_VIEWS)/galago_pea_$(corner).lib) \
+  galago_pea/galago_pea.v=$(HANDOFF_TOP_DIR)/final.v \
+  galago_pea/galago_pea.def=$(HANDOFF_TOP_DIR)/final.def \
   galago_pea/galago_pea_func_signoff.sdc=constraints/galago_pea_func.sdc \
   galago_pea/galago_pea_shift_signoff.sdc=constraints/galago_pea_shift.sdc \
-  galago_pea/scan_chains.txt=$(TOP_STAGES)/scan_chains.txt \
-  galago_pea/spares.csv=$(TOP_STAGES)/spares.csv \
-  galago_pea/power_sources.toml=$(TOP_STAGES)/power_sources.toml
+  galago_pea/scan_chains.txt=$(HANDOFF_TOP_DIR)/scan_chains.txt \
+  galago_pea/spares.csv=$(HANDOFF_TOP_DIR)/spares.csv \
+  galago_pea/power_sources.toml=$(HANDOFF_TOP_DIR)/power_sources.toml
 
 HANDOFF_COPIES := $(HANDOFF_TILE_FILES) $(HANDOFF_TOP_FILES)
 
@@ -58,12 +64,13 @@ HANDOFF_SDC_FILES := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_
 # sign-off extracts them, one corner a session
 HANDOFF_SPEF := \
   $(foreach corner,$(TILE_CORNERS),galago_tile/galago_tile_$(corner).spef=$(TILE_DIR)/final.def) \
-  $(foreach corner,$(TILE_CORNERS),galago_pea/galago_pea_$(corner).spef=$(TOP_STAGES)/final.def)
+  $(foreach corner,$(TILE_CORNERS),galago_pea/galago_pea_$(corner).spef=$(HANDOFF_TOP_DIR)/final.def)
 
 # Products of the flow's rules. The netlists, DEFs, chains and dumps come
 # with each level's final or placement stage.
 HANDOFF_BUILT := $(HANDOFF_TILE_GDS) $(TILE_VIEW_LIBS) $(TILE_VIEWS)/galago_tile.lef $(TILE_DIR)/7_final.odb \
-                 $(HANDOFF_TOP_GDS) $(TOP_VIEW_LIBS) $(TOP_VIEWS)/galago_pea.lef $(TOP_STAGES)/7_final.odb
+                 $(HANDOFF_TOP_GDS) $(HANDOFF_TOP_LIBS) $(HANDOFF_TOP_VIEWS)/galago_pea.lef \
+                 $(HANDOFF_TOP_DIR)/7_final.odb $(HANDOFF_TOP_DIR)/power_sources.toml
 
 # =============================================================================
 # Hand-off
@@ -71,7 +78,7 @@ HANDOFF_BUILT := $(HANDOFF_TILE_GDS) $(TILE_VIEW_LIBS) $(TILE_VIEWS)/galago_tile
 HANDOFF_MANIFEST_RUN = $(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF) --run $(HANDOFF_RUN) \
   --report galago_tile=$(HANDOFF_TILE_SIGNOFF)/report.json \
   --report galago_pea=$(HANDOFF_TOP_SIGNOFF)/report.json \
-  --config signoff/galago_pea.toml --macro galago_tile --rules $(ASAP7_DIR)/rcx_patterns.rules \
+  --config $(HANDOFF_TOP_CONFIG) --macro galago_tile --rules $(ASAP7_DIR)/rcx_patterns.rules \
   $(addprefix --derived ,$(HANDOFF_SPEF) $(HANDOFF_SDC)) $(HANDOFF_COPIES)
 
 .PHONY: handoff handoff-manifest
@@ -120,7 +127,7 @@ INTEGRATOR_SIGNOFF_galago_pea  ?= $(HANDOFF_TOP_SIGNOFF)
 INTEGRATOR_LAYOUT_galago_tile  ?= $(INTEGRATOR_SIGNOFF_galago_tile)/layout/final.odb
 INTEGRATOR_LAYOUT_galago_pea   ?= $(INTEGRATOR_SIGNOFF_galago_pea)/layout/final.odb
 INTEGRATOR_VIEWS_galago_tile   ?= $(TILE_VIEWS)
-INTEGRATOR_VIEWS_galago_pea    ?= $(TOP_VIEWS)
+INTEGRATOR_VIEWS_galago_pea    ?= $(HANDOFF_TOP_VIEWS)
 INTEGRATOR_TILE_VIEWS          ?= $(TOP_TILE_VIEWS)
 
 # The hand-off SDC must put the sign-off's delays on every port, so only

@@ -23,6 +23,7 @@ STUB = ROOT / "tests" / "scan_top" / "galago_tile_stub.sv"
 CHAIN_LINE = re.compile(r"^chain\s+(\d+)\s+scan_in\[(\d+)\]\s+scan_out\[(\d+)\]\s+(\d+)\s+(\w+)$")
 TILE = re.compile(r"^\s*galago_tile\s+\S+\s*\(", re.MULTILINE)
 CLOCKS = ("clk", "clk", "hclk")
+SPARE_FLOP_NAME = re.compile(r"^\s*SDF\w+_ASAP7_75t_(?:L|SL|R)\s+(spare_c\d+_\S+)\s*\(", re.MULTILINE)
 
 
 def read_chains(path, tiles):
@@ -68,7 +69,11 @@ def main():
             raise tile_check.CheckError(f"netlist holds {tiles} tiles, expected 6 to 12")
         lengths = read_chains(args.chains, tiles)
         masters = tile_check.INSTANCE.findall(netlist)
-        spare_flops = len(tile_check.SPARE_FLOP.findall(netlist))
+
+        # A spare flop that a fix has put on a chain counts with the chains
+        chained = {line.strip() for line in args.chains.read_text().splitlines() if line.startswith(" ")}
+        spares = SPARE_FLOP_NAME.findall(netlist)
+        spare_flops = sum(1 for name in spares if name not in chained)
         scan_flops = sum(1 for master in masters if master.startswith("SDF")) - spare_flops
         if scan_flops != sum(lengths):
             raise tile_check.CheckError(f"netlist holds {scan_flops} scan flops, the chains {sum(lengths)}")
