@@ -4,7 +4,9 @@
 # -----------------------------------------------------------------------------
 # Usage: tools/eqcheck.sh galago_tile|galago_pea [NETLIST] [WORK]
 # Runs from the repository root. EQCHECK_RTL_DIR names another RTL folder,
-# such as the ECO's patched copy. Only exit 0 passes.
+# such as the ECO's patched copy. EQCHECK_NAMES names a file of netlist
+# instances and the RTL registers that they implement, one pair a line. Only
+# exit 0 passes.
 
 set -u
 
@@ -97,12 +99,25 @@ fi
 # =============================================================================
 # Fill, decap and tap cells have no logic and no Liberty view, so the copy
 # leaves them out too.
-python3 - "$netlist" "$work/in/net.v" "$level" <<'EOF' || { echo "EQCHECK FAIL $level: netlist copy" >&2; exit 5; }
+python3 - "$netlist" "$work/in/net.v" "$level" "${EQCHECK_NAMES:-}" <<'EOF' || { echo "EQCHECK FAIL $level: netlist copy" >&2; exit 5; }
 import re
 import sys
 
-source, target, top = sys.argv[1:4]
+source, target, top, names = sys.argv[1:5]
 text = open(source).read()
+
+# A spare flop that a metal-only fix turned into an RTL register takes that
+# register's name in the copy, because the checker pairs registers by name.
+if names:
+    for line in open(names).read().splitlines():
+        if not line.strip():
+            continue
+        instance, register = line.split()
+        text, count = re.subn(r"(?m)^(\s*\w+\s+)" + re.escape(instance) + r"(\s*\()",
+                              lambda match: match.group(1) + "\\" + register + " " + match.group(2), text)
+        if count != 1:
+            sys.exit(f"{source}: instance {instance} found {count} times")
+        print(f"{instance} named {register} in the copy")
 start = re.search(r"^module\s+" + re.escape(top) + r"\s*\(", text, re.M)
 if not start:
     sys.exit(f"module {top} not found in {source}")
