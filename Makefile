@@ -87,6 +87,13 @@ early-top: $(EARLY_TOP)
 # ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------
+# Release 2.1 hands off the routed 2.0 top with ECO 2 in its metal layers
+# (eco/eco.mk). HANDOFF_TOP_DIR=build/galago_pea and the 2.0 top's sign-off
+# folder and configuration hand off release 2.0.
+HANDOFF_TOP_DIR     ?= build/eco/galago_pea
+HANDOFF_TOP_SIGNOFF ?= build/eco_signoff
+HANDOFF_TOP_CONFIG  ?= signoff/galago_pea_eco.toml
+
 -include flow/flow.mk
 
 -include eco/eco.mk

@@ -16,7 +16,9 @@ operation, limits and mode changes, and the budgets, and reported only
 faults shown with a failing case. Findings R1 to R9 come from that review.
 A second review of the clock-domain crossings and the layer control gave
 findings R10 to R14. The plan was fixed after each review, and doc/plan.rst
-and doc/interface.rst hold the result.
+and doc/interface.rst hold the result. Finding R15 was found in the start
+sequence of doc/interface.rst after release 2.0 and fixed in the metal
+layers by ECO 2 (doc/plan.rst, section 13.5).
 
 The findings are listed below. Bench runs are those of the top-level
 testbench (``+test=NAME``), and the reference model's sweeps are recorded in
@@ -173,3 +175,15 @@ runs/model.rst.
        START_IGNORED is set. BUSY shows the compute side's real state,
        also after a fabric reset.
      - bench runs test=layer_order and test=fabric_reset
+   * - R15
+     - A layer ends while IRQ_EN is 0, so DONE stays 1. One CTRL write then
+       sets START and IRQ_EN. On that ``hclk`` edge DONE falls and IRQ_EN
+       rises, and ``irq``, the AND of the two registers, can pulse for the
+       difference of their clock-to-output times, which a receiver on
+       another clock can take as an interrupt.
+     - medium
+     - ECO 2: ``irq`` comes from an ``hclk`` register loaded with the next
+       values of DONE and IRQ_EN, built from spare cells in the metal
+       layers (release 2.1).
+     - bench run test=ahb with the per-edge ``irq`` check, and
+       ``make eco-irq-driver`` on the final netlist (fails on 2.0's)

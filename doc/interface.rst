@@ -44,7 +44,7 @@ Port             Dir  Width         Clock  Function
 ``hrdata``       out  32            hclk   read data
 ``hreadyout``    out  1             hclk   transfer complete
 ``hresp``        out  1             hclk   ERROR when high
-``irq``          out  1             hclk   level, STATUS.DONE and CTRL.IRQ_EN
+``irq``          out  1             hclk   level, STATUS.DONE and CTRL.IRQ_EN, registered
 ``scan_en``      in   1             both   scan shift enable, also the clock gates' test enable
 ``scan_in``      in   SCAN_CHAINS   both   scan chain inputs
 ``scan_out``     out  SCAN_CHAINS   both   scan chain outputs
@@ -300,7 +300,10 @@ or its reset event has not been acknowledged. The synchronizers of the
 reset event and of the running level are not cleared by ``hresetn``, so
 after a fabric reset alone COMPUTE_RESET and BUSY show the compute side's
 state at once. The reset value 1 of COMPUTE_RESET holds when both domains
-are reset together. ``irq`` is high while DONE and IRQ_EN are both 1.
+are reset together. ``irq`` is high while DONE and IRQ_EN are both 1. It
+is the output of an ``hclk`` register loaded with the next values of DONE
+and IRQ_EN, so it changes only on an ``hclk`` edge, together with them, and
+never pulses when one of them falls as the other rises.
 
 LATENCY, CYCLES and DRAIN_STALLS are defined by the ``clk`` edges below,
 where ``H`` is the edge of the layer's first activation handshake on the
@@ -594,3 +597,9 @@ below. Where the order is free, the outcome holds for any order.
 =============
 
 Release 1.3 added DRAIN_STALLS at 0x038.
+
+From release 2.1, ``irq`` is driven by an ``hclk`` register (section 5.2).
+It has the same value as in release 2.0 at every ``hclk`` edge. In 2.0 it
+was the AND of the DONE and IRQ_EN registers, which could pulse for the
+difference of their clock-to-output times when one CTRL write set START and
+IRQ_EN over a DONE of 1.

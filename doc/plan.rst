@@ -1156,6 +1156,11 @@ added it to the block, and lays both levels out again with spare cells
 (section 12). The sections below keep ECO 1 as it was made. Release 1.3
 still builds from its commit, ``50d5ae2`` (``make eco``).
 
+Release 2.1 is release 2.0 with ECO 2, a fix in the metal layers alone
+that drives ``irq`` from a register built of spare cells (sections 13.5 to
+13.8, runs/eco_2.rst). Release 2.0 still builds from the sources of main
+(``make signoff``), and 2.1 from the same commit with ``make eco``.
+
 A later fix starts, as ECO 1 did, from the frozen netlist and one
 synthesized from the changed sources. ``make eco-differences`` lists the
 register inputs and output ports whose function differs, and
@@ -1215,3 +1220,81 @@ side while the done request is high and taken on the fabric side only on
 the synchronized request, as ``cycles_result``. It is listed as a qualified
 crossing in the top's sign-off configuration, and its paths are bounded to
 0.8 ns by the SDC's bound between the two clocks, which needed no change.
+
+13.5 ECO 2 fault
+----------------
+
+In release 2.0, ``irq`` is the AND of the ``hclk`` registers DONE and
+IRQ_EN, taken to the port through a gate and two buffers. An interrupt
+controller that samples ``irq`` on another clock sees the AND between the
+two registers' outputs. In the start sequence of doc/interface.rst, a layer
+ends while IRQ_EN is 0 and software polls, so DONE stays 1. Software then
+writes CTRL with START and IRQ_EN set. On that ``hclk`` edge DONE falls and
+IRQ_EN rises, and the AND can pulse for the difference of the two
+clock-to-output times and their skew. A receiver can take the pulse as an
+interrupt for the layer that has only just started.
+
+13.6 ECO 2 change
+-----------------
+
+``ahb_regs`` gains ``irq_q``, an ``hclk`` register loaded with the next
+states of DONE and IRQ_EN, and ``irq`` is its output. At every ``hclk`` edge
+``irq`` holds the value of release 2.0, and it changes only at a register's
+output. The change comes as patches to a copy of the sources
+(``eco/patches``), so that the sources of main still build release 2.0.
+``make eco-differences`` finds one changed endpoint, the port ``irq``, and
+one new register. The next states of DONE and IRQ_EN already stand in the
+2.0 layout as the ``D`` nets of their registers, which are on ungated
+leaves of ``hclk`` and carry the synchronous reset. The fix therefore needs
+one spare ``SDFHx1`` and one spare ``NAND2x1``, whose output loads the
+flop's ``D``, so that the flop's ``QN`` is the AND. ``make eco-cones``
+lists 30 gates for the new register's cone because it copies the patched
+netlist's own next-state logic, which the fix does not need.
+
+13.7 ECO 2 cells and wiring
+---------------------------
+
+The ECO stage (``eco/irq_register.tcl``) finds every object by query. It
+walks back from the port through buffers to the first gate, the 2.0 AND
+(``_18736_``, a ``NOR2`` of the two registers' ``QN``), and checks that
+its inputs are those registers. The cluster is chosen from the spare list
+of the 2.0 top by the distance from its centre to both registers and to
+the ``irq`` pin, among the clusters that hold a free flop on ``hclk`` and a
+free ``NAND2``. Only cluster ``c00`` has flops on ``hclk``, and it is also
+the nearest, at 106.6 um in total, against 287.7 um for ``c06``. The
+connections made are listed below.
+
+============================  ==========================================================
+Pin                           Connection
+============================  ==========================================================
+``spare_c00_nand23/A``        next DONE, the ``D`` net of ``u_ahb_regs.status_done``
+``spare_c00_nand23/B``        next IRQ_EN, the ``D`` net of ``u_ahb_regs.irq_enable``
+``spare_c00_nand23/Y``        new net ``eco2_irq_next_n``
+``spare_c00_sdfh3/D``         ``eco2_irq_next_n``
+``spare_c00_sdfh3/QN``        the net that the AND drove, to the port's buffers
+``_18736_/Y``                 cut, the gate stays in place with its output open
+============================  ==========================================================
+
+No cell is added, removed, moved or resized, and fill stays. Only the
+changed nets are routed. Every other signal net is held as fixed wiring in
+the routing session, and the routed nets are spliced into the 2.0 DEF
+(``eco/splice_nets.py``). The changed nets route on M2 to M4, the layers
+that their 2.0 wires already took, so that M5 to M9 and their cuts keep
+every shape of release 2.0.
+
+13.8 ECO 2 clock, reset and scan
+--------------------------------
+
+The flop keeps its clock leaf, ``clknet_leaf_3_hclk``, as section 12.4
+asks. It needs no reset gate, unlike the rule of section 12.4, because both
+``D`` nets that it reads hold the synchronous reset: with ``hresetn`` low
+both next states are 0, the ``NAND2`` gives 1 and ``QN`` gives 0. ``SE``
+joins the scan enable net of the nearest functional flop, 2.0 um away. The
+flop enters chain 16, the ``hclk`` chain, at the hop that adds the least
+wire, 11.1 um, between ``u_config_cdc.cycles_held[5]`` and
+``u_config_cdc.latency_held[4]``. Its ``SI`` takes the net of the second
+flop's ``SI``, and that ``SI`` moves to the flop's ``QN``. Chain 16 grows
+from 215 to 216 flops (``scan_chains.txt`` of the ECO top), and no hold
+buffer was needed on the new paths (runs/eco_2.rst). The spare list of the
+ECO top marks the two cells used.
+

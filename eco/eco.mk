@@ -130,6 +130,14 @@ eco-picture: $(ECO_STAGES)/galago_pea.png
 eco-scan-check: $(ECO_STAGES)/scan_shift.log
 	@tail -3 $<
 
+# Picture of the spare cells used and the rerouted nets, for the documents
+doc/images/galago_pea_eco2.png: $(ECO_STAGES)/7_final.odb eco/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_STAGES)/final.def PICTURE_PNG=$@ \
+	  PICTURE_NETS=$(ECO_STAGES)/changed_nets.txt PICTURE_CELLS=$(ECO_STAGES)/spares_used.txt \
+	  TILE_ABSTRACT=$(TOP_TILE_VIEWS) \
+	  $(OPENROAD) -gui -no_init -exit eco/picture.tcl > $(ECO_STAGES)/picture_eco.log 2>&1 \
+	  || { tail -20 $(ECO_STAGES)/picture_eco.log; exit 1; }
+
 # =============================================================================
 # Sign-off and the project's own checks on the ECO top
 # =============================================================================
