@@ -88,11 +88,13 @@ early-top: $(EARLY_TOP)
 # Layout
 # ----------------------------------------------------------------------------
 # Release 2.1 hands off the routed 2.0 top with ECO 2 in its metal layers
-# (eco/eco.mk). HANDOFF_TOP_DIR=build/galago_pea and the 2.0 top's sign-off
-# folder and configuration hand off release 2.0.
+# (eco/eco.mk), whose sign-off reads the 2.0 top's DEF only as its [frozen]
+# start. HANDOFF_TOP_DIR=build/galago_pea with the 2.0 top's sign-off folder
+# and configuration, and an empty HANDOFF_REFERENCE, hand off release 2.0.
 HANDOFF_TOP_DIR     ?= build/eco/galago_pea
 HANDOFF_TOP_SIGNOFF ?= build/eco_signoff
 HANDOFF_TOP_CONFIG  ?= signoff/galago_pea_eco.toml
+HANDOFF_REFERENCE   ?= build/galago_pea/final.def
 
 -include flow/flow.mk
 

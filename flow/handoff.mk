@@ -7,6 +7,11 @@ HANDOFF_THREADS     ?= 3
 HANDOFF_TILE_SIGNOFF ?= build/tile_signoff
 HANDOFF_TOP_SIGNOFF  ?= build/top_signoff
 HANDOFF_TOP_CONFIG   ?= signoff/galago_pea.toml
+HANDOFF_TOP_NAME     := $(basename $(notdir $(HANDOFF_TOP_CONFIG)))
+
+# Files that the top's sign-off reads only to compare with, such as an ECO's
+# [frozen] start, and that are not handed off
+HANDOFF_REFERENCE    ?=
 
 # The top handed off: its final folder and views
 HANDOFF_TOP_DIR      ?= $(TOP_STAGES)
@@ -77,7 +82,7 @@ HANDOFF_BUILT := $(HANDOFF_TILE_GDS) $(TILE_VIEW_LIBS) $(TILE_VIEWS)/galago_tile
 # =============================================================================
 HANDOFF_MANIFEST_RUN = $(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF) --run $(HANDOFF_RUN) \
   --report galago_tile=$(HANDOFF_TILE_SIGNOFF)/report.json \
-  --report galago_pea=$(HANDOFF_TOP_SIGNOFF)/report.json \
+  --report $(HANDOFF_TOP_NAME)=$(HANDOFF_TOP_SIGNOFF)/report.json $(addprefix --reference ,$(HANDOFF_REFERENCE)) \
   --config $(HANDOFF_TOP_CONFIG) --macro galago_tile --rules $(ASAP7_DIR)/rcx_patterns.rules \
   $(addprefix --derived ,$(HANDOFF_SPEF) $(HANDOFF_SDC)) $(HANDOFF_COPIES)
 
