@@ -63,3 +63,7 @@ spares-1d,galago_tile,final,2026-12-23,52781,9284.3,36.8,0.0,9.0,0,0,partial sig
 spares-1e,galago_pea,final,2026-12-23,30742,5194.1,24.1,0.0,11.9,0,0,top from synthesis with 8 spare clusters; partial sign-off passes 19 checks; tile 5 drain bit 234 detour; taken
 spares-1x,galago_pea,final,2026-12-23,31468,,15.3,0.0,8.9,0,0,same netlist without spare cells for comparison; flow slack; 2826 hold cells; same drain detour; not taken
 release_5,both,release,2026-12-23,404164,,24.1,0.0,9.0,0,0,DRAIN_STALLS in the RTL; 525 spare cells in each tile and 280 at the top; 147.35 mW; CI gate_tile hold -1.4 ps listed
+gate-1,galago_tile,final,2026-12-23,52781,9284.3,36.5,0.0,9.0,0,0,final report on the sign-off's extraction read back; was -1.4 ps hold with no wires read; layout byte-equal to 2.0
+eco-2a,galago_pea,eco,2026-12-23,30742,5194.1,24.1,0.0,11.9,0,0,irq register from spare_c00_sdfh3 and spare_c00_nand23; 8 nets rerouted on M2 to M4; sign-off stopped on frozen: layers listed M1 to M4
+eco-2b,galago_pea,eco,2026-12-23,30742,5194.1,24.1,0.0,11.9,0,0,same layout; frozen layers V4 and M5 to M9; SIGNOFF PASS 30 checks; taken
+release_6,both,release,2026-12-23,404164,,24.1,0.0,11.9,0,0,release 2.1 at 4ff4e2a: tile and ECO top SIGNOFF PASS whole and --release; 2.0 top PASS; hand-off 36 files; CI 32 of 32 in 15 min 55 s

@@ -15,6 +15,23 @@ galago_pea,setup_slack_ns,0.024117
 galago_pea,synth_cells,16558
 galago_pea,timed_endpoints,31844
 galago_pea,wire_length_um,604745
+galago_pea_eco,bench_cycles,7644
+galago_pea_eco,bench_mac_utilization_pct,84.23
+galago_pea_eco,cell_area_um2,5194.12
+galago_pea_eco,core_area_um2,155043
+galago_pea_eco,die_area_um2,156764
+galago_pea_eco,die_aspect,1.3125
+galago_pea_eco,eco_nets_rerouted,8
+galago_pea_eco,excepted_endpoints,540
+galago_pea_eco,exceptions,14
+galago_pea_eco,hold_slack_ns,0.011867
+galago_pea_eco,max_delays_ns,0.8
+galago_pea_eco,period_ns,0.833
+galago_pea_eco,power_mw,147.349
+galago_pea_eco,setup_slack_ns,0.024117
+galago_pea_eco,synth_cells,16561
+galago_pea_eco,timed_endpoints,31848
+galago_pea_eco,wire_length_um,604808
 galago_tile,bench_cycles,7644
 galago_tile,bench_mac_utilization_pct,84.23
 galago_tile,cell_area_um2,9284.27
