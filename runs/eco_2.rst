@@ -2,9 +2,9 @@
 .. eco_2.rst : ECO 2, the interrupt register from spare cells
 .. ----------------------------------------------------------------------------
 
-=========================================
+==========================================
 ECO 2: interrupt register from spare cells
-=========================================
+==========================================
 
 1. Case and fix
 ===============
