@@ -158,20 +158,18 @@ mode was not the cause: the hold slack of every endpoint is the same with
 SS, FF and TT SPEF are one file. Both reads of the hop at FF are compared
 below, in ps.
 
-=========================================  ==============  ==============  ==============
-Element                                    Report 2.0      Report 2.1      Sign-off
-=========================================  ==============  ==============  ==============
-Parasitics                                 none            OpenROAD, kit   the same
-                                                           rules and cut   extraction
-                                                           resistances
-Launch clock at ``CLK``                    79.0            117.95          117.9
-``QN`` delay (load)                        28.0 (1.1 fF)   52.08 (12.6 fF) 52.1 (12.6 fF)
-Wire ``QN`` to ``SI``                      0.0             10.16           10.2
-Capture clock at ``CLK``                   101.0           139.07          139.1
-Uncertainty / CRPR                         8.0 / -5.76     8.0 / -7.37     8.0 / -7.4
-Hold time of ``SI``                        5.20            1.41            1.4
-Slack                                      -1.41           +39.08          +39.04
-=========================================  ==============  ==============  ==============
+==========================  ===============  ======================================  =====================
+Element                     Report 2.0       Report 2.1                              Sign-off
+==========================  ===============  ======================================  =====================
+Parasitics                  none             OpenROAD, kit rules, cut resistances    the same extraction
+Launch clock at ``CLK``     79.0             117.95                                  117.9
+``QN`` delay (load)         28.0 (1.1 fF)    52.08 (12.6 fF)                         52.1 (12.6 fF)
+Wire ``QN`` to ``SI``       0.0              10.16                                   10.2
+Capture clock at ``CLK``    101.0            139.07                                  139.1
+Uncertainty / CRPR          8.0 / -5.76      8.0 / -7.37                             8.0 / -7.4
+Hold time of ``SI``         5.20             1.41                                    1.4
+Slack                       -1.41            +39.08                                  +39.04
+==========================  ===============  ======================================  =====================
 
 From 2.1 the final report reads OpenROAD's extraction, as the sign-off and
 the tile's views do (``read_signoff_extraction`` in
