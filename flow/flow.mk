@@ -14,9 +14,9 @@ FLOW_COMMON   := $(wildcard flow/common/*.tcl)
 # galago_tile
 # =============================================================================
 TILE_FLOW     := flow/galago_tile
-TILE_DIR      := build/galago_tile
-TILE_NETLIST  ?= build/synth/galago_tile/synth.v
-TILE_SDC      ?= constraints/galago_tile_func.sdc
+TILE_DIR      := $(BUILD)/galago_tile
+TILE_NETLIST  ?= $(BUILD)/synth/galago_tile/synth.v
+TILE_SDC      ?= constraints/galago_tile$(GRADE_TAG)_func.sdc
 TILE_SETTINGS := $(TILE_FLOW)/setup.tcl $(FLOW_COMMON)
 
 TILE_ENV      := TILE_NETLIST=$(TILE_NETLIST) TILE_SDC=$(TILE_SDC) TILE_STAGES=$(TILE_DIR)
@@ -156,9 +156,9 @@ tile_picture_final: $(TILE_DIR)/galago_tile_final.png doc/images/galago_tile.png
 # another N_TILES runs through the same rules. No rule here builds the tile:
 # its views and GDS are read where they stand.
 TOP_FLOW      := flow/galago_pea
-TOP_NETLIST   ?= build/synth/galago_pea/synth.v
-TOP_SDC       ?= constraints/galago_pea_func.sdc
-TOP_STAGES    ?= build/galago_pea
+TOP_NETLIST   ?= $(BUILD)/synth/galago_pea/synth.v
+TOP_SDC       ?= constraints/galago_pea$(GRADE_TAG)_func.sdc
+TOP_STAGES    ?= $(BUILD)/galago_pea
 TOP_SETTINGS  := $(TOP_FLOW)/setup.tcl $(FLOW_COMMON)
 
 # The top's tree is balanced against the tile's own, so it takes the views
@@ -205,14 +205,15 @@ $(TOP_STAGES)/6_route.odb: $(TOP_STAGES)/5_cts.odb $(TOP_FLOW)/route.tcl $(TOP_S
 # The sign-off configuration's feed points must be the ones that the grid
 # stage writes for this outline. make power-sources rewrites them.
 TOP_SOURCES_CHECK := $(TOP_STAGES)/power_sources.check
-$(TOP_SOURCES_CHECK): $(TOP_STAGES)/2_pdn.odb signoff/galago_pea.toml scripts/power_sources.py
-	$(PYTHON) scripts/power_sources.py check signoff/galago_pea.toml $(TOP_STAGES)/power_sources.toml \
+$(TOP_SOURCES_CHECK): $(TOP_STAGES)/2_pdn.odb signoff/galago_pea$(GRADE_TAG).toml signoff/galago_pea.sources.toml \
+                      scripts/power_sources.py
+	$(PYTHON) scripts/power_sources.py check signoff/galago_pea$(GRADE_TAG).toml $(TOP_STAGES)/power_sources.toml \
 	  > $@.tmp || { cat $@.tmp; rm -f $@.tmp; exit 1; }
 	@mv $@.tmp $@
 
 .PHONY: power-sources
 power-sources: $(TOP_STAGES)/2_pdn.odb
-	$(PYTHON) scripts/power_sources.py update signoff/galago_pea.toml $(TOP_STAGES)/power_sources.toml
+	$(PYTHON) scripts/power_sources.py update signoff/galago_pea$(GRADE_TAG).toml $(TOP_STAGES)/power_sources.toml
 
 # Extraction of the routes by the open OpenROAD, with the kit's rules and
 # via resistances, for the ECO stage

@@ -1,12 +1,12 @@
 # -----------------------------------------------------------------------------
 # handoff.mk : hand-off views, manifest and integrator timing
 # -----------------------------------------------------------------------------
-HANDOFF             := build/handoff
+HANDOFF             := $(BUILD)/handoff
 HANDOFF_RUN         ?= $(shell git describe --always --dirty 2>/dev/null)
 HANDOFF_THREADS     ?= 3
-HANDOFF_TILE_SIGNOFF ?= build/tile_signoff
-HANDOFF_TOP_SIGNOFF  ?= build/top_signoff
-HANDOFF_TOP_CONFIG   ?= signoff/galago_pea.toml
+HANDOFF_TILE_SIGNOFF ?= $(BUILD)/tile_signoff
+HANDOFF_TOP_SIGNOFF  ?= $(BUILD)/top_signoff
+HANDOFF_TOP_CONFIG   ?= signoff/galago_pea$(GRADE_TAG).toml
 HANDOFF_TOP_NAME     := $(basename $(notdir $(HANDOFF_TOP_CONFIG)))
 
 # Files that the top's sign-off reads only to compare with, such as an ECO's
@@ -32,8 +32,8 @@ HANDOFF_TILE_FILES := \
   $(foreach corner,$(TILE_CORNERS),galago_tile/galago_tile_$(corner).lib=$(TILE_VIEWS)/galago_tile_$(corner).lib) \
   galago_tile/galago_tile.v=$(TILE_DIR)/final.v \
   galago_tile/galago_tile.def=$(TILE_DIR)/final.def \
-  galago_tile/galago_tile_func_signoff.sdc=constraints/galago_tile_func.sdc \
-  galago_tile/galago_tile_shift_signoff.sdc=constraints/galago_tile_shift.sdc \
+  galago_tile/galago_tile_func_signoff.sdc=constraints/galago_tile$(GRADE_TAG)_func.sdc \
+  galago_tile/galago_tile_shift_signoff.sdc=constraints/galago_tile$(GRADE_TAG)_shift.sdc \
   galago_tile/scan_chains.txt=$(TILE_DIR)/scan_chains.txt \
   galago_tile/spares.csv=$(TILE_DIR)/spares.csv \
   galago_tile/place_slices.py=flow/scripts/place_slices.py \
@@ -46,8 +46,8 @@ HANDOFF_TOP_FILES := \
   $(foreach corner,$(TILE_CORNERS),galago_pea/galago_pea_$(corner).lib=$(HANDOFF_TOP_VIEWS)/galago_pea_$(corner).lib) \
   galago_pea/galago_pea.v=$(HANDOFF_TOP_DIR)/final.v \
   galago_pea/galago_pea.def=$(HANDOFF_TOP_DIR)/final.def \
-  galago_pea/galago_pea_func_signoff.sdc=constraints/galago_pea_func.sdc \
-  galago_pea/galago_pea_shift_signoff.sdc=constraints/galago_pea_shift.sdc \
+  galago_pea/galago_pea_func_signoff.sdc=constraints/galago_pea$(GRADE_TAG)_func.sdc \
+  galago_pea/galago_pea_shift_signoff.sdc=constraints/galago_pea$(GRADE_TAG)_shift.sdc \
   galago_pea/scan_chains.txt=$(HANDOFF_TOP_DIR)/scan_chains.txt \
   galago_pea/spares.csv=$(HANDOFF_TOP_DIR)/spares.csv \
   galago_pea/power_sources.toml=$(HANDOFF_TOP_DIR)/power_sources.toml

@@ -14,7 +14,7 @@ is_listed() {
   [ -f "$pending" ] && grep -Eq "^$1([[:space:]]|$)" "$pending"
 }
 
-# Each group counts into its own file, so that both groups can run at once
+# Each group counts into its own file, so that the groups can run at once
 run_check() {
   local key=$1
   shift
@@ -53,8 +53,10 @@ specification() {
   run_check driver_test  python3 tests/eco/test_output_driver.py --synthetic-only
   run_check bench_top    signoff run signoff/galago_pea.toml  --only lock,design,bench --out "$log_dir/bench_top"
   run_check bench_tile   signoff run signoff/galago_tile.toml --only lock,design,bench --out "$log_dir/bench_tile"
-  run_check eco_bench    make eco-bench-irq
-  run_check eco_probe    make eco-irq-probe
+  run_check irq_probe    make irq-probe
+  run_check lef_test     make lef-compare-test
+  run_check bench_grade  make bench-workload GRADE=1375
+  run_check bench_top_1375 signoff run signoff/galago_pea_1375.toml --only lock,design,bench --out "$log_dir/bench_top_1375"
   run_check coverage     signoff run signoff/galago_pea.toml  --only coverage -j 3 --out "$log_dir/coverage"
   run_check mutants      signoff run signoff/galago_pea.toml  --only mutants -j 8 --out "$log_dir/mutants"
   run_check xprop        make xprop
@@ -65,8 +67,7 @@ specification() {
 # =============================================================================
 # Each level is placed, held to its floorplan and judged early on the placed
 # database, then routed to GDS, gated on its routed slack and router
-# violations, shifted through its chains and compared with the RTL. ECO 2
-# is then made on the routed top and checked the same way.
+# violations, shifted through its chains and compared with the RTL.
 implementation() {
   counts=$log_dir/implementation.counts
   : > "$counts"
@@ -83,23 +84,47 @@ implementation() {
   run_check floorplan_top make check-floorplan-top
   run_check spares_test_top python3 tests/floorplan/test_spare_checks.py build/galago_pea/4_place.def
   run_check early_top    make early-top  EARLY_TOP=build/galago_pea/4_place.def
-  run_check route_top    make top_final top_gds
+  run_check route_top    make top_final top_gds top_views
   run_check gate_top     python3 scripts/route_gate.py galago_pea
   run_check scan_top     make top_scan_check
   run_check equivalence_top make equivalence-top
-  run_check driver_top   python3 tests/eco/test_output_driver.py build/galago_pea/final.v
-  run_check eco_top      make eco
-  run_check eco_driver   make eco-irq-driver
-  run_check equivalence_eco make equivalence-eco
+  run_check driver_top   make irq-driver
+}
+
+# The 1.375 GHz grade, from synthesis at its period to routed views, and its
+# abstracts against the 1.2 GHz ones once both are built
+grade() {
+  counts=$log_dir/grade.counts
+  : > "$counts"
+  run_check synth_1375   make synth GRADE=1375
+  run_check place_tile_1375 make tile_place GRADE=1375
+  run_check early_tile_1375 make early-tile GRADE=1375 EARLY_TILE=build/1375/galago_tile/4_place.def
+  run_check route_tile_1375 make tile_final tile_gds tile_views GRADE=1375
+  run_check gate_tile_1375 python3 scripts/route_gate.py galago_tile --grade 1375
+  run_check place_top_1375 make top_place GRADE=1375
+  run_check early_top_1375 make early-top GRADE=1375 EARLY_TOP=build/1375/galago_pea/4_place.def
+  run_check route_top_1375 make top_final top_gds top_views GRADE=1375
+  run_check gate_top_1375 python3 scripts/route_gate.py galago_pea --grade 1375
+  run_check driver_top_1375 make irq-driver GRADE=1375
+}
+
+# Both grades' abstracts, once both groups have built them
+abstracts() {
+  counts=$log_dir/abstracts.counts
+  : > "$counts"
+  run_check lef_compare  make lef-compare
 }
 
 specification > "$log_dir/specification.out" 2>&1 &
 specification_pid=$!
 implementation > "$log_dir/implementation.out" 2>&1 &
 implementation_pid=$!
-wait $specification_pid $implementation_pid
+grade > "$log_dir/grade.out" 2>&1 &
+grade_pid=$!
+wait $specification_pid $implementation_pid $grade_pid
+abstracts > "$log_dir/abstracts.out" 2>&1
 
-cat "$log_dir/specification.out" "$log_dir/implementation.out"
+cat "$log_dir/specification.out" "$log_dir/implementation.out" "$log_dir/grade.out" "$log_dir/abstracts.out"
 passed=$(cat "$log_dir"/*.counts | grep -c '^passed$')
 failed=$(cat "$log_dir"/*.counts | grep -c '^failed$')
 listed=$(cat "$log_dir"/*.counts | grep -c '^listed$')

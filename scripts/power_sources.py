@@ -18,10 +18,10 @@ PER_LINE = 4
 
 
 def holder(config):
-    """The configuration file that holds [power], following its includes."""
+    """The configuration file that holds the feed points, following its includes."""
     with open(config, "rb") as handle:
         data = tomllib.load(handle)
-    if "power" in data:
+    if "sources" in data.get("power", {}):
         return config
     included = data.get("include", [])
     for path in [included] if isinstance(included, str) else included:
@@ -29,7 +29,7 @@ def holder(config):
             return holder(path)
         except ValueError:
             continue
-    raise ValueError(f"{config}: no [power] table, nor in its includes")
+    raise ValueError(f"{config}: no [power] sources, nor in its includes")
 
 
 def load(path, table):

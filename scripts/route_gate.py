@@ -32,10 +32,17 @@ def figure(lines, stage, key, log):
 
 
 def main():
-    if len(sys.argv) != 2 or sys.argv[1] not in STAGES:
-        raise SystemExit(f"usage: route_gate.py {{{'|'.join(STAGES)}}}")
-    level = sys.argv[1]
+    arguments = sys.argv[1:]
+    grade = None
+    if len(arguments) == 3 and arguments[1] == "--grade":
+        grade = arguments[2]
+        arguments = arguments[:1]
+    if len(arguments) != 1 or arguments[0] not in STAGES:
+        raise SystemExit(f"usage: route_gate.py {{{'|'.join(STAGES)}}} [--grade GRADE]")
+    level = arguments[0]
     folder, route_stage, final_stage = STAGES[level]
+    if grade:
+        folder = str(Path("build") / grade / Path(folder).name)
     route_log = Path(folder) / f"{route_stage}.log"
     final_log = Path(folder) / f"{final_stage}.log"
     route = flow_lines(route_log)

@@ -1,4 +1,4 @@
-include  = ["signoff/galago_pea.limits.toml", "signoff/galago_pea.common.toml"]
+include  = ["signoff/galago_pea.limits.toml", "signoff/galago_pea.common.toml", "signoff/galago_pea.sources.toml"]
 design   = "design.json"
 
 # Seven tiles of 52,000 cells stand in the top's GDS, so the decks and the

@@ -322,3 +322,13 @@ set spare_main_clock     clk
 set spare_minor_clocks   {hclk}
 set spare_share {0.008 0.015}
 set spare_reach 275.0
+
+# =============================================================================
+# Speed grade
+# =============================================================================
+# Settings above are those of the 1.2 GHz grade. Another grade changes only
+# what its own file sets.
+set flow_grade [setting_from_env FLOW_GRADE {}]
+if {$flow_grade ne {}} {
+  source [file join $flow_dir galago_pea grade_$flow_grade.tcl]
+}

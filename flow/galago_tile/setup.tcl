@@ -165,3 +165,13 @@ set spare_cluster_rows 4
 set spare_grid  {3 5}
 set spare_share {0.008 0.015}
 set spare_reach 255.0
+
+# =============================================================================
+# Speed grade
+# =============================================================================
+# Settings above are those of the 1.2 GHz grade. Another grade changes only
+# what its own file sets.
+set flow_grade [setting_from_env FLOW_GRADE {}]
+if {$flow_grade ne {}} {
+  source [file join $flow_dir galago_tile grade_$flow_grade.tcl]
+}

@@ -1,0 +1,124 @@
+# ----------------------------------------------------------------------------
+# galago_pea_1375_func.sdc : array top constraints, functional mode
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+create_clock -name clk  -period 727  [get_ports clk]
+create_clock -name hclk -period 2500 [get_ports hclk]
+set_clock_uncertainty -setup 20 [get_clocks {clk hclk}]
+set_clock_uncertainty -hold  8  [get_clocks {clk hclk}]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The tiles' views carry the tile's own derates in every arc, so the tile
+# instances are not derated again.
+set hardened_tiles [get_cells -filter "ref_name == galago_tile" *]
+set_timing_derate -early 1.0 -cell_delay $hardened_tiles
+set_timing_derate -late  1.0 -cell_delay $hardened_tiles
+
+# Mode
+# Scan shift is off, and every clock gate opens on its own enable alone.
+set_case_analysis 0 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Port drivers and loads
+# ----------------------------------------------------------------------------
+set ahb_out [get_ports {hrdata* hreadyout hresp irq}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5  [all_outputs]
+set_load 10 $ahb_out
+
+# ----------------------------------------------------------------------------
+# Compute clock interfaces
+# ----------------------------------------------------------------------------
+source /opt/signoff/sdc.tcl
+set clk_edge  [at_mean_arrival clk]
+set hclk_edge [at_mean_arrival hclk]
+
+# Activation lanes and weight port
+set operand_in  [get_ports {act_valid* act_data* wgt_valid wgt_data*}]
+set operand_out [get_ports {act_ready* wgt_ready}]
+set_input_delay  {*}$clk_edge -max 320 $operand_in
+set_input_delay  {*}$clk_edge -min 0   $operand_in
+set_output_delay {*}$clk_edge -max 320 $operand_out
+set_output_delay {*}$clk_edge -min 0   $operand_out
+
+# Drain to the buffer partition
+set drain_in  [get_ports drain_ready]
+set drain_out [get_ports {drain_valid drain_data* drain_tile* drain_last}]
+set_input_delay  {*}$clk_edge -max 360 $drain_in
+set_input_delay  {*}$clk_edge -min 0   $drain_in
+set_output_delay {*}$clk_edge -max 360 $drain_out
+set_output_delay {*}$clk_edge -min 0   $drain_out
+
+# ----------------------------------------------------------------------------
+# Fabric clock interfaces
+# ----------------------------------------------------------------------------
+# AHB-Lite slave and interrupt
+# hresetn is released on an hclk edge, as AHB-Lite defines it, and is timed
+# like the bus inputs.
+set ahb_in [get_ports {hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready}]
+set_input_delay  {*}$hclk_edge -max 1100 $ahb_in
+set_input_delay  {*}$hclk_edge -min 0    $ahb_in
+set_output_delay {*}$hclk_edge -max 1100 $ahb_out
+set_output_delay {*}$hclk_edge -min 0    $ahb_out
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# The last chain is the top's own hclk chain, and every other chain is on clk.
+# scan_en reaches both domains, so it carries a delay on each clock.
+set hclk_chain [expr {[llength [get_ports scan_in*]] - 1}]
+set clk_scan_in  {}
+set clk_scan_out {}
+for {set chain 0} {$chain < $hclk_chain} {incr chain} {
+    lappend clk_scan_in  "scan_in\[$chain\]"
+    lappend clk_scan_out "scan_out\[$chain\]"
+}
+set clk_scan_in   [get_ports $clk_scan_in]
+set clk_scan_out  [get_ports $clk_scan_out]
+set hclk_scan_in  [get_ports "scan_in\[$hclk_chain\]"]
+set hclk_scan_out [get_ports "scan_out\[$hclk_chain\]"]
+set clk_scan_budget  291
+set hclk_scan_budget 1000
+set_input_delay  {*}$clk_edge  -max $clk_scan_budget  [get_ports scan_en]
+set_input_delay  {*}$clk_edge  -min 0                 [get_ports scan_en]
+set_input_delay  {*}$hclk_edge -max $hclk_scan_budget [get_ports scan_en] -add_delay
+set_input_delay  {*}$hclk_edge -min 0                 [get_ports scan_en] -add_delay
+set_input_delay  {*}$clk_edge  -max $clk_scan_budget  $clk_scan_in
+set_input_delay  {*}$clk_edge  -min 0                 $clk_scan_in
+set_output_delay {*}$clk_edge  -max $clk_scan_budget  $clk_scan_out
+set_output_delay {*}$clk_edge  -min 0                 $clk_scan_out
+set_input_delay  {*}$hclk_edge -max $hclk_scan_budget $hclk_scan_in
+set_input_delay  {*}$hclk_edge -min 0                 $hclk_scan_in
+set_output_delay {*}$hclk_edge -max $hclk_scan_budget $hclk_scan_out
+set_output_delay {*}$hclk_edge -min 0                 $hclk_scan_out
+
+# ----------------------------------------------------------------------------
+# Asynchronous reset
+# ----------------------------------------------------------------------------
+# rst_n is asynchronous to clk and enters only the reset synchronizer, so its
+# path is bounded in length and has no hold check.
+set_max_delay 700 -ignore_clock_latency -from [get_ports rst_n]
+# No hold check on the reset's asynchronous entry into the synchronizer.
+set_false_path -hold -from [get_ports rst_n]
+
+# ----------------------------------------------------------------------------
+# Crossings between clk and hclk
+# ----------------------------------------------------------------------------
+# clk and hclk are asynchronous. Every crossing ends on a two-flop synchronizer
+# or on held data that a synchronized request qualifies, so only the wire
+# length is bounded, by the 700 ps crossing limit.
+set_max_delay 700 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks hclk]
+# Held data and synchronizer inputs from the fabric side, bounded as above.
+set_max_delay 700 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+# The asynchronous crossings have no hold relation.
+set_false_path -hold -from [get_clocks clk]  -to [get_clocks hclk]
+# The asynchronous crossings have no hold relation.
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

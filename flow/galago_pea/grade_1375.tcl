@@ -1,0 +1,5 @@
+# -----------------------------------------------------------------------------
+# grade_1375.tcl : galago_pea settings of the 1.375 GHz grade
+# -----------------------------------------------------------------------------
+# Sourced at the end of setup.tcl when FLOW_GRADE is 1375. The outline, pins,
+# grid, spare clusters and scan structure are those of the 1.2 GHz grade.
