@@ -18,7 +18,10 @@ A second review of the clock-domain crossings and the layer control gave
 findings R10 to R14. The plan was fixed after each review, and doc/plan.rst
 and doc/interface.rst hold the result. Finding R15 was found in the start
 sequence of doc/interface.rst after release 2.0 and fixed in the metal
-layers by ECO 2 (doc/plan.rst, section 13.5).
+layers by ECO 2 (doc/plan.rst, section 13.5), whose change is part of the
+RTL from release 3.0. The plan of the 1.375 GHz grade (doc/plan.rst,
+section 14) was reviewed in the same way before its design work and gave
+findings S1 to S6.
 
 The findings are listed below. Bench runs are those of the top-level
 testbench (``+test=NAME``), and the reference model's sweeps are recorded in
@@ -184,6 +187,83 @@ runs/model.rst.
      - medium
      - ECO 2: ``irq`` comes from an ``hclk`` register loaded with the next
        values of DONE and IRQ_EN, built from spare cells in the metal
-       layers (release 2.1).
+       layers (release 2.1), and part of the RTL from release 3.0.
      - bench run test=ahb with the per-edge ``irq`` check, and
-       ``make eco-irq-driver`` on the final netlist (fails on 2.0's)
+       ``make irq-driver`` on the final netlist (fails on 2.0's)
+   * - S1
+     - The testbench takes its clock from the design file's first clock,
+       and the 1.2 GHz design files give 0.833 ns. A grade that reuses them
+       runs the workload, gate simulation and power at 1.2 GHz, so power
+       and IR drop come out about 13% low. The 1.2 GHz power window takes
+       in about 800 ns of the next test at 727 ps, and the top's common
+       settings name the 1.2 GHz tile, so the grade's top passes its levels
+       check with 1.2 GHz tiles inside.
+     - high
+     - Each grade has its own design files at its own period (0.727 ns)
+       with the same RTL and testbench, its own power window at each level,
+       and a common file whose tile macro names that grade's tile views,
+       GDS and sign-off report.
+     - ``make bench-workload GRADE=1375``, which prints the run's clock
+       period beside its figure. The grade top's levels check names
+       ``build/1375/tile_signoff/report.json``.
+   * - S2
+     - The block's external port delays are fixed in ps, so every top path
+       loses the full 106 ps at 727 ps. Tile 5's drain bit 234 to the drain
+       merge reads about -82 ps, and ``drain_ready`` and the functional
+       ``scan_out`` path miss too. Every lever of the plan acted on the
+       tile, and a smaller tile port budget would move time away from the
+       top.
+     - high
+     - The tile keeps at least 400 ps outside its ports. The drain merge's
+       input registers are clocked as late as the tiles' registers within
+       the caps, and the skid counter and each chain's last flop stand
+       beside their pins. A row-crossing class that still misses by more
+       than 36 ps (5% of the period) at the first placed top gains one
+       register stage in the common RTL, and the skid and credit depths
+       and the workload figure are then derived again.
+     - first placed top at 727 ps, worst paths by class,
+       runs/grade_1375.rst
+   * - S3
+     - The 1.2 GHz tile fills 68.0% of its 13,651.5 um2 of rows, spare
+       cells included. Faster adders or upsizing that add 3% of cell area
+       take it to 70% in the locked outline.
+     - medium
+     - Levers that add no area come first (SLVT of the same footprint,
+       placement), then synthesis and sizing with area recovered
+       elsewhere. A trial synthesis and placement at 727 ps in the same
+       outline decides before any routing, and an RTL change within the
+       one-cycle loop is the fallback.
+     - trial tile's cell area and utilization, runs/grade_1375.rst
+   * - S4
+     - Delayed bank entries use the 39 ps left under the 650 ps insertion
+       cap and the 25 ps under the 120 ps skew cap, and take time from the
+       victim paths to ``drain_pack``. The entry update is a register's
+       loop onto itself, which latency cannot help.
+     - medium
+     - Clock latency of at most about 20 ps, never on a register's own
+       loop. The self-loop's slack at 727 ps is measured first, because it
+       bounds every lever but the RTL.
+     - self-loop slack at the first placed tile, runs/grade_1375.rst
+   * - S5
+     - The interface gave the compute reset event's "reads 0 from" bound
+       for ``rst_n`` low for eight ``clk`` cycles. One ``hclk`` cycle is
+       3.44 ``clk`` cycles at 1.375 GHz, and with every synchronizer
+       metastable the acknowledge can arrive after edge ``E + 12``, so
+       COMPUTE_RESET can still read 1 at that time and a START written then
+       is dropped.
+     - medium
+     - The interface gives the bounds and the minimum reset width per
+       grade, 8 ``clk`` cycles at 1.2 GHz and 10 at 1.375 GHz, derived from
+       the acknowledge's path (doc/interface.rst, section 8.2).
+     - the locked testbench's reset runs at ``+period_ns=0.727``
+       (``make bench GRADE=1375``)
+   * - S6
+     - Area and aspect goals alone pass a 448.2 x 345.6 um block, which
+       does not fit the 1.2 GHz block's slot.
+     - medium
+     - The grade's locked limits hold the die width and height of both
+       levels to the 1.2 GHz figures, and the project's LEF comparison
+       holds each grade's abstracts to the 1.2 GHz ones.
+     - die width and height goals in the grade's locked limits, and
+       ``make lef-compare``, seen failing on a copy with one pin moved
+       (tests/cases/lef)

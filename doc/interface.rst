@@ -12,14 +12,16 @@ Galago-PEA Interface Specification
 
 ``galago_pea`` has one parameter, ``N_TILES`` (6 to 12), which is 7 in the
 built block. Its compute ports are on ``clk``, its AHB-Lite slave and
-``irq`` are on ``hclk``, and the two clocks are asynchronous. The ports are
+``irq`` are on ``hclk``, and the two clocks are asynchronous. The block is
+built in two speed grades, with ``clk`` at 1.2 GHz or 1.375 GHz and the same
+ports, registers and cycle behaviour. The ports are
 listed below, with ``SCAN_CHAINS = 2 * N_TILES + 3``. At seven tiles there
 are seven activation lanes (``act_data`` is 448 bits) and 17 scan chains.
 
 ===============  ===  ============  =====  ====================================================
 Port             Dir  Width         Clock  Function
 ===============  ===  ============  =====  ====================================================
-``clk``          in   1                    compute clock, 1.2 GHz
+``clk``          in   1                    compute clock, 1.2 GHz or 1.375 GHz by grade
 ``rst_n``        in   1             async  compute reset, active low
 ``hclk``         in   1                    fabric clock, 400 MHz
 ``hresetn``      in   1             hclk   fabric reset, active low, synchronous
@@ -483,25 +485,67 @@ synchronizer's first stage goes metastable.
 
 The bounds that follow from these edges are given below, with ``t_A`` and
 ``t_E`` the times of edges ``A`` and ``E``. Each applies to a STATUS read
-whose data phase begins at the time given.
+whose data phase begins at the time given. The nominal times are those of
+each grade's clocks, with ``T_hclk`` = 2.5 ns at both.
 
-=========================  ================================  ==============
-COMPUTE_RESET              Data phase begins                 Nominal clocks
-=========================  ================================  ==============
-reads 1 from               ``t_A + 3 T_clk + 2 T_hclk``      7.5 ns
-reads 1 until at least     ``t_E + 12 T_clk + T_hclk``       12.5 ns
-reads 0 from               ``t_E + 12 T_clk + 2 T_hclk``     15.0 ns
-=========================  ================================  ==============
+=========================  ================================  ==========  ===========
+COMPUTE_RESET              Data phase begins                 1.2 GHz     1.375 GHz
+=========================  ================================  ==========  ===========
+reads 1 from               ``t_A + 3 T_clk + 2 T_hclk``      7.50 ns     7.18 ns
+reads 1 until at least     ``t_E + 12 T_clk + T_hclk``       12.50 ns    11.22 ns
+reads 0 from               ``t_E + 12 T_clk + 2 T_hclk``     15.00 ns    13.72 ns
+=========================  ================================  ==========  ===========
 
 The second bound holds for any reset. The first moves one ``hclk`` cycle
 later when the fabric synchronizer goes metastable on the rising flag, and
 the last likewise on the falling flag. The last bound also needs
-COMPUTE_RESET to have read 0 before ``rst_n`` fell and ``rst_n`` to stay
-low for at least eight ``clk`` cycles with ``hresetn`` high. The
-acknowledge then arrives before edge ``E + 12`` even when every
+COMPUTE_RESET to have read 0 before ``rst_n`` fell, ``hresetn`` to stay
+high, and ``rst_n`` to stay low for at least the grade's width of section
+8.2. The acknowledge then arrives before edge ``E + 12`` even when every
 synchronizer on its path goes metastable. Otherwise the flag waits for it.
-Note that the synchronizer's uncertainty of one ``hclk`` cycle equals three
-``clk`` cycles at the nominal clocks.
+Note that the synchronizer's uncertainty of one ``hclk`` cycle equals 3.0
+``clk`` cycles at 1.2 GHz and 3.44 ``clk`` cycles at 1.375 GHz.
+
+8.2 Reset width per grade
+-------------------------
+
+The minimum width of ``rst_n`` for the last bound of section 8.1 follows
+from the path of the acknowledge, taken at its worst. The flag rises at
+edge ``A + 3`` and reaches the fabric synchronizer within the crossing
+bound ``d``. The fabric side sees it within three ``hclk`` cycles (the wait
+for the next edge, a metastable first stage and the second stage) and
+raises its acknowledge at the next edge. The acknowledge reaches the
+compute synchronizer within ``d`` more, and the flag register takes it no
+later than the fourth ``clk`` edge after it arrives (the wait for the next
+edge, a metastable first stage, the second stage and the flag itself). The
+flag is therefore cleared at edge ``E + 12`` when the following holds, with
+``W = E - A`` the number of ``clk`` cycles for which the reset synchronizer
+sees ``rst_n`` low::
+
+  4 T_hclk + 2 d  <  (W + 6) T_clk
+
+The terms and the resulting widths of the two grades are given below.
+
+=============================================  ================  ==================
+Item                                           1.2 GHz           1.375 GHz
+=============================================  ================  ==================
+``T_clk``                                      0.833 ns          0.727 ns
+One ``hclk`` cycle                             3.0 ``clk``       3.44 ``clk``
+Crossing bound ``d``                           0.8 ns            0.7 ns
+``4 T_hclk + 2 d``                             11.6 ns           11.4 ns
+``W + 6`` must exceed                          13.9              15.7
+Minimum ``rst_n`` low width                    8 ``clk`` cycles  10 ``clk`` cycles
+Minimum width in time                          6.67 ns           7.27 ns
+``(W + 6) T_clk`` at the minimum               11.66 ns          11.63 ns
+=============================================  ================  ==================
+
+Eight cycles of reset are too short at 1.375 GHz, where they give 10.18 ns
+against 11.4 ns, and nine give 10.91 ns. A shorter reset is still a full
+reset, and only the last bound of section 8.1 is lost, since the flag then
+waits for the acknowledge.
+
+Every other bound of this document is counted in edges of one clock and
+holds at both grades.
 
 
 9. Concurrent Requests
@@ -603,3 +647,8 @@ It has the same value as in release 2.0 at every ``hclk`` edge. In 2.0 it
 was the AND of the DONE and IRQ_EN registers, which could pulse for the
 difference of their clock-to-output times when one CTRL write set START and
 IRQ_EN over a DONE of 1.
+
+From release 3.0, the block also comes as a 1.375 GHz grade with the same
+ports, registers and cycle behaviour. The bounds of the compute reset event
+are given per grade (section 8.1), and so is the minimum ``rst_n`` width
+for its last bound (section 8.2), which is 10 ``clk`` cycles at 1.375 GHz.

@@ -12,8 +12,9 @@ Galago-PEA Specification
 
 Galago-PEA is the sparse INT8 convolution array of one neural core. Each of
 the four neural cores of the SoC holds one array. The array is an ASAP7 hard
-macro with a 1.2 GHz compute clock and a 400 MHz AHB-Lite fabric clock. It
-contains seven copies of one hardened tile (``galago_tile``) and a top level
+macro with a 1.2 GHz compute clock and a 400 MHz AHB-Lite fabric clock,
+and from release 3.0 also a 1.375 GHz grade of the same block (section 14).
+It contains seven copies of one hardened tile (``galago_tile``) and a top level
 (``galago_pea``) that holds the registers, the layer sequencer, operand
 distribution and the drain merge. The block holds no SRAM.
 
@@ -39,11 +40,13 @@ Item              Name
 ================  ==============================================================
 Top module        ``galago_pea``, parameter ``N_TILES`` (6 to 12, set to 7)
 Tile module       ``galago_tile``, instance ``g_tile[t].u_tile``
-Compute clock     ``clk``, 1.2 GHz (period 0.833 ns)
+Compute clock     ``clk``, 1.2 GHz (period 0.833 ns), or 1.375 GHz (0.727 ns) in
+                  the second grade
 Fabric clock      ``hclk``, 400 MHz, asynchronous to ``clk``
 Resets            ``rst_n`` (compute), ``hresetn`` (fabric), both active low
 Modes             ``func``, and ``shift`` (scan shift, both clocks at 200 MHz)
-Limits            ``signoff/galago_tile.limits.toml``, ``signoff/galago_pea.limits.toml``
+Limits            ``signoff/galago_tile.limits.toml``, ``signoff/galago_pea.limits.toml``,
+                  and ``galago_tile_1375`` and ``galago_pea_1375`` for the second grade
 ================  ==============================================================
 
 Tile ``t`` is placed in row ``t / 4`` (row 0 is the south row) and column
@@ -411,8 +414,8 @@ tile waits for both.
 
 The fabric domain holds ``ahb_regs`` and the fabric half of ``config_cdc``.
 All other units are in the compute domain. The signals that cross are listed
-below. Crossing paths are bounded to 0.8 ns, and the synchronizers are
-``sync_2ff`` instances.
+below. Crossing paths are bounded to 0.8 ns (0.7 ns in the 1.375 GHz
+grade), and the synchronizers are ``sync_2ff`` instances.
 
 ===================  ============  ==============================================
 Signal               Direction     Scheme
@@ -606,7 +609,8 @@ Synchronizers use ``sync_2ff`` and the reset synchronizer uses
 =================
 
 The specification's timing budgets are given below. Corner SS (0.63 V,
-100 C) sets setup, and hold is also met at the fast corner.
+100 C) sets setup, and hold is also met at the fast corner. The budgets of
+the 1.375 GHz grade are derived in section 14.
 
 ============================================  ==============================
 Item                                          Budget
@@ -772,9 +776,7 @@ top-to-tile and tile-to-top signals are registered on both sides.
 
 The RTL was frozen at commit ``86070d3``, which set ``N_TILES`` to 7. The
 outlines below hold from then on, and each later RTL change names the
-report, review or failing test that calls for it. Release 2.0 took
-DRAIN_STALLS into the RTL, because release 1.3 had added it to the block by
-ECO 1 (section 13, runs/eco_1.rst). The utilizations are
+report, review or failing test that calls for it. The utilizations are
 those of the routed layouts of runs/tile_route_1.rst and
 runs/top_route_3.rst.
 
@@ -785,6 +787,19 @@ Tile         97.2 x 145.8          1:1.50    68% of 13,652 um2 of rows (9,235 um
 Block        453.6 x 345.6         1.31:1    15.4% of 36,892 um2 of rows outside the tiles
                                              (5,697 um2 of cells), seven tiles of 14,172 um2
 ===========  ====================  ========  ===========================================
+
+The RTL changes made after the freeze are listed below. Each took into the
+sources a change that a release had already made to the block by an ECO.
+
+=======  ==========================================  ==========================================
+Release  Change                                      Reason
+=======  ==========================================  ==========================================
+2.0      DRAIN_STALLS at 0x038 (section 5.2)         release 1.3 had added it by ECO 1
+                                                     (section 13, runs/eco_1.rst)
+3.0      ``irq`` from an ``hclk`` register loaded    release 2.1 had made the change in the
+         with the next states of DONE and IRQ_EN     metal layers by ECO 2 (sections 13.5 to
+         (``ahb_regs``)                              13.8, runs/eco_2.rst)
+=======  ==========================================  ==========================================
 
 
 10. Clock Tree and Power Grid
@@ -1158,8 +1173,11 @@ still builds from its commit, ``50d5ae2`` (``make eco``).
 
 Release 2.1 is release 2.0 with ECO 2, a fix in the metal layers alone
 that drives ``irq`` from a register built of spare cells (sections 13.5 to
-13.8, runs/eco_2.rst). Release 2.0 still builds from the sources of main
-(``make signoff``), and 2.1 from the same commit with ``make eco``.
+13.8, runs/eco_2.rst). Release 2.0 builds from its commit, ``75bb80f``, and
+release 2.1 from ``4ff4e2a`` with ``make eco``. From release 3.0 the change
+of ECO 2 is part of the RTL (section 9.3), and the top of each grade is
+laid out from those sources. Sections 13.5 to 13.8 keep ECO 2 as it was
+made.
 
 A later fix starts, as ECO 1 did, from the frozen netlist and one
 synthesized from the changed sources. ``make eco-differences`` lists the
@@ -1240,8 +1258,9 @@ interrupt for the layer that has only just started.
 ``ahb_regs`` gains ``irq_q``, an ``hclk`` register loaded with the next
 states of DONE and IRQ_EN, and ``irq`` is its output. At every ``hclk`` edge
 ``irq`` holds the value of release 2.0, and it changes only at a register's
-output. The change comes as patches to a copy of the sources
-(``eco/patches``), so that the sources of main still build release 2.0.
+output. In release 2.1 the change came as patches to a copy of the
+sources (``eco/patches``), so that the same sources still built release
+2.0. Release 3.0 takes it into ``rtl/ahb_regs.sv`` and the testbench.
 ``make eco-differences`` finds one changed endpoint, the port ``irq``, and
 one new register. The next states of DONE and IRQ_EN already stand in the
 2.0 layout as the ``D`` nets of their registers, which are on ungated
@@ -1298,3 +1317,173 @@ from 215 to 216 flops (``scan_chains.txt`` of the ECO top), and no hold
 buffer was needed on the new paths (runs/eco_2.rst). The spare list of the
 ECO top marks the two cells used.
 
+
+14. Speed Grade at 1.375 GHz
+============================
+
+14.1 Grade
+----------
+
+Release 3.0 adds a second grade of the block with ``clk`` at 1.375 GHz
+(727 ps), twice the 687.5 MHz command clock of LPDDR5-5500, so that an SoC
+with that memory keeps one PLL for the core and the memory system. ``hclk``
+stays at 400 MHz. The grade is a drop-in part: the same function, ports,
+outline, pins and pin order, supply pins and hand-off set as the 1.2 GHz
+block, so that the neural core can take either macro in the same slot. Its
+levels are ``galago_tile_1375`` and ``galago_pea_1375``, with their own
+constraints per mode, design files, flow settings, power window and
+sign-off configurations. Every other target of the specification holds in
+the same units at both grades.
+
+Both grades build from one source tree and one testbench. ECO 2 entered the
+sources and the testbench first (section 9.3), and the testbench was then
+locked for the grade. An RTL change for the grade needs a report, a review
+finding or a failing test, and goes into the common sources, so that the
+1.2 GHz grade is laid out again with it. It must keep each bank's
+read-modify-write in one cycle and the latency within 9 cycles, and pass
+the locked testbench. Release 3.0 holds both grades from
+one commit: the 1.2 GHz tile, unchanged unless an RTL change reaches it, a
+1.2 GHz top laid out from the sources with ECO 2 in them, and the 1.375 GHz
+tile and top. Their figures are given in runs/release_7.rst, and the trial
+tile and first placed top of the grade in runs/grade_1375.rst.
+
+14.2 Tile budgets
+-----------------
+
+Every tile port is registered on both sides and keeps 400 ps of the period
+outside the tile, as at 1.2 GHz, so the whole 106 ps of the shorter period
+falls inside the tile. The loop's budget is the period less the setup
+uncertainty, the capture flop's setup and the launch flop's clock-to-output
+(about 45 and 55 ps for ``SDFHx1`` at SS, section 12.3). The clock figures
+are those of section 11.3, with the release 2.0 layout's flat figures
+(runs/release_5.rst). The tile's budgets at both grades are given below, in
+ps.
+
+============================================  =============  =============
+Item                                          1.2 GHz        1.375 GHz
+============================================  =============  =============
+Period                                        833            727
+Port delay outside the tile                   400            400
+Register to pin inside, less 20 uncertainty   413            307
+Accumulate loop, logic and wires              about 713      about 607
+Accumulate loop slack                         +36.8          about -69
+Clock pin to tile pin, plan                   380            380
+Tile pin to flop, plan                        220            220
+Insertion cap, left at release 2.0            650, 39        650
+Skew within a tile, cap                       60             60
+Skew across the block, cap, left at 2.0       120, 25        120
+Clock latency, head to entries                n/a            at most 20
+============================================  =============  =============
+
+The loop slack at 727 ps is the 1.2 GHz tile's +36.8 ps less 106 ps, an
+estimate until the trial tile is placed. The worst path is the accumulate
+loop (a head's registered hit vector, the entry select, the 24-bit add and
+the write). Its port paths run from a register straight to the pin, and
+their budget counts from the mean clock arrival of the tile's registers,
+so the 307 ps inside hold a flop's clock-to-output and its wire to the
+pin.
+
+14.3 Tile levers
+----------------
+
+The entry update (``entry_sum_q`` through the select and the add back to
+itself) is a register's loop onto itself, which no clock latency can help.
+Its slack at 727 ps is therefore measured first, at the first placed tile,
+because it bounds every lever but the RTL. The tile's rows are full at 68%,
+so the levers that add no area come first. They are used in the order
+below.
+
+#. SLVT of the same footprint on the loop and on the queue's next-head tag
+   compare, within the 32% cap (the 1.2 GHz tile uses 8.4%).
+#. The slice pitch and the order of the loop's cells in the scripted
+   placement.
+#. Synthesis at the grade's period, and sizing, with area recovered on
+   paths that have slack.
+#. Clock latency between head registers and bank entries, at most about
+   20 ps, and never on a register's own loop. Only 39 ps of the 650 ps
+   insertion cap and 25 ps of the 120 ps skew cap are left, and delayed
+   entries take time from the victim paths to ``drain_pack``.
+
+A trial synthesis and placement at 727 ps in the 1.2 GHz outline decides
+before any routing whether the tile fits. If it does not, the RTL changes
+within the one-cycle loop, under the rules of section 14.1.
+
+14.4 Tile area
+--------------
+
+The outline is fixed, so the grade's tile takes 68% of the same
+13,651.5 um2 of rows, which is at most about 9,283 um2 of cells, spare
+cells included. The 1.2 GHz tile of release 2.0 holds 9,284.3 um2 (68.0%,
+runs/release_5.rst), so any cell area that a lever adds must be recovered
+elsewhere in the tile.
+
+14.5 Top budgets
+----------------
+
+The external delays of the block's ports are fixed in ps, so the top's own
+share of every ``clk`` port path falls by the full 106 ps. Only the ``clk``
+scan ports, whose budget is 40% of the period, get 43 ps of it back. The
+shares are the period less the external delay and 20 ps of uncertainty.
+The top's budgets at both grades are given below, in ps.
+
+============================================  =============  =============
+Item                                          1.2 GHz        1.375 GHz
+============================================  =============  =============
+Lanes and weight port, external               320            320
+Lanes and weight port, share inside           493            387
+Drain ports, external                         360            360
+Drain ports, share inside                     453            347
+``clk`` scan ports, external                  334            291
+``clk`` scan ports, share inside              479            416
+AHB-Lite and ``irq`` on ``hclk``, external    1,100          1,100
+Crossing bound                                800            700
+Row-crossing miss that adds a stage           n/a            36
+============================================  =============  =============
+
+The path classes that miss at 727 ps are estimated below from the
+1.2 GHz figures, by taking 106 ps from each slack (63 ps for the scan
+port, whose budget also falls). Tile 5's drain bit 234 is read from the
+release 2.0 top's sign-off, and without the detour from the release 1.3
+top, whose worst path was elsewhere (runs/spares_1.rst). The ports are read
+from the views of release 2.1 (doc/integration.rst, section 4.2).
+
+==================================================  ==============  ==============
+Path class                                          1.2 GHz slack   727 ps, about
+==================================================  ==============  ==============
+Tile 5's drain bit 234 to the drain merge           +24.1           -82
+The same, without its repair detour                 +52.1 or more   -54 or better
+``drain_ready`` (to the skid counter)               +34.1           -72
+Functional ``scan_out``                             +59.2           -4
+==================================================  ==============  ==============
+
+The top's time comes from three places:
+
+* The tile keeps at least 400 ps outside its ports (section 14.2), so the
+  cut stays inside the tile and does not move onto the top's paths.
+* The drain merge's input registers are clocked as late as the tiles'
+  registers, within the insertion and skew caps, so that the paths from
+  the tiles' drain pins gain the difference between that arrival and the
+  top's own.
+* The skid counter and each chain's last flop stand beside their pins.
+
+If a class of row-crossing paths (the drain from row 1, the pacing ready or
+the weight broadcast) still misses by more than 5% of the period (36 ps) at
+the first placed top with these in, that class gains one register stage in
+the common RTL. The skid and credit depths are then derived again for the
+longer round trip with the reference model, and the workload's figure is
+measured again.
+
+14.6 Resets, power and IR drop
+------------------------------
+
+The compute reset event's bound on the time from which COMPUTE_RESET reads
+0 holds with ``rst_n`` low for at least 8 ``clk`` cycles at 1.2 GHz and 10
+at 1.375 GHz, because one ``hclk`` cycle is 3.44 ``clk`` cycles at the
+faster clock (doc/interface.rst, section 8.2).
+
+Power rises with the clock, by about 15% at the same work per cycle, and
+the static IR drop rises with it. The release 2.0 drops of 0.83% at the
+top and 0.41% in the tile would become about 0.95% and 0.47%, within the
+2.0% and 1.0% shares. These are estimates. The power window of the grade's
+top is the sustained layer of its own workload run at 727 ps, from 84.3 to
+5,641.5 ns. That run reads 84.23% utilization, as the 1.2 GHz run does.

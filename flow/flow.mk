@@ -17,7 +17,7 @@ TILE_FLOW     := flow/galago_tile
 TILE_DIR      := $(BUILD)/galago_tile
 TILE_NETLIST  ?= $(BUILD)/synth/galago_tile/synth.v
 TILE_SDC      ?= constraints/galago_tile$(GRADE_TAG)_func.sdc
-TILE_SETTINGS := $(TILE_FLOW)/setup.tcl $(FLOW_COMMON)
+TILE_SETTINGS := $(TILE_FLOW)/setup.tcl $(FLOW_COMMON) $(if $(GRADE),$(TILE_FLOW)/grade_$(GRADE).tcl)
 
 TILE_ENV      := TILE_NETLIST=$(TILE_NETLIST) TILE_SDC=$(TILE_SDC) TILE_STAGES=$(TILE_DIR)
 
@@ -159,7 +159,7 @@ TOP_FLOW      := flow/galago_pea
 TOP_NETLIST   ?= $(BUILD)/synth/galago_pea/synth.v
 TOP_SDC       ?= constraints/galago_pea$(GRADE_TAG)_func.sdc
 TOP_STAGES    ?= $(BUILD)/galago_pea
-TOP_SETTINGS  := $(TOP_FLOW)/setup.tcl $(FLOW_COMMON)
+TOP_SETTINGS  := $(TOP_FLOW)/setup.tcl $(FLOW_COMMON) $(if $(GRADE),$(TOP_FLOW)/grade_$(GRADE).tcl)
 
 # The top's tree is balanced against the tile's own, so it takes the views
 # of the routed tile.
