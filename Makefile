@@ -239,7 +239,24 @@ $(TOP_REPORT): $(TILE_REPORT) $(BUILD)/galago_pea/7_final.odb $(BUILD)/galago_pe
                signoff/galago_pea$(GRADE_TAG).common.toml
 	$(SIGNOFF) run signoff/galago_pea$(GRADE_TAG).toml -j $(SIGNOFF_JOBS) --record --out $(@D)
 
-signoff-own: tile_scan_check top_scan_check equivalence-tile equivalence-top flat-timing vt-mix xprop
+signoff-own: tile_scan_check top_scan_check equivalence-tile equivalence-top flat-timing vt-mix xprop \
+             irq-driver check-floorplan-final
+
+# Utilization, channels, pins and chains of the routed layouts
+.PHONY: check-floorplan-final
+check-floorplan-final: $(BUILD)/galago_tile/7_final.odb $(BUILD)/galago_pea/7_final.odb
+	@status=0; \
+	$(PYTHON) scripts/check_floorplan.py galago_tile $(BUILD)/galago_tile/final.def || status=1; \
+	$(PYTHON) scripts/check_floorplan.py galago_pea $(BUILD)/galago_pea/final.def || status=1; \
+	exit $$status
+
+# Both grades, side by side with make -j2 signoff-grades
+.PHONY: signoff-grades signoff-grade-1200 signoff-grade-1375
+signoff-grades: signoff-grade-1200 signoff-grade-1375
+signoff-grade-1200:
+	$(MAKE) signoff GRADE=
+signoff-grade-1375:
+	$(MAKE) signoff GRADE=1375
 
 # ----------------------------------------------------------------------------
 # Drain idle at the ends of the CYCLES window
