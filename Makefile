@@ -253,10 +253,15 @@ check-floorplan-final: $(BUILD)/galago_tile/7_final.odb $(BUILD)/galago_pea/7_fi
 # Both grades, side by side with make -j2 signoff-grades
 .PHONY: signoff-grades signoff-grade-1200 signoff-grade-1375
 signoff-grades: signoff-grade-1200 signoff-grade-1375
-signoff-grade-1200:
+signoff-grade-1200: grade-references
 	$(MAKE) signoff GRADE=
-signoff-grade-1375:
+signoff-grade-1375: grade-references
 	$(MAKE) signoff GRADE=1375
+
+# The 1.2 GHz floorplans whose pins the grade takes, built once before both
+.PHONY: grade-references
+grade-references:
+	$(MAKE) GRADE= build/galago_tile/1_floorplan.odb build/galago_pea/1_floorplan.odb
 
 # ----------------------------------------------------------------------------
 # Drain idle at the ends of the CYCLES window

@@ -29,7 +29,12 @@ define run_tile_stage
 	  || { tail -20 $(TILE_DIR)/$(2).log; rm -f $(TILE_DIR)/$(2).odb; exit 1; }
 endef
 
-$(TILE_DIR)/1_floorplan.odb: $(TILE_NETLIST) $(TILE_SDC) $(TILE_FLOW)/floorplan.tcl $(TILE_SETTINGS)
+# A speed grade copies its pins from the 1.2 GHz floorplan of each level
+TILE_PIN_REFERENCE := $(if $(GRADE),build/galago_tile/1_floorplan.odb)
+TOP_PIN_REFERENCE  := $(if $(GRADE),build/galago_pea/1_floorplan.odb)
+
+$(TILE_DIR)/1_floorplan.odb: $(TILE_NETLIST) $(TILE_SDC) $(TILE_FLOW)/floorplan.tcl $(TILE_SETTINGS) \
+                             $(TILE_PIN_REFERENCE)
 	$(call run_tile_stage,floorplan,1_floorplan)
 
 $(TILE_DIR)/2_pdn.odb: $(TILE_DIR)/1_floorplan.odb $(TILE_FLOW)/pdn.tcl $(TILE_SETTINGS)
@@ -178,7 +183,7 @@ define run_top_stage
 endef
 
 $(TOP_STAGES)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(TOP_TILE_VIEW) $(TOP_FLOW)/floorplan.tcl \
-                               $(TOP_SETTINGS)
+                               $(TOP_SETTINGS) $(TOP_PIN_REFERENCE)
 	$(call run_top_stage,floorplan,1_floorplan)
 
 $(TOP_STAGES)/2_pdn.odb: $(TOP_STAGES)/1_floorplan.odb $(TOP_FLOW)/pdn.tcl $(TOP_SETTINGS)
@@ -324,3 +329,10 @@ doc/images/galago_tile_spares.png: $(TILE_DIR)/7_final.odb flow/common/spare_pic
 	  $(OPENROAD) -gui -no_init -exit flow/common/spare_picture.tcl > $(TILE_DIR)/picture_spares.log 2>&1 \
 	  || { tail -20 $(TILE_DIR)/picture_spares.log; exit 1; }
 	@grep 'spare cells highlighted' $(TILE_DIR)/picture_spares.log
+
+# The 1.2 GHz floorplans that a grade's pins come from, made by a make of
+# that grade where they are missing
+ifneq ($(GRADE),)
+build/galago_tile/1_floorplan.odb build/galago_pea/1_floorplan.odb:
+	$(MAKE) --no-print-directory GRADE= $@
+endif

@@ -115,6 +115,15 @@ abstracts() {
   run_check lef_compare  make lef-compare
 }
 
+# The grade's pins come from the 1.2 GHz floorplans, built once before the
+# groups so that no two makes build them at the same time
+references() {
+  counts=$log_dir/references.counts
+  : > "$counts"
+  run_check grade_references make grade-references
+}
+references > "$log_dir/references.out" 2>&1
+
 specification > "$log_dir/specification.out" 2>&1 &
 specification_pid=$!
 implementation > "$log_dir/implementation.out" 2>&1 &
@@ -124,7 +133,8 @@ grade_pid=$!
 wait $specification_pid $implementation_pid $grade_pid
 abstracts > "$log_dir/abstracts.out" 2>&1
 
-cat "$log_dir/specification.out" "$log_dir/implementation.out" "$log_dir/grade.out" "$log_dir/abstracts.out"
+cat "$log_dir/references.out" "$log_dir/specification.out" "$log_dir/implementation.out" \
+    "$log_dir/grade.out" "$log_dir/abstracts.out"
 passed=$(cat "$log_dir"/*.counts | grep -c '^passed$')
 failed=$(cat "$log_dir"/*.counts | grep -c '^failed$')
 listed=$(cat "$log_dir"/*.counts | grep -c '^listed$')

@@ -299,6 +299,13 @@ place_pin -pin_name $clock_port -layer M4 -location [list 0 [expr {$core_margin 
 place_pins -hor_layers $pin_layers_vertical_edge -ver_layers $pin_layers_horizontal_edge \
   -corner_avoidance 0.5 -min_distance 2 -min_distance_in_tracks
 
+# A speed grade takes the pins of the 1.2 GHz layout, so that both macros
+# share one abstract
+if {$pin_reference_def ne {}} {
+  source [file join $flow_dir common pins.tcl]
+  stage_log "pins: [copy_pins_from_def $pin_reference_def] copied from $pin_reference_def"
+}
+
 # =============================================================================
 # Checks and results
 # =============================================================================

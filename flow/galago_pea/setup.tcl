@@ -323,6 +323,9 @@ set spare_minor_clocks   {hclk}
 set spare_share {0.008 0.015}
 set spare_reach 275.0
 
+# Pins come from the placer, not from another layout
+set pin_reference_def {}
+
 # =============================================================================
 # Speed grade
 # =============================================================================

@@ -85,5 +85,12 @@ set_io_pin_constraint -pin_names $control_pins -region left:$control_low-$contro
 place_pins -hor_layers $pin_layers_vertical_edge -ver_layers $pin_layers_horizontal_edge \
   -corner_avoidance 2.0
 
+# A speed grade takes the pins of the 1.2 GHz layout, so that both macros
+# share one abstract
+if {$pin_reference_def ne {}} {
+  source [file join $flow_dir common pins.tcl]
+  stage_log "pins: [copy_pins_from_def $pin_reference_def] copied from $pin_reference_def"
+}
+
 save_stage 1_floorplan
 report_stage_area 1_floorplan

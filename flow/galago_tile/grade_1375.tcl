@@ -3,3 +3,8 @@
 # -----------------------------------------------------------------------------
 # Sourced at the end of setup.tcl when FLOW_GRADE is 1375. The outline, pins,
 # grid, spare clusters and scan structure are those of the 1.2 GHz grade.
+
+# =============================================================================
+# Pins
+# =============================================================================
+set pin_reference_def [file join $root_dir build galago_tile 1_floorplan.def]

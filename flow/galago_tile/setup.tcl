@@ -166,6 +166,9 @@ set spare_grid  {3 5}
 set spare_share {0.008 0.015}
 set spare_reach 255.0
 
+# Pins come from the placer, not from another layout
+set pin_reference_def {}
+
 # =============================================================================
 # Speed grade
 # =============================================================================
