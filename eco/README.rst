@@ -9,12 +9,11 @@ Functional ECO tools
 A functional ECO changes the logic of a routed block without laying it out
 again. The sources carry the change as patches, and the layout gains only
 the cells that the change needs, or in a metal-only fix takes them from
-the spare cells. This folder holds the steps that find those cells and the
-metal-only fix of release 2.1. ECO 1 (release 1.3, runs/eco_1.rst) was
+the spare cells. This folder holds the steps that find those cells and
+the splice of a metal-only fix. ECO 1 (release 1.3, runs/eco_1.rst) was
 made with them and built from commit ``50d5ae2`` (``make eco`` there). Its
-RTL is part of the sources from release 2.0 on. ECO 2 (release 2.1,
-runs/eco_2.rst) drives ``irq`` from a register built of spare cells, and
-builds from the sources of main with ``make eco``.
+RTL is part of the sources from release 2.0 on, and that of ECO 2 (release
+2.1, runs/eco_2.rst) from release 3.0 on.
 
 1. Steps
 ========
@@ -59,30 +58,17 @@ the connections, so the next fix sees what is left.
 3. ECO 2
 ========
 
-The patches in ``patches/`` apply to a copy of ``rtl/``, ``tb/`` and
-``design.json`` under ``build/eco/src``, so that main's sources still build
-release 2.0. The make rules are in ``eco.mk`` and ``bench.mk``.
+ECO 2 (release 2.1, runs/eco_2.rst) drove ``irq`` from a register built of
+one spare flop and one spare gate of the routed 2.0 top. From release 3.0
+its RTL change is part of ``rtl/`` and the testbench's ``irq`` checks are
+part of ``tb/``, and the top is laid out from them, so ``patches/`` is
+empty and the copy under ``build/eco/src`` equals the sources. Release 2.1
+builds from commit ``4ff4e2a`` (``make signoff``, then ``make eco``),
+whose ``eco/`` holds the patches, the rewiring and routing script
+(``irq_register.tcl``), the final database script (``irq_final.tcl``) and
+the ECO top's sign-off configuration.
 
-==========================  ==================================================
-Target                      Result
-==========================  ==================================================
-``make eco-bench``          the twelve testbench runs on the patched copy
-``make eco-irq-probe``      passes only when test=ahb fails on the per-edge
-                            ``irq`` check with the register one edge late
-``make eco``                the ECO top in ``build/eco/galago_pea``: final
-                            DEF, netlist, GDS, chain record, spare list and
-                            the shift check
-``make eco-views``          the ECO top's timing views and LEF
-``make eco-irq-driver``     ``irq`` driven by a register through buffers
-``make equivalence-eco``    the ECO top's netlist against the patched RTL
-``make signoff-eco``        the sign-off of ``signoff/galago_pea_eco.toml``
-``make signoff-own-eco``    the project's own checks on the ECO top
-==========================  ==================================================
-
-``irq_register.tcl`` rewires the routed 2.0 top and routes the changed
-nets with every other net held as fixed wiring, ``splice_nets.py`` puts
-the routed nets into the 2.0 DEF, and ``irq_final.tcl`` writes the final
-database, netlist, spare list and routed timing. ``eco_record.txt`` in the
-ECO's folder lists the cluster chosen, every connection made, the changed
-nets with their wire length and layers, and the spare cells used.
-
+``splice_nets.py`` stays for the next metal-only fix. It puts the routed
+nets of a fix into the frozen DEF, so that every other net keeps its
+wires. The difference search and the cone listing of section 1 run on any
+two netlists of the top.
