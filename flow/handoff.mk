@@ -59,9 +59,14 @@ HANDOFF_COPIES := $(HANDOFF_TILE_FILES) $(HANDOFF_TOP_FILES)
 # off beside it as the sign-off read it
 HANDOFF_LEVELS    := galago_tile galago_pea
 HANDOFF_MODES     := func shift
+# The project's SDC of a level and mode at the grade built (make GRADE=...);
+# the hand-off names are those of the 1.2 GHz grade, since both grades drop
+# into the same place
+INTEGRATOR_SDC_DIR ?= constraints
+project_sdc       = $(INTEGRATOR_SDC_DIR)/$(1)$(GRADE_TAG)_$(2).sdc
 HANDOFF_SDC_DIR   ?= $(HANDOFF)/sdc
 HANDOFF_SDC       := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
-                       $(level)/$(level)_$(mode).sdc=constraints/$(level)_$(mode).sdc))
+                       $(level)/$(level)_$(mode).sdc=$(call project_sdc,$(level),$(mode))))
 HANDOFF_SDC_FILES := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
                        $(HANDOFF_SDC_DIR)/$(level)_$(mode).sdc))
 
@@ -121,7 +126,6 @@ handoff-manifest:
 # LEF and Liberty in a wrapper with the hand-off SDC, and are compared with
 # the layout sessions at SS setup, FF hold and TT setup.
 INTEGRATOR_DIR          ?= $(HANDOFF)/integrator
-INTEGRATOR_SDC_DIR      ?= constraints
 INTEGRATOR_LEVELS       := $(HANDOFF_LEVELS)
 INTEGRATOR_MODES        := $(HANDOFF_MODES)
 INTEGRATOR_CORNERS      := ss ff tt
@@ -171,7 +175,7 @@ define handoff_sdc_rule
 $(HANDOFF_SDC_DIR)/$(1)_$(2).sdc: $(foreach corner,$(INTEGRATOR_CORNERS),$(call integrator_table,layout,$(1),$(2),$(corner))) \
                                   scripts/handoff_sdc.py
 	@mkdir -p $$(@D)
-	$$(PYTHON) scripts/handoff_sdc.py --sdc $(INTEGRATOR_SDC_DIR)/$(1)_$(2).sdc --out $$@ \
+	$$(PYTHON) scripts/handoff_sdc.py --sdc $(call project_sdc,$(1),$(2)) --out $$@ \
 	  $(foreach corner,$(INTEGRATOR_CORNERS),--$(corner) $(INTEGRATOR_DIR)/$(1)/layout_$(2)_$(corner)_delays.tsv)
 endef
 
@@ -181,8 +185,8 @@ integrator_macros = $(if $(filter galago_pea,$(1)),$(INTEGRATOR_TILE_VIEWS)/gala
 
 # Sessions of one level, mode and corner
 define integrator_corner
-$(call integrator_session,layout,$(1),$(2),$(3),$(INTEGRATOR_LAYOUT_$(1)) $(INTEGRATOR_SDC_DIR)/$(1)_$(2).sdc \
-  $(call integrator_macros,$(1),$(3)),$(INTEGRATOR_SDC_DIR)/$(1)_$(2).sdc)
+$(call integrator_session,layout,$(1),$(2),$(3),$(INTEGRATOR_LAYOUT_$(1)) $(call project_sdc,$(1),$(2)) \
+  $(call integrator_macros,$(1),$(3)),$(call project_sdc,$(1),$(2)))
 $(call integrator_session,handoff,$(1),$(2),$(3),$(INTEGRATOR_LAYOUT_$(1)) $(HANDOFF_SDC_DIR)/$(1)_$(2).sdc \
   $(call integrator_macros,$(1),$(3)),$(HANDOFF_SDC_DIR)/$(1)_$(2).sdc)
 $(call integrator_session,views,$(1),$(2),$(3),$(INTEGRATOR_VIEWS_$(1))/$(1).lef \
