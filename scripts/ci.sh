@@ -54,6 +54,8 @@ specification() {
   run_check bench_top    signoff run signoff/galago_pea.toml  --only lock,design,bench --out "$log_dir/bench_top"
   run_check bench_tile   signoff run signoff/galago_tile.toml --only lock,design,bench --out "$log_dir/bench_tile"
   run_check irq_probe    make irq-probe
+  run_check unit_credit  make unit-credit
+  run_check unit_credit_probe make unit-credit-probe
   run_check lef_test     make lef-compare-test
   run_check bench_grade  make bench-workload GRADE=1375
   run_check bench_top_1375 signoff run signoff/galago_pea_1375.toml --only lock,design,bench --out "$log_dir/bench_top_1375"
