@@ -290,7 +290,7 @@ $(TOP_STAGES)/galago_pea.png: $(TOP_STAGES)/7_final.odb $(TOP_FLOW)/picture.tcl
 	  $(OPENROAD) -no_init -exit $(TOP_FLOW)/picture.tcl > $(TOP_STAGES)/picture.log 2>&1 \
 	  || { tail -20 $(TOP_STAGES)/picture.log; exit 1; }
 
-doc/images/galago_pea.png: $(TOP_STAGES)/galago_pea.png
+doc/images/galago_pea$(GRADE_TAG).png: $(TOP_STAGES)/galago_pea.png
 	cp $< $@
 
 .PHONY: top_floorplan top_pdn top_scan top_place top_cts top_route top_final top_gds
@@ -306,7 +306,7 @@ top_final:      $(TOP_STAGES)/7_final.odb $(TOP_SOURCES_CHECK)
 top_gds:        $(TOP_GDS)
 top_eco:        $(TOP_STAGES)/6_eco.odb
 top_scan_check: $(TOP_STAGES)/scan_shift.log
-top_picture:    doc/images/galago_pea.png
+top_picture:    doc/images/galago_pea$(GRADE_TAG).png
 top_views:      $(TOP_VIEW_LIBS) $(TOP_VIEWS)/galago_pea.lef
 
 # =============================================================================
