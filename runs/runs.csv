@@ -67,3 +67,12 @@ gate-1,galago_tile,final,2026-12-23,52781,9284.3,36.5,0.0,9.0,0,0,final report o
 eco-2a,galago_pea,eco,2026-12-23,30742,5194.1,24.1,0.0,11.9,0,0,irq register from spare_c00_sdfh3 and spare_c00_nand23; 8 nets rerouted on M2 to M4; sign-off stopped on frozen: layers listed M1 to M4
 eco-2b,galago_pea,eco,2026-12-23,30742,5194.1,24.1,0.0,11.9,0,0,same layout; frozen layers V4 and M5 to M9; SIGNOFF PASS 30 checks; taken
 release_6,both,release,2026-12-23,404164,,24.1,0.0,11.9,0,0,release 2.1 at 4ff4e2a: tile and ECO top SIGNOFF PASS whole and --release; 2.0 top PASS; hand-off 36 files; CI 32 of 32 in 15 min 55 s
+tile-1375-a,galago_tile,final,2026-12-23,56578,,18.3,0.0,10.0,0,0,1.375 GHz trial at 727 ps; first placed -39.6 (multiplier); loop +33.5 12.8 um; 70.3% of rows; pins from the placer; not taken
+tile-1375-b,galago_tile,final,2026-12-23,56578,,18.3,0.0,10.0,0,0,repair limited to the same footprint then power recovery; no cell given back; not taken
+top-1375-a,galago_pea,final,2026-12-23,,,15.7,0.0,11.6,0,0,on tile-1375-a views; no row-crossing class worse than 36 ps after the tree; pins from the placer; not taken
+lef-1,both,abstract,2026-12-23,,,,,,,,LEF comparison with the 1.2 GHz grade FAIL: 418 differences in the tile and 830 in the top
+tile-1375-c,galago_tile,final,2026-12-23,57450,9681.8,24.1,0.0,9.6,0,0,pins from the 1.2 GHz floorplan; sign-off slack; loop +22.3 18.0 um; SLVT 18.4%; 70.9% of rows listed; taken
+top-1375-c,galago_pea,final,2026-12-23,30025,5019.0,11.8,0.0,11.9,0,0,pins from the 1.2 GHz floorplan; sign-off slack; worst drain_ready to the skid counter; SLVT 8.6%; 2518 hold cells; taken
+top-3.0,galago_pea,final,2026-12-23,29280,4867.3,60.4,0.0,12.0,0,0,1.2 GHz top from the sources with ECO 2; sign-off slack; worst scan_out[3]; drain bit 234 through 3 buffers in the channel; 2117 hold cells; taken
+top-2.0-again,galago_pea,final,2026-12-23,30742,5194.1,9.3,0.0,11.7,0,0,2.0 top built again from 75bb80f to trace the drain detour; flow slack; DEF and GDS equal to 2.0
+release_7,both,release,2026-12-23,398747,,60.4,0.0,12.0,0,0,release 3.0 at 8b8e08d: 1.2 and 1.375 GHz grades SIGNOFF PASS whole and --release at both levels; hand-offs 36 files each; CI 45 of 45 in 23 min 37 s; 1.375 GHz tile 70.9% listed

@@ -1,20 +1,36 @@
 name,figure,value
 galago_pea,bench_cycles,7644
 galago_pea,bench_mac_utilization_pct,84.23
-galago_pea,cell_area_um2,5194.12
+galago_pea,cell_area_um2,4867.34
 galago_pea,core_area_um2,155043
 galago_pea,die_area_um2,156764
 galago_pea,die_aspect,1.3125
 galago_pea,excepted_endpoints,540
 galago_pea,exceptions,14
-galago_pea,hold_slack_ns,0.011867
+galago_pea,hold_slack_ns,0.012033
 galago_pea,max_delays_ns,0.8
 galago_pea,period_ns,0.833
-galago_pea,power_mw,147.349
-galago_pea,setup_slack_ns,0.024117
-galago_pea,synth_cells,16558
-galago_pea,timed_endpoints,31844
-galago_pea,wire_length_um,604745
+galago_pea,power_mw,146.971
+galago_pea,setup_slack_ns,0.060366
+galago_pea,synth_cells,16561
+galago_pea,timed_endpoints,31848
+galago_pea,wire_length_um,589279
+galago_pea_1375,bench_cycles,7644
+galago_pea_1375,bench_mac_utilization_pct,84.23
+galago_pea_1375,cell_area_um2,5019.03
+galago_pea_1375,core_area_um2,155043
+galago_pea_1375,die_area_um2,156764
+galago_pea_1375,die_aspect,1.3125
+galago_pea_1375,excepted_endpoints,540
+galago_pea_1375,exceptions,14
+galago_pea_1375,hold_slack_ns,0.011867
+galago_pea_1375,max_delays_ns,0.7
+galago_pea_1375,period_ns,0.727
+galago_pea_1375,power_mw,173.048
+galago_pea_1375,setup_slack_ns,0.011849
+galago_pea_1375,synth_cells,16542
+galago_pea_1375,timed_endpoints,31848
+galago_pea_1375,wire_length_um,602024
 galago_pea_eco,bench_cycles,7644
 galago_pea_eco,bench_mac_utilization_pct,84.23
 galago_pea_eco,cell_area_um2,5194.12
@@ -46,3 +62,17 @@ galago_tile,setup_slack_ns,0.036803
 galago_tile,synth_cells,48095
 galago_tile,timed_endpoints,54014
 galago_tile,wire_length_um,417803
+galago_tile_1375,bench_cycles,7644
+galago_tile_1375,bench_mac_utilization_pct,84.23
+galago_tile_1375,cell_area_um2,9681.82
+galago_tile_1375,core_area_um2,13651.5
+galago_tile_1375,die_area_um2,14171.8
+galago_tile_1375,excepted_endpoints,0
+galago_tile_1375,exceptions,2
+galago_tile_1375,hold_slack_ns,0.00955
+galago_tile_1375,period_ns,0.727
+galago_tile_1375,power_mw,23.0687
+galago_tile_1375,setup_slack_ns,0.024124
+galago_tile_1375,synth_cells,48307
+galago_tile_1375,timed_endpoints,54014
+galago_tile_1375,wire_length_um,440950
