@@ -3,7 +3,8 @@
 # eqcheck.sh : equivalence of a level's final netlist to the RTL
 # -----------------------------------------------------------------------------
 # Usage: tools/eqcheck.sh galago_tile|galago_pea [NETLIST] [WORK]
-# Runs from the repository root. EQCHECK_RTL_DIR names another RTL folder,
+# Runs from the repository root. EQUIV_STAGES names the synthesis stages
+# of the netlist's grade. EQCHECK_RTL_DIR names another RTL folder,
 # such as the ECO's patched copy. EQCHECK_NAMES names a file of netlist
 # instances and the RTL registers that they implement, one pair a line. Only
 # exit 0 passes.
@@ -143,7 +144,7 @@ EOF
 # =============================================================================
 # The synthesis stages guide the search where they exist. Nothing in them is
 # taken as proved.
-stages=${EQCHECK_STAGES:-build/synth/$level/stages}
+stages=${EQUIV_STAGES:-${EQCHECK_STAGES:-build/synth/$level/stages}}
 hints=""
 if [ -d "$stages" ]; then
   cp -r "$stages" "$work/in/stages"
