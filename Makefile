@@ -163,11 +163,11 @@ TOP_REPORT   := $(BUILD)/top_signoff/report.json
         flat-timing-tile-ss flat-timing-tile-ff
 
 equivalence-tile: $(BUILD)/galago_tile/7_final.odb
-	EQCHECK_STAGES=$(SYNTH_DIR)/galago_tile/stages \
-	  $(EQUIV_RUN) galago_tile $(BUILD)/galago_tile/final.v $(BUILD)/eqcheck/galago_tile
+	EQUIV_STAGES=$(SYNTH_DIR)/galago_tile/stages \
+	  $(EQUIV_RUN) galago_tile $(BUILD)/galago_tile/final.v $(BUILD)/equivalence/galago_tile
 equivalence-top: $(BUILD)/galago_pea/7_final.odb
-	EQCHECK_STAGES=$(SYNTH_DIR)/galago_pea/stages \
-	  $(EQUIV_RUN) galago_pea $(BUILD)/galago_pea/final.v $(BUILD)/eqcheck/galago_pea
+	EQUIV_STAGES=$(SYNTH_DIR)/galago_pea/stages \
+	  $(EQUIV_RUN) galago_pea $(BUILD)/galago_pea/final.v $(BUILD)/equivalence/galago_pea
 
 vt-mix: $(BUILD)/galago_tile/7_final.odb $(BUILD)/galago_pea/7_final.odb
 	$(PYTHON) scripts/vt_mix.py $(BUILD)/galago_tile/final.v $(BUILD)/galago_pea/final.v
