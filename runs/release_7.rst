@@ -67,7 +67,7 @@ Release run, tile 1.375 GHz              SIGNOFF PASS galago_tile_1375: 28 passe
 Release run, top 1.375 GHz               SIGNOFF PASS galago_pea_1375: 30 passed, record 18 of 18
 Scan shift, both levels, both grades     SCAN PASS: 128 bits through the tile's 2 chains and
                                          the top's 3 (3,557, 3,558 and 216 flops)
-Equivalence with the RTL                 EQCHECK PASS: tile 11 s and 13 s, top 5 s and 3 s
+Equivalence with the RTL                 PASS, equivalent: tile 11 s and 13 s, top 5 s and 3 s
                                          (1.2 and 1.375 GHz)
 Four-state reset check                   XPROP PASS, tile and top (one RTL for both grades)
 Vt mix                                   PASS: 8.4% and 4.1% SLVT (1.2 GHz tile, top),
