@@ -61,8 +61,9 @@ the connections, so the next fix sees what is left.
 ECO 2 (release 2.1, runs/eco_2.rst) drove ``irq`` from a register built of
 one spare flop and one spare gate of the routed 2.0 top. From release 3.0
 its RTL change is part of ``rtl/`` and the testbench's ``irq`` checks are
-part of ``tb/``, and the top is laid out from them, so ``patches/`` is
-empty and the copy under ``build/eco/src`` equals the sources. Release 2.1
+part of ``tb/``, and the top is laid out from them. The next ECO's
+patches go in ``patches/``, which this release does not hold, so the copy
+under ``build/eco/src`` equals the sources. Release 2.1
 builds from commit ``4ff4e2a`` (``make signoff``, then ``make eco``),
 whose ``eco/`` holds the patches, the rewiring and routing script
 (``irq_register.tcl``), the final database script (``irq_final.tcl``) and
