@@ -136,8 +136,10 @@ The following weaknesses are known and recorded in runs/.
   The full deck has not been run on either level.
 - The block's AHB-Lite outputs read less setup slack from the views than
   from the layout, because the rising `hrdata` arcs of the timing model
-  carry a path slower than the layout's worst one. The cause was not
-  traced further (runs/release_5.rst).
+  carry a path slower than the layout's worst one (7.8 ps at SS in 3.0).
+  The 1.2 GHz top's views also read the drain inputs' hold at FF 3.0 ps
+  below the layout. Neither cause was traced further (runs/release_5.rst,
+  runs/release_7.rst).
 - The drain detour of 2.0 is explained but not guarded: no setting keeps a
   large repair buffer from being pushed out of a channel at the tree, so it
   can come back on another placement.
