@@ -81,7 +81,8 @@ Routed floorplan check                   PASS at both levels of the 1.2 GHz grad
 LEF comparison of the grades             PASS at both levels (``make lef-compare``)
 Hand-off, 1.2 GHz                        PASS: 36 files; SDC check and integrator timing PASS
 Hand-off, 1.375 GHz                      PASS: 36 files; SDC check and integrator timing PASS
-CI on ``bd69160``                        45 passed, 0 failed, 0 listed misses, 23 min 37 s
+CI on ``bd69160`` and ``7e5e0cf``        45 passed, 0 failed, 0 listed misses, 23 min 37 s and
+                                         20 min 51 s
 =======================================  =======================================================
 
 The 1.375 GHz top's release run ended as below (lines of its log)::
@@ -289,7 +290,10 @@ driver checks), and then the LEF comparison. It ended::
   real    23m37.159s
 
 That leaves 6 minutes of CI's 30. The grade's hand-off checks shared the
-machine for its first 15 minutes. The final DEF and GDS of all four
+machine for its first 15 minutes. The equivalence targets then took their
+stages from a variable of the project's own name (``7e5e0cf``), and CI ran
+again in the same way on that commit, alone on the machine. It passed 45
+of 45 in 20 min 51 s, which leaves 9 minutes, with the same four DEFs. The final DEF and GDS of all four
 layouts equal those of the release checkout byte for byte. The first
 attempt ran with the environment cleared as well as ``HOME``, so synthesis
 found no kit files (``cannot read /platforms/asap7/lib/...``), and a

@@ -199,7 +199,8 @@ output driver check of `irq`. The grade's group takes both levels of the
 comparison of the two grades closes the run. A check whose key stands in
 `signoff/pending` may fail as a listed miss, and one that passes while
 still listed fails CI. `.ci/run` installs what CI needs and calls
-`make ci`. CI took 23 min 37 s on commit `bd69160`, 45 checks passed (runs/release_7.rst).
+`make ci`. CI took 20 min 51 s on commit `7e5e0cf`, with 45 checks passed
+(runs/release_7.rst).
 
 The whole sign-off runs, the release runs, flat timing and the hand-off
 with its checks run outside CI, because one sign-off run of a top takes
