@@ -75,4 +75,4 @@ tile-1375-c,galago_tile,final,2026-12-23,57450,9681.8,24.1,0.0,9.6,0,0,pins from
 top-1375-c,galago_pea,final,2026-12-23,30025,5019.0,11.8,0.0,11.9,0,0,pins from the 1.2 GHz floorplan; sign-off slack; worst drain_ready to the skid counter; SLVT 8.6%; 2518 hold cells; taken
 top-3.0,galago_pea,final,2026-12-23,29280,4867.3,60.4,0.0,12.0,0,0,1.2 GHz top from the sources with ECO 2; sign-off slack; worst scan_out[3]; drain bit 234 through 3 buffers in the channel; 2117 hold cells; taken
 top-2.0-again,galago_pea,final,2026-12-23,30742,5194.1,9.3,0.0,11.7,0,0,2.0 top built again from 75bb80f to trace the drain detour; flow slack; DEF and GDS equal to 2.0
-release_7,both,release,2026-12-23,398747,,60.4,0.0,12.0,0,0,release 3.0 at 8b8e08d: 1.2 and 1.375 GHz grades SIGNOFF PASS whole and --release at both levels; hand-offs 36 files each; CI 45 of 45 in 23 min 37 s; 1.375 GHz tile 70.9% listed
+release_7,both,release,2026-12-23,398747,,60.4,0.0,12.0,0,0,release 3.0 at 8b8e08d: 1.2 and 1.375 GHz grades SIGNOFF PASS whole and --release at both levels; hand-offs 36 files each; CI 45 of 45 in 23 min 37 s (bd69160) and 20 min 51 s (7e5e0cf); 1.375 GHz tile 70.9% listed
