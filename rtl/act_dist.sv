@@ -74,8 +74,9 @@ module act_dist
 
     // The lane's last beat may already sit in the port register or be taken
     // at the coming edge, and the position counts neither yet. Ready is held
-    // low whenever either could be the last one.
-    assign end_near = (layer_end & (port_last | act_ready[t])) | (layer_next & port_last & act_ready[t]);
+    // low after either. Only a handshake counts as a take, so a source that
+    // withdraws its last beat still finds ready high.
+    assign end_near = (layer_end & (port_last | handshake)) | (layer_next & port_last & handshake);
 
     // Credits
     always_ff @(posedge clk) begin

@@ -29,7 +29,7 @@ module ahb_regs #(
 
   input  logic                    start_pending,
   input  logic                    compute_in_reset,
-  input  logic                    compute_running,
+  input  logic                    compute_busy,
   input  logic                    start_ignored,
   input  logic                    start_aborted,
   input  logic                    layer_done,
@@ -252,7 +252,7 @@ module ahb_regs #(
           hrdata[1] = irq_enable;
         end
         ADDR_STATUS: begin
-          hrdata[0] = start_pending | compute_running;
+          hrdata[0] = start_pending | compute_busy;
           hrdata[1] = status_done;
           hrdata[2] = status_dropped;
           hrdata[3] = status_ignored;

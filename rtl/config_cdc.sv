@@ -16,7 +16,7 @@ module config_cdc #(
   input  logic [N_TILES-1:0]      set_tile_enable,
   output logic                    start_pending,
   output logic                    compute_in_reset,
-  output logic                    compute_running,
+  output logic                    compute_busy,
   output logic                    start_ignored,
   output logic                    start_aborted,
   output logic                    layer_done,
@@ -61,6 +61,7 @@ module config_cdc #(
   logic start_ack_seen;
   logic reset_flag_seen;
   logic done_req_seen;
+  logic busy_level;
 
   sync_2ff u_sync_start_req (
     .clk   (clk),
@@ -104,11 +105,11 @@ module config_cdc #(
     .q     (done_req_seen)
   );
 
-  sync_2ff u_sync_running (
+  sync_2ff u_sync_busy (
     .clk   (hclk),
     .rst_n (1'b1),
-    .d     (running),
-    .q     (compute_running)
+    .d     (busy_level),
+    .q     (compute_busy)
   );
 
   // ==========================================================================
@@ -131,7 +132,6 @@ module config_cdc #(
 
   // Start request
   logic start_complete;
-  logic ignored_held;
   logic ignored;
 
   assign start_complete = start_req & start_ack_seen;
@@ -140,13 +140,10 @@ module config_cdc #(
     if (!hresetn) begin
       start_req     <= 1'b0;
       start_pending <= 1'b0;
-      start_aborted <= 1'b0;
     end else begin
-      start_aborted <= 1'b0;
       if (reset_flag_seen) begin
         start_req     <= 1'b0;
         start_pending <= 1'b0;
-        start_aborted <= start_pending;
       end else if (start_request) begin
         start_pending <= 1'b1;
       end else if (start_complete) begin
@@ -158,23 +155,12 @@ module config_cdc #(
     end
   end
 
-  // The ignored flag is held by the compute side while its acknowledge is
-  // high, and is captured only on the synchronized acknowledge.
-  logic complete_seen;
-
-  always_ff @(posedge hclk) begin
-    if (!hresetn) begin
-      ignored_held  <= 1'b0;
-      complete_seen <= 1'b0;
-    end else begin
-      if (start_complete) begin
-        ignored_held <= ignored;
-      end
-      complete_seen <= start_complete & !reset_flag_seen;
-    end
-  end
-
-  assign start_ignored = complete_seen & ignored_held;
+  // The flags are decided from the same terms that clear PENDING, so that
+  // the STATUS read that first shows PENDING low shows them too. The ignored
+  // flag is held by the compute side while its acknowledge is high, and is
+  // read only on the synchronized acknowledge.
+  assign start_aborted = reset_flag_seen & start_pending;
+  assign start_ignored = start_complete & !reset_flag_seen & ignored;
 
   // Reset event acknowledge
   always_ff @(posedge hclk) begin
@@ -191,19 +177,18 @@ module config_cdc #(
   logic done_low_seen;
   logic done_rise;
 
-  assign done_rise = done_req_seen & !done_ack & done_low_seen;
+  assign done_rise  = done_req_seen & !done_ack & done_low_seen;
+  assign layer_done = done_rise;
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       done_ack      <= 1'b0;
       done_low_seen <= 1'b0;
-      layer_done    <= 1'b0;
       latency_held  <= '0;
       cycles_held   <= '0;
       stalls_held   <= '0;
     end else begin
-      done_ack   <= done_req_seen;
-      layer_done <= done_rise;
+      done_ack <= done_req_seen;
       if (!done_req_seen) begin
         done_low_seen <= 1'b1;
       end
@@ -261,8 +246,8 @@ module config_cdc #(
       end else if (!start_req_seen) begin
         req_low_seen <= 1'b1;
       end
-      // Raised one edge after the take so that the running level reaches
-      // the fabric side no later than the acknowledge.
+      // Raised one edge after the take so that the busy level reaches the
+      // fabric side no later than the acknowledge.
       if (taking) begin
         start_ack <= 1'b1;
       end else if (!start_req_seen) begin
@@ -296,6 +281,18 @@ module config_cdc #(
       end else if (done_req && done_ack_seen) begin
         done_req <= 1'b0;
       end
+    end
+  end
+
+  // Busy level
+  // The running level, held high until the done request has been
+  // acknowledged. BUSY then falls on the fabric side only after the done
+  // handshake has set DONE, however the synchronizers resolve.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy_level <= 1'b0;
+    end else begin
+      busy_level <= start_take | running | done_req;
     end
   end
 

@@ -106,7 +106,7 @@ module galago_pea
   logic [N_TILES-1:0]      set_tile_enable;
   logic                    start_pending;
   logic                    compute_in_reset;
-  logic                    compute_running;
+  logic                    compute_busy;
   logic                    start_ignored;
   logic                    start_aborted;
   logic                    layer_done;
@@ -153,7 +153,7 @@ module galago_pea
     .tile_enable      (set_tile_enable),
     .start_pending    (start_pending),
     .compute_in_reset (compute_in_reset),
-    .compute_running  (compute_running),
+    .compute_busy     (compute_busy),
     .start_ignored    (start_ignored),
     .start_aborted    (start_aborted),
     .layer_done       (layer_done),
@@ -176,7 +176,7 @@ module galago_pea
     .set_tile_enable  (set_tile_enable),
     .start_pending    (start_pending),
     .compute_in_reset (compute_in_reset),
-    .compute_running  (compute_running),
+    .compute_busy     (compute_busy),
     .start_ignored    (start_ignored),
     .start_aborted    (start_aborted),
     .layer_done       (layer_done),

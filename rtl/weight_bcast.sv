@@ -77,8 +77,8 @@ module weight_bcast
   end
 
   // Held low whenever the layer's last tuple may be in the port register or
-  // taken at the coming edge, as in act_dist.
-  assign end_near = (layer_end & (port_valid | wgt_ready)) | (layer_next & port_valid & wgt_ready);
+  // is taken at the coming edge, as in act_dist.
+  assign end_near = (layer_end & (port_valid | handshake)) | (layer_next & port_valid & handshake);
 
   // Tile credits
   for (genvar t = 0; t < N_TILES; t++) begin : g_credit

@@ -63,8 +63,8 @@ reason = "four-phase start request, reset event acknowledge and done acknowledge
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_config_cdc.start_ack", "u_config_cdc.reset_flag", "u_config_cdc.done_req", "u_sequencer.running"]
-reason = "start acknowledge, compute reset event flag, done request and the running level from clk to hclk, each through a sync_2ff"
+from   = ["u_config_cdc.start_ack", "u_config_cdc.reset_flag", "u_config_cdc.done_req", "u_config_cdc.busy_level"]
+reason = "start acknowledge, compute reset event flag, done request and the busy level from clk to hclk, each through a sync_2ff"
 
 [[crossing]]
 scheme = "qualified"
