@@ -5,8 +5,8 @@
 # report_stage_area NAME                cell count (spares apart), Vt mix, area
 #                                       and utilization
 # report_stage_congestion NAME          global route overflow estimate
-# report_register_loop NAME REGISTERS   worst path among REGISTERS and its
-#                                       longest net
+# report_register_loop NAME REGISTERS   worst path among REGISTERS, and the
+#                                       longest net on the worst path to each
 # report_corner_slack NAME              setup and hold slack of each corner
 # report_stage_clock NAME CLOCK         insertion delay and skew by corner
 # read_register_list PATH               instances named in a list file
@@ -89,38 +89,59 @@ proc report_register_loop {name registers} {
   }
   set clock_pins [get_pins -of_objects $registers -filter "is_clock==1"]
   set data_pins  [get_pins -of_objects $registers -filter "direction==input"]
-  set ends [find_timing_paths -from $clock_pins -to $data_pins -path_delay max -group_path_count 1]
-  if {[llength $ends] == 0} {
+  set paths [find_timing_paths -from $clock_pins -to $data_pins -path_delay max \
+    -group_path_count [llength $data_pins] -endpoint_path_count 1 -sort_by_slack]
+  if {[llength $paths] == 0} {
     error "report_register_loop $name: no timed path among the registers"
   }
-  set worst [lindex $ends 0]
+  set worst [lindex $paths 0]
 
+  # Longest net over the worst path to every loop register. A routed net is
+  # measured along its wires, an unrouted one by its pins' half perimeter.
+  # Nets are taken at their cell drivers, so the clock port's net is skipped,
+  # and gated clock nets are left out as well.
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
   set longest_net ""
   set longest_um  0.0
-  # Nets are taken at their cell drivers, so the clock port's net is skipped,
-  # and gated clock nets are left out as well
-  foreach pin [[$worst path] pins] {
-    if {[get_property $pin direction] ne "output" || [sta::is_clock $pin]} {
-      continue
-    }
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} {
-      continue
-    }
-    set db_net [$block findNet [get_full_name $net]]
-    if {$db_net eq "NULL" || $db_net eq ""} {
-      continue
-    }
-    set box [$db_net getTermBBox]
-    set length [expr {double([$box dx] + [$box dy]) / $dbu}]
-    if {$length > $longest_um} {
-      set longest_um  $length
-      set longest_net [get_full_name $net]
+  set measure     ""
+  array set seen {}
+  foreach path $paths {
+    foreach pin [[$path path] pins] {
+      if {[get_property $pin direction] ne "output" || [sta::is_clock $pin]} {
+        continue
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} {
+        continue
+      }
+      set net_name [get_full_name $net]
+      if {[info exists seen($net_name)]} {
+        continue
+      }
+      set seen($net_name) 1
+      set db_net [$block findNet $net_name]
+      if {$db_net eq "NULL" || $db_net eq ""} {
+        continue
+      }
+      set wire [$db_net getWire]
+      if {$wire ne "NULL" && $wire ne ""} {
+        set length [expr {double([$wire getLength]) / $dbu}]
+        set kind routed
+      } else {
+        set box [$db_net getTermBBox]
+        set length [expr {double([$box dx] + [$box dy]) / $dbu}]
+        set kind half_perimeter
+      }
+      if {$length > $longest_um} {
+        set longest_um  $length
+        set longest_net $net_name
+        set measure     $kind
+      }
     }
   }
-  stage_log "$name loop_slack_ps [slack_ps [$worst slack]] longest_net_um [format %.1f $longest_um] net $longest_net"
+  stage_log "$name loop_slack_ps [slack_ps [$worst slack]] loop_paths [llength $paths] loop_nets [array size seen]"
+  stage_log "$name loop_longest_net_um [format %.1f $longest_um] measure $measure net $longest_net"
 
   report_checks -from $clock_pins -to $data_pins -path_delay max -group_path_count 5 \
     -fields {cap fanout} -digits 1 > [report_file $name loop]

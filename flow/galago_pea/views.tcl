@@ -15,18 +15,27 @@ file mkdir $views_dir $library_dir
 # Constraints for the views
 # =============================================================================
 # The port driver is left out, because it would be counted into every arc
-# of the view and the core adds its own driver. scan_en keeps its case
-# analysis.
+# of the view and the core adds its own driver. The case analysis on scan_en
+# is left out too, so that the views carry its arcs for the shift mode.
 set view_sdc [file join $views_dir galago_pea_views_$corner.sdc]
 set input  [open $sdc_file]
 set output [open $view_sdc w]
+set freed  0
 foreach line [split [read $input] \n] {
-  if {![regexp {^\s*set_driving_cell\M} $line]} {
-    puts $output $line
+  if {[regexp {^\s*set_driving_cell\M} $line]} {
+    continue
   }
+  if {[regexp "^\\s*set_case_analysis\\s+\\S+\\s+\\\[get_ports\\s+$scan_enable_port\\\]" $line]} {
+    incr freed
+    continue
+  }
+  puts $output $line
 }
 close $input
 close $output
+if {$freed != 1} {
+  error "views: $sdc_file holds $freed case analysis lines on $scan_enable_port, not one"
+}
 
 # =============================================================================
 # Views

@@ -11,22 +11,27 @@ set source_stage [setting_from_env ABSTRACT_STAGE 4_place]
 set abstract_dir [setting_from_env ABSTRACT_DIR $abstract_dir]
 set library_dir  [setting_from_env ABSTRACT_LIBRARY_DIR $abstract_dir]
 
-# The views keep the SDC's case analysis on scan_en
-set flow_free_ports {}
-
 # =============================================================================
 # Constraints for the views
 # =============================================================================
 # The port driver is left out, because it would be counted into every arc
-# of the view and the top adds its own driver.
+# of the view and the top adds its own driver. The case analysis on scan_en
+# is left out too, so that the views carry its arcs and the top times the
+# enable into the tile in the shift mode.
+set flow_free_ports {}
 file mkdir $abstract_dir
 set view_sdc [file join $abstract_dir galago_tile_views_$corner.sdc]
 set input  [open $sdc_file]
 set output [open $view_sdc w]
 set dropped 0
+set freed   0
 foreach line [split [read $input] \n] {
   if {[regexp {^\s*set_driving_cell\M} $line]} {
     incr dropped
+    continue
+  }
+  if {[regexp "^\\s*set_case_analysis\\s+\\S+\\s+\\\[get_ports\\s+$scan_enable_port\\\]" $line]} {
+    incr freed
     continue
   }
   puts $output $line
@@ -35,6 +40,9 @@ close $input
 close $output
 if {$dropped == 0} {
   stage_log "views: $sdc_file has no set_driving_cell"
+}
+if {$freed != 1} {
+  error "views: $sdc_file holds $freed case analysis lines on $scan_enable_port, not one"
 }
 set sdc_file $view_sdc
 
