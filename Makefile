@@ -140,11 +140,15 @@ xprop-tile:
 xprop-top:
 	$(XPROP_RUN) galago_pea
 
+# The top is checked with the tile LEF of its own grade
+FLOORPLAN_CHECK    := $(PYTHON) scripts/check_floorplan.py
+FLOORPLAN_TILE_LEF  = --lef $(TOP_TILE_VIEWS)/galago_tile.lef
+
 check-floorplan: check-floorplan-tile check-floorplan-top
 check-floorplan-tile: $(BUILD)/galago_tile/4_place.odb
-	$(PYTHON) scripts/check_floorplan.py galago_tile $(BUILD)/galago_tile/4_place.def
+	$(FLOORPLAN_CHECK) galago_tile $(BUILD)/galago_tile/4_place.def
 check-floorplan-top: $(BUILD)/galago_pea/4_place.odb
-	$(PYTHON) scripts/check_floorplan.py galago_pea $(BUILD)/galago_pea/4_place.def
+	$(FLOORPLAN_CHECK) galago_pea $(BUILD)/galago_pea/4_place.def $(FLOORPLAN_TILE_LEF)
 
 # Landing checks; signoff/pending lists the misses that may stand
 ci:
@@ -249,8 +253,8 @@ signoff-own: tile_scan_check top_scan_check equivalence-tile equivalence-top fla
 .PHONY: check-floorplan-final
 check-floorplan-final: $(BUILD)/galago_tile/7_final.odb $(BUILD)/galago_pea/7_final.odb
 	@status=0; \
-	$(PYTHON) scripts/check_floorplan.py galago_tile $(BUILD)/galago_tile/final.def || status=1; \
-	$(PYTHON) scripts/check_floorplan.py galago_pea $(BUILD)/galago_pea/final.def || status=1; \
+	$(FLOORPLAN_CHECK) galago_tile $(BUILD)/galago_tile/final.def || status=1; \
+	$(FLOORPLAN_CHECK) galago_pea $(BUILD)/galago_pea/final.def $(FLOORPLAN_TILE_LEF) || status=1; \
 	exit $$status
 
 # Both grades, side by side with make -j2 signoff-grades
