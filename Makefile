@@ -250,12 +250,21 @@ signoff-own: tile_scan_check top_scan_check equivalence-tile equivalence-top fla
              irq-driver check-floorplan-final
 
 # Utilization, channels, pins and chains of the routed layouts
-.PHONY: check-floorplan-final
+.PHONY: check-floorplan-final check-floorplan-final-tile
 check-floorplan-final: $(BUILD)/galago_tile/7_final.odb $(BUILD)/galago_pea/7_final.odb
 	@status=0; \
 	$(FLOORPLAN_CHECK) galago_tile $(BUILD)/galago_tile/final.def || status=1; \
 	$(FLOORPLAN_CHECK) galago_pea $(BUILD)/galago_pea/final.def $(FLOORPLAN_TILE_LEF) || status=1; \
 	exit $$status
+
+# FLOORPLAN_ONLY or FLOORPLAN_SKIP names items of the check (utilization) that
+# alone decide the result or stay out of it. A listed miss can then stand
+# under its own key while the other items still count.
+FLOORPLAN_ONLY ?=
+FLOORPLAN_SKIP ?=
+check-floorplan-final-tile: $(BUILD)/galago_tile/7_final.odb
+	$(FLOORPLAN_CHECK) galago_tile $(BUILD)/galago_tile/final.def \
+	  $(addprefix --only ,$(FLOORPLAN_ONLY)) $(addprefix --skip ,$(FLOORPLAN_SKIP))
 
 # Both grades, side by side with make -j2 signoff-grades
 .PHONY: signoff-grades signoff-grade-1200 signoff-grade-1375

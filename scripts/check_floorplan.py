@@ -65,10 +65,25 @@ class InputError(Exception):
 # Results
 # ============================================================================
 class Report:
-    def __init__(self):
+    def __init__(self, only=(), skip=()):
         self.lines = []
+        self.only = set(only)
+        self.skip = set(skip)
+        self.seen = set()
 
+    def counted(self, item):
+        if item in ("input", "selected items"):
+            return True
+        if self.only:
+            return item in self.only
+        return item not in self.skip
+
+    # An item left out by --only or --skip is still printed, in lower case,
+    # and does not decide the exit status
     def add(self, status, item, measured, limit):
+        self.seen.add(item)
+        if not self.counted(item):
+            status = status.lower()
         self.lines.append((status, item, measured, limit))
         print(f"{status:<5} {item:<34} {measured:<44} {limit}", flush=True)
 
@@ -1175,9 +1190,15 @@ def main():
     parser.add_argument("--lef", action="append", default=[],
                         help="extra LEF; the kit LEFs are read from the platform, and the tile "
                              "LEF from build/galago_tile/views for the top")
+    parser.add_argument("--only", action="append", default=[], metavar="ITEM",
+                        help="let only this item decide the result; the others are printed in lower case")
+    parser.add_argument("--skip", action="append", default=[], metavar="ITEM",
+                        help="leave this item out of the result; it is still printed, in lower case")
     arguments = parser.parse_args()
+    if arguments.only and arguments.skip:
+        parser.error("--only and --skip do not go together")
 
-    report = Report()
+    report = Report(arguments.only, arguments.skip)
     settings_path = Path(arguments.settings or ROOT / "flow" / arguments.level / "setup.tcl")
     print(f"check_floorplan {arguments.level}: {arguments.def_file}, {settings_path}")
     try:
@@ -1205,9 +1226,15 @@ def main():
         print(f"check_floorplan {arguments.level}: FAIL, stopped on an input error")
         return 2
 
+    # A named item that the level never reports is a typing error, not a pass
+    unknown = sorted((report.only | report.skip) - report.seen)
+    if unknown:
+        report.add("FAIL", "selected items", f"not reported: {', '.join(unknown)}", "items of this level")
+
     failed = report.count("FAIL")
+    left_out = len(report.lines) - sum(report.count(status) for status in ("PASS", "FAIL", "OPEN"))
     print(f"check_floorplan {arguments.level}: {report.count('PASS')} PASS, {failed} FAIL, "
-          f"{report.count('OPEN')} OPEN")
+          f"{report.count('OPEN')} OPEN" + (f", {left_out} left out" if left_out else ""))
     return 1 if failed else 0
 
 
