@@ -93,20 +93,29 @@ implementation() {
   run_check driver_top   make irq-driver
 }
 
-# The 1.375 GHz grade, from synthesis at its period to routed views, and its
-# abstracts against the 1.2 GHz ones once both are built
+# The 1.375 GHz grade through the same steps, from its own synthesis. The
+# routed tile's utilization is a listed miss, so that item alone stands under
+# its key, and the rest of the routed tile's floorplan check counts apart.
 grade() {
   counts=$log_dir/grade.counts
   : > "$counts"
   run_check synth_1375   make synth GRADE=1375
   run_check place_tile_1375 make tile_place GRADE=1375
+  run_check floorplan_tile_1375 make check-floorplan-tile GRADE=1375
   run_check early_tile_1375 make early-tile GRADE=1375 EARLY_TILE=build/1375/galago_tile/4_place.def
   run_check route_tile_1375 make tile_final tile_gds tile_views GRADE=1375
   run_check gate_tile_1375 python3 scripts/route_gate.py galago_tile --grade 1375
+  run_check utilization_tile_1375 make check-floorplan-final-tile GRADE=1375 FLOORPLAN_ONLY=utilization
+  run_check floorplan_final_tile_1375 make check-floorplan-final-tile GRADE=1375 FLOORPLAN_SKIP=utilization
+  run_check scan_tile_1375 make tile_scan_check GRADE=1375
+  run_check equivalence_tile_1375 make equivalence-tile GRADE=1375
   run_check place_top_1375 make top_place GRADE=1375
+  run_check floorplan_top_1375 make check-floorplan-top GRADE=1375
   run_check early_top_1375 make early-top GRADE=1375 EARLY_TOP=build/1375/galago_pea/4_place.def
   run_check route_top_1375 make top_final top_gds top_views GRADE=1375
   run_check gate_top_1375 python3 scripts/route_gate.py galago_pea --grade 1375
+  run_check scan_top_1375 make top_scan_check GRADE=1375
+  run_check equivalence_top_1375 make equivalence-top GRADE=1375
   run_check driver_top_1375 make irq-driver GRADE=1375
 }
 
