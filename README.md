@@ -195,8 +195,12 @@ the placed database, detailed routing, a gate on the routed layout
 (negative slack, router violations, unrouted nets and unconnected supply
 pins), the scan shift check, equivalence of the final netlists and the
 output driver check of `irq`. The grade's group takes both levels of the
-1.375 GHz grade through the same steps to routed views, and the LEF
-comparison of the two grades closes the run. A check whose key stands in
+1.375 GHz grade through the same steps, from its own synthesis to
+equivalence and the output driver check, and also runs the floorplan
+check on its routed tile. There utilization counts alone, under the key
+`utilization_tile_1375` that is listed as a miss, and the other items of
+that check count under `floorplan_final_tile_1375`. The LEF comparison of
+the two grades closes the run. A check whose key stands in
 `signoff/pending` may fail as a listed miss, and one that passes while
 still listed fails CI. `.ci/run` installs what CI needs and calls
 `make ci`. CI took 20 min 51 s on commit `7e5e0cf`, with 45 checks passed
