@@ -319,7 +319,13 @@ the start (section 7.3).
   subtracted, so LATENCY is the number of edges from the handshake to the
   first bank write. It reads 6 when the tuple and the beat arrive together,
   and the testbench's ``+test=latency`` run reads 6 with all twelve tiles
-  enabled and with a partial TILE_EN.
+  enabled and with a partial TILE_EN. LATENCY saturates at 255 (a tuple
+  that arrives 294 cycles after the first beat reads 255). A layer in which
+  the lowest enabled tile writes no bank entry (every weight sent invalid,
+  or only empty channels on that lane) has no edge ``U``, and LATENCY then
+  reads the last value measured since the compute reset, or 0 if there is
+  none. A layer that reads 6 followed by a layer with every weight zero
+  reads 6 twice.
 * CYCLES = ``L - a + 2``, where ``L`` is the edge of the layer's last
   ``drain_last`` handshake at the drain port.
 * DRAIN_STALLS is the number of edges ``e`` with ``a < e <= L + 2`` at which
@@ -430,17 +436,17 @@ The edges of a start are given below. ``hclk`` edges count from the edge
 that completes the START write, and ``clk`` edges from the edge ``a`` at
 which the compute side takes the start.
 
-============================  ======================================================
+============================  ========================================================
 Event                         Edge
-============================  ======================================================
+============================  ========================================================
 PENDING set, DONE cleared     the START write's ``hclk`` edge
 Start request rises           one ``hclk`` edge later, once the acknowledge is low
-Start taken (``a``)           two or three ``clk`` edges after the request rises
+Start taken (``a``)           the third or fourth ``clk`` edge after the request rises
 Running level rises           ``a``
 Start acknowledge rises       ``a + 1``
 Tile settings registered      ``a + 2``
 ``act_ready``, ``wgt_ready``  ``a + 5``
-============================  ======================================================
+============================  ========================================================
 
 PENDING clears when the fabric side sees the synchronized acknowledge. At
 the end of a layer the done request rises one ``clk`` edge before the
@@ -462,9 +468,14 @@ readies stay low until a layer starts.
 
 ``hresetn`` is synchronous to ``hclk``. It returns the registers to their
 reset values, so ``irq`` is low, and lowers the start request. A running
-layer finishes on its own copy of the settings and sets DONE when it ends.
-The compute ports are not affected. A reset of either domain alone does not
-start a layer, and DONE is set only by a layer that completes.
+layer finishes on its own copy of the settings. It sets DONE if it ends (its
+done request rises) after ``hresetn`` rises or in the last ``hclk`` cycle of
+the reset. A layer that ends earlier while ``hresetn`` is low sets no DONE,
+and BUSY reads 1 until its done handshake ends after ``hresetn`` rises and 0
+from then on. Near the start of that last cycle the done request's crossing
+delay decides between the two. The compute ports are not affected. A reset
+of either domain alone does not start a layer, and DONE is set only by a
+layer that completes.
 
 
 8.1 Compute reset event
@@ -596,7 +607,8 @@ below. Where the order is free, the outcome holds for any order.
    * - STATUS read right after a START write
      - BUSY 1, DONE 0, PENDING 1 until the acknowledge returns.
    * - START while PENDING is set
-     - Ignored, with no second request. DONE is unchanged.
+     - Ignored, with no second request, and no flag is set. DONE is
+       unchanged.
    * - START while a layer runs
      - Acknowledged at once. The running layer keeps its settings and
        results, START_IGNORED is set, and DONE is set when the running
@@ -604,8 +616,7 @@ below. Where the order is free, the outcome holds for any order.
    * - START while the running layer is ending
      - The compute side decides when it sees the request. The START either
        begins a new layer or is ignored with START_IGNORED, and a DONE that
-       follows can belong to the earlier layer. START is written only while
-       BUSY reads 0.
+       follows can belong to the earlier layer.
    * - Access while the compute domain is in reset
      - Completes normally. A settings write does not wait.
    * - START during a compute reset
@@ -620,8 +631,10 @@ below. Where the order is free, the outcome holds for any order.
        START's settings or starts nothing, and BUSY shows which. Default or
        mixed settings are never used.
    * - Fabric reset during a layer
-     - The layer finishes and sets DONE. ``irq`` stays low, because IRQ_EN
-       is 0.
+     - The layer finishes. It sets DONE if it ends after ``hresetn`` rises,
+       and no DONE if it ends while ``hresetn`` is low, apart from the last
+       ``hclk`` cycle of the reset (section 8). ``irq`` stays low, because
+       IRQ_EN is 0.
    * - First transfer after ``hresetn`` rises
      - Taken. A START in it is dropped with START_DROPPED only if
        COMPUTE_RESET reads 1.
@@ -635,6 +648,10 @@ below. Where the order is free, the outcome holds for any order.
    * - Compute reset in the two ``hclk`` cycles in which DONE is captured
      - If DONE is set for that layer, LATENCY, CYCLES and DRAIN_STALLS can
        read partly reset.
+
+Software should write START only while BUSY reads 0 (section 7.1). The
+outcomes above hold for a START written while BUSY reads 1, and
+START_IGNORED reports one that a running layer ignored.
 
 
 10. Revisions

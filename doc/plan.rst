@@ -447,8 +447,8 @@ they never change while it copies them. ``hresetn`` does not clear the
 transfer registers.
 
 The compute side acts on a rising request only after it has seen the
-request low since its own reset. It takes the start two or three ``clk``
-edges after the request rises (edge ``a``). If no layer runs, it copies the
+request low since its own reset. It takes the start at the third or fourth
+``clk`` edge after the request rises (edge ``a``). If no layer runs, it copies the
 transfer registers into the shadow registers, starts the layer and raises
 its running level at ``a``. If a layer runs, it leaves the shadow registers
 alone. The ignored flag is set at ``a`` to show which case applied, and the
