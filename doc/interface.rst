@@ -188,9 +188,10 @@ beat 16 only, which is the tile's final beat of that step.
 
 A lane, the weight port and the drain each transfer a beat at a ``clk`` edge
 at which their valid and ready are both high. ``act_ready`` and
-``wgt_ready`` come from registers and do not depend on the valid inputs. A
-beat offered while ready is low is not taken and stays with the source,
-which may change or withdraw a beat that has not been taken.
+``wgt_ready`` come from registers and do not depend on the valid inputs of
+the same cycle. A beat offered while ready is low is not taken and stays
+with the source, which may change or withdraw a beat that has not been
+taken.
 
 The weight port carries the tuples of a layer in the order steps, taps,
 channels (one tuple per tap and channel). For each tuple, lane ``t`` carries
@@ -264,7 +265,7 @@ Address  Register      Bits             Access  Reset       Function
 0x004    CONFIG        3:0              RO      N_TILES     number of tiles
 0x008    CTRL          0 START          WO      0           writing 1 requests a layer start
 0x008    CTRL          1 IRQ_EN         RW      0           enables ``irq``
-0x00C    STATUS        0 BUSY           RO      0           PENDING, or the compute side's layer running
+0x00C    STATUS        0 BUSY           RO      0           PENDING, or the compute side's busy level
 0x00C    STATUS        1 DONE           W1C     0           a layer completed
 0x00C    STATUS        2 START_DROPPED  W1C     0           a START was lost to a compute reset
 0x00C    STATUS        3 START_IGNORED  W1C     0           a START arrived while a layer ran
@@ -291,21 +292,25 @@ chunk of each step in tile ``t`` holds ``F - t * PHASE`` tuples, clamped to
 at least 1, where ``t`` is the tile's index whether or not lower tiles are
 enabled.
 
-BUSY reads PENDING or the compute side's running level, which is
-synchronized to ``hclk``. DONE is set when a layer completes, after its last
-drain beat has left the drain port. It is cleared by writing 1 and by a
-START write that sets PENDING. When a set and a write of 1 fall in the same
-cycle, the bit is set. A START write that sets PENDING clears DONE even
-against a done event in the same cycle, because that event belongs to the
-earlier layer. COMPUTE_RESET reads 1 while the compute domain is in reset
-or its reset event has not been acknowledged. The synchronizers of the
-reset event and of the running level are not cleared by ``hresetn``, so
-after a fabric reset alone COMPUTE_RESET and BUSY show the compute side's
-state at once. The reset value 1 of COMPUTE_RESET holds when both domains
-are reset together. ``irq`` is high while DONE and IRQ_EN are both 1. It
-is the output of an ``hclk`` register loaded with the next values of DONE
-and IRQ_EN, so it changes only on an ``hclk`` edge, together with them, and
-never pulses when one of them falls as the other rises.
+BUSY reads PENDING or the compute side's busy level, which is synchronized
+to ``hclk``. The compute side holds the busy level high from the edge at
+which it takes a start until its done request has been acknowledged, so BUSY
+falls only after DONE is set at the end of a layer, whichever way either
+synchronizer resolves. A compute reset clears the busy level with the
+running layer. DONE is set when a layer completes, after its last drain beat
+has left the drain port, at the ``hclk`` edge given in section 7.3. It is
+cleared by writing 1 and by a START write that sets PENDING. When a set and
+a write of 1 fall in the same cycle, the bit is set. A START write that sets
+PENDING clears DONE even against a done event in the same cycle, because
+that event belongs to the earlier layer. COMPUTE_RESET reads 1 while the
+compute domain is in reset or its reset event has not been acknowledged. The
+synchronizers of the reset event and of the busy level are not cleared by
+``hresetn``, so after a fabric reset alone COMPUTE_RESET and BUSY show the
+compute side's state at once. The reset value 1 of COMPUTE_RESET holds when
+both domains are reset together. ``irq`` is high while DONE and IRQ_EN are
+both 1. It is the output of an ``hclk`` register loaded with the next values
+of DONE and IRQ_EN, so it changes only on an ``hclk`` edge, together with
+them, and never pulses when one of them falls as the other rises.
 
 LATENCY, CYCLES and DRAIN_STALLS are defined by the ``clk`` edges below,
 where ``H`` is the edge of the layer's first activation handshake on the
@@ -414,13 +419,16 @@ After edge ``n``, ``act_ready[t]`` is high exactly when tile ``t`` is
 enabled, no compute reset holds it low (section 8), and the following
 hold:
 
-#. ``L(n) < T``, and ``R(n)`` is low whenever ``L(n) = T - 1``.
+#. ``L(n) < T``, and no beat is taken at edge ``n`` when ``L(n) = T - 1``.
 #. ``8 - B(n) + K(n) - R(n) >= 1``.
 
-A high ready counts as a beat taken at edge ``n``, so that the ready
-register never waits on ``act_valid``. The ready therefore falls for one
-cycle when only one credit is left and no beat arrives, and it is high at
-most every other cycle while the lane's final beat marked last is due.
+Rule 2 counts a high ready as a beat taken at edge ``n``, so that the credit
+test does not wait on ``act_valid``. The ready therefore falls for one cycle
+when only one credit is left and no beat arrives. Rule 1 counts only a
+handshake. While the lane's final beat marked last is due, the ready falls
+for one cycle after each beat taken and stays high until a beat is taken. A
+source that offers its final beat at least every other cycle therefore has
+it taken, and the ready falls at the edge that takes it.
 
 The top captures each ``act_credit`` pulse one edge after the tile raises
 it. A beat taken at edge ``h`` that finds the tile's lane buffer and
@@ -442,15 +450,22 @@ Event                         Edge
 PENDING set, DONE cleared     the START write's ``hclk`` edge
 Start request rises           one ``hclk`` edge later, once the acknowledge is low
 Start taken (``a``)           the third or fourth ``clk`` edge after the request rises
-Running level rises           ``a``
+Running and busy levels rise  ``a``
 Start acknowledge rises       ``a + 1``
 Tile settings registered      ``a + 2``
 ``act_ready``, ``wgt_ready``  ``a + 5``
 ============================  ========================================================
 
-PENDING clears when the fabric side sees the synchronized acknowledge. At
-the end of a layer the done request rises one ``clk`` edge before the
-running level falls.
+PENDING clears when the fabric side sees the synchronized acknowledge, and
+START_IGNORED is set at the same ``hclk`` edge when a running layer ignored
+the start. At the end of a layer the done request rises. DONE is set, and
+LATENCY, CYCLES and DRAIN_STALLS are copied, at the third ``hclk`` edge after
+it rises (the fourth when the synchronizer's first stage goes metastable),
+and the done acknowledge rises at that edge. The compute side lowers the
+done request at the third or fourth ``clk`` edge after the acknowledge
+rises and the busy level one edge later, and BUSY falls at the second or
+third ``hclk`` edge after that. BUSY therefore reads 1 for a few ``hclk``
+cycles after DONE is set, until the done handshake ends.
 
 
 8. Resets
@@ -611,8 +626,8 @@ below. Where the order is free, the outcome holds for any order.
        unchanged.
    * - START while a layer runs
      - Acknowledged at once. The running layer keeps its settings and
-       results, START_IGNORED is set, and DONE is set when the running
-       layer completes.
+       results, START_IGNORED is set at the edge at which PENDING clears,
+       and DONE is set when the running layer completes.
    * - START while the running layer is ending
      - The compute side decides when it sees the request. The START either
        begins a new layer or is ignored with START_IGNORED, and a DONE that
@@ -623,9 +638,9 @@ below. Where the order is free, the outcome holds for any order.
      - Dropped with START_DROPPED and DONE unchanged. No layer starts when
        the reset ends.
    * - Compute reset during the start handshake
-     - PENDING clears, START_DROPPED is set and waiting writes complete. No
-       layer runs after the reset. A layer that had already started ends
-       without DONE.
+     - PENDING clears and START_DROPPED is set at the ``hclk`` edge after
+       COMPUTE_RESET rises, and waiting writes complete. No layer runs after
+       the reset. A layer that had already started ends without DONE.
    * - Fabric reset just after START
      - The request falls. The compute side either starts the layer on that
        START's settings or starts nothing, and BUSY shows which. Default or
@@ -645,9 +660,10 @@ below. Where the order is free, the outcome holds for any order.
        sums.
    * - DONE or an error flag set as it is cleared
      - The bit is set.
-   * - Compute reset in the two ``hclk`` cycles in which DONE is captured
-     - If DONE is set for that layer, LATENCY, CYCLES and DRAIN_STALLS can
-       read partly reset.
+   * - Compute reset in the two ``hclk`` cycles before the edge at which
+       DONE is set
+     - DONE is still set for that layer. LATENCY, CYCLES and DRAIN_STALLS,
+       copied at that edge, can read reset in part or in full.
 
 Software should write START only while BUSY reads 0 (section 7.1). The
 outcomes above hold for a START written while BUSY reads 1, and
@@ -669,3 +685,8 @@ From release 3.0, the block also comes as a 1.375 GHz grade with the same
 ports, registers and cycle behaviour. The bounds of the compute reset event
 are given per grade (section 8.1), and so is the minimum ``rst_n`` width
 for its last bound (section 8.2), which is 10 ``clk`` cycles at 1.375 GHz.
+
+From release 3.1, BUSY falls only after DONE is set (section 5.2),
+START_IGNORED and START_DROPPED are set at the edge that clears PENDING,
+and rule 1 of the operand readies counts only a handshake as a take
+(section 7.2).

@@ -374,9 +374,12 @@ buffer into the decoder's group register, so it holds up to nine beats
 under eight credits. It returns a weight credit when a tuple leaves its
 15-entry buffer or the current-tuple register. The weight credits of tiles
 above row 0 pass a register at the foot of their column. Credits are spent
-from the port register, one cycle after the handshake, and the ready
-register assumes that a beat is taken whenever ready is high, so neither
-waits on the late valid input.
+from the port register, one cycle after the handshake, and the credit test
+of each ready assumes that a beat is taken whenever ready is high, so
+neither waits on the late valid input. The end-of-layer term of each ready
+counts only a handshake as a take (section 5.4), so the paths from
+``act_valid`` and ``wgt_valid`` to the ready registers are timed against
+the ports' 320 ps input delay (section 8).
 
 The 16-tuple weight buffer covers the weight round trip and the work a tile
 misses during a chunk flush, so other tiles keep receiving tuples while one
@@ -398,9 +401,15 @@ The readies of one layer obey the following rules.
   weight credit, and fewer than ``STEPS * taps * C`` tuples of the layer
   have been accepted.
 * Both rise at ``a + 5``, three edges after the tiles' settings registers
-  are written. Each falls as soon as the layer's last beat or tuple may be
-  in its port register or be taken at the coming edge, and stays low until
-  the next layer's readies rise.
+  are written. ``wgt_ready`` falls at the edge that takes the layer's last
+  tuple. Once lane ``t`` has delivered all but one of its beats marked
+  last, ``act_ready[t]`` falls for one cycle at each edge that takes a
+  beat, because the beat's last bit is seen only in the port register, and
+  it falls at the edge that takes the last one. Only a handshake counts as
+  a take, so a ready stays high until the final beat or tuple is taken, and
+  a source that offers it at least every other cycle has it taken. Each
+  ready stays low after its last beat or tuple until the next layer's
+  readies rise.
 
 Activation beats and tuples may arrive in any relative timing, because a
 tile waits for both.
@@ -428,7 +437,7 @@ reset event          clk to hclk   level, four-phase with its acknowledge
 reset event ack      hclk to clk   level
 done request         clk to hclk   level, four-phase with done acknowledge
 done acknowledge     hclk to clk   level
-running              clk to hclk   level, for STATUS.BUSY
+busy level           clk to hclk   level, for STATUS.BUSY
 LATENCY, CYCLES      clk to hclk   held data, copied when the done request rises
 DRAIN_STALLS         clk to hclk   held data, as CYCLES
 ``rst_n``            async to clk  ``reset_sync``, then applied synchronously
@@ -448,33 +457,40 @@ transfer registers.
 
 The compute side acts on a rising request only after it has seen the
 request low since its own reset. It takes the start at the third or fourth
-``clk`` edge after the request rises (edge ``a``). If no layer runs, it copies the
-transfer registers into the shadow registers, starts the layer and raises
-its running level at ``a``. If a layer runs, it leaves the shadow registers
-alone. The ignored flag is set at ``a`` to show which case applied, and the
-acknowledge rises at ``a + 1``, one edge after the running level, so that
-BUSY never reads 0 between the clearing of PENDING and the arrival of the
-running level. The fabric side lowers the
-request, clears PENDING and sets START_IGNORED if the ignored flag is set.
-The compute side lowers the acknowledge when it sees the request low. A
-falling request is never a start.
+``clk`` edge after the request rises (edge ``a``). If no layer runs, it
+copies the transfer registers into the shadow registers, starts the layer
+and raises its running level at ``a``. If a layer runs, it leaves the
+shadow registers alone. The ignored flag is set at ``a`` to show which case
+applied, and the acknowledge rises at ``a + 1``, one edge after the busy
+level (section 6.3), so that BUSY never reads 0 between the clearing of
+PENDING and the arrival of the busy level. The fabric side lowers the
+request and clears PENDING at one ``hclk`` edge, and sets START_IGNORED at
+that edge if the ignored flag is set, so the first STATUS read with PENDING
+0 shows it. The compute side lowers the acknowledge when it sees the
+request low. A falling request is never a start.
 
 6.3 Layer done
 --------------
 
-The done request rises when the layer is done, one ``clk`` edge before the
-running level falls, so that DONE is never later than BUSY falling. LATENCY,
-CYCLES and DRAIN_STALLS are held on the compute side while the done request
-is high, and
-the fabric side copies them in the ``hclk`` cycle in which it sets DONE.
+The done request rises when the layer is done. STATUS.BUSY shows PENDING or
+the busy level, which the compute side holds high from the edge at which it
+takes a start until the done request has been acknowledged, so BUSY falls
+only after DONE is set, whichever way either synchronizer resolves. After a
+layer ends, BUSY reads 1 for a few ``hclk`` cycles after DONE is set, until
+the done handshake ends. A compute reset clears the busy level with the
+running layer. LATENCY, CYCLES and DRAIN_STALLS are held on the compute
+side while the done request is high. The fabric side sets DONE at the
+``hclk`` edge at which it sees the done request rise, and copies the three
+counters at that same edge.
 
 A compute reset inside the two ``hclk`` cycles in which the fabric side
 captures the done request can clear the compute-side counters while they
 are being copied. If DONE is set for that layer, the three counters can
-then read partly reset. The fabric side sets DONE on a rising done request that it has seen
-low since its own reset, and acknowledges it. A done request already high
-when ``hresetn`` ends is acknowledged without setting DONE. A compute reset
-lowers the done request, and a falling done request never sets DONE.
+then read reset in part or in full. The fabric side sets DONE on a rising
+done request that it has seen low since its own reset, and acknowledges it.
+A done request already high when ``hresetn`` ends is acknowledged without
+setting DONE. A compute reset lowers the done request, and a falling done
+request never sets DONE.
 
 6.4 Compute reset event
 -----------------------
@@ -482,14 +498,15 @@ lowers the done request, and a falling done request never sets DONE.
 A compute-side flag with reset value 1 stays set for at least 7 ``clk``
 cycles after the compute reset ends and until the fabric side's acknowledge
 is seen, so the fabric side samples every event even when its acknowledge
-is still high from an earlier one. On the event the fabric side
-lowers the request, clears PENDING, sets START_DROPPED if PENDING was set and
-releases waiting settings writes. STATUS.COMPUTE_RESET reads 1 while the
-synchronized flag is 1, and a START written then is dropped with
-START_DROPPED. A compute reset therefore cannot leave the start handshake or
-an AHB-Lite transfer waiting. The edges at which the flag is set and cleared,
-and the bounds that a STATUS read sees, are given in doc/interface.rst,
-section 8.1.
+is still high from an earlier one. At the ``hclk`` edge after the
+synchronized flag rises, the fabric side lowers the request, clears
+PENDING, sets START_DROPPED if PENDING was set and releases waiting
+settings writes, so the first STATUS read with PENDING 0 shows
+START_DROPPED. STATUS.COMPUTE_RESET reads 1 while the synchronized flag is
+1, and a START written then is dropped with START_DROPPED. A compute reset
+therefore cannot leave the start handshake or an AHB-Lite transfer waiting.
+The edges at which the flag is set and cleared, and the bounds that a
+STATUS read sees, are given in doc/interface.rst, section 8.1.
 
 6.5 Reset of one domain
 -----------------------
@@ -788,8 +805,8 @@ Block        453.6 x 345.6         1.31:1    15.4% of 36,892 um2 of rows outside
                                              (5,697 um2 of cells), seven tiles of 14,172 um2
 ===========  ====================  ========  ===========================================
 
-The RTL changes made after the freeze are listed below. Each took into the
-sources a change that a release had already made to the block by an ECO.
+The RTL changes below took into the sources a change that a release had
+already made to the block by an ECO.
 
 =======  ==========================================  ==========================================
 Release  Change                                      Reason
