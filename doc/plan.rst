@@ -571,9 +571,9 @@ In the RTL the top's own ``scan_out`` bits are tied low and the tile scan
 ports pass straight through to the top ports. One ``scan_en`` serves both
 domains. Both clocks run at 200 MHz in ``shift``. The routed tile shifts
 128 bits through both chains without a mismatch (runs/tile_route_1.rst,
-section 5). The top's 7,232 flops are swapped to their scan twins after
+section 5). The top's 7,328 flops are swapped to their scan twins after
 the power grid and stitched after global placement into two ``clk`` chains
-of 3,524 and 3,525 flops and one ``hclk`` chain of 183, by the rule below.
+of 3,558 flops each and one ``hclk`` chain of 212, by the rule below.
 The routed top shifts 128 bits through its own three chains without a
 mismatch (runs/top_route_2.rst, and each release since).
 
@@ -599,7 +599,7 @@ therefore follows the clock tree:
   the x of their centre, each entered from the end nearer the last flop of
   the group before, and the domain's sequence is cut into its chains with
   equal counts, so that only the group at the cut is shared by two chains
-  and the two ``clk`` chains differ by one flop.
+  and the two ``clk`` chains differ by at most one flop.
 * The order of the groups is chosen for wire, not for clock arrival. The
   stitch runs before the tree exists, and the tree stage then balances
   every group to one target (section 10.1), so no group's arrival is known
