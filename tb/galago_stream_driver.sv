@@ -41,11 +41,14 @@ module galago_stream_driver
   int       lasts        = 0;
   bit [2:0] recent       = '0;
 
-  function automatic bit lane_rule(bit ready_now, int returned);
+  // Only a handshake counts as a take for the end of the lane, so a source
+  // that withdraws its last beat finds the ready high again. The credit test
+  // still counts a high ready as a beat taken.
+  function automatic bit lane_rule(bit ready_now, bit handshake, int returned);
     if (lasts >= tuples) begin
       return 1'b0;
     end
-    if (lasts == tuples - 1 && ready_now) begin
+    if (lasts == tuples - 1 && handshake) begin
       return 1'b0;
     end
     return LANE_CREDITS - taken + returned - int'(ready_now) >= 1;
@@ -90,8 +93,8 @@ module galago_stream_driver
     if (accepted[WEIGHT_STREAM] > 0) begin
       returned_most = taken - int'(recent[0]) - int'(recent[1]) - int'(recent[2]);
     end
-    must_be_high = lane_rule(ready_now, returned_least);
-    must_be_low = !lane_rule(ready_now, returned_most);
+    must_be_high = lane_rule(ready_now, handshake, returned_least);
+    must_be_low = !lane_rule(ready_now, handshake, returned_most);
     judged = 1'b1;
 
     if (handshake) begin
