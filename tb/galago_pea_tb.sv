@@ -1730,6 +1730,62 @@ module galago_pea_tb;
     end
   endtask
 
+  // A source may withdraw a beat that was not taken. The weight port and
+  // then one lane offer each item for one cycle in two, at both parities,
+  // with the other ports offering at once. The final tuple or beat must be
+  // taken at its first or second offer and the layer must end with exact
+  // sums. A layer that stalls is failed and cleared by a compute reset, so
+  // that the remaining cases still run.
+  localparam int WITHDRAW_LIMIT = 400;
+
+  task automatic test_withdraw();
+    int tile;
+    int stream;
+    int waited;
+    string what;
+    string item;
+
+    for (int round = 0; round < 4; round++) begin
+      tile = round < 2 ? 1 : 4;
+      stream = round < 2 ? WEIGHT_STREAM : tile;
+      item = round < 2 ? "tuple" : "beat";
+      what = $sformatf("%s offered on %s edges", round < 2 ? "tuples" : $sformatf("lane %0d", tile),
+                       round % 2 ? "odd" : "even");
+      random_layer(settings(1'b0, 6, 1, 504, 0, 12'(1 << tile)), 50, 100);
+      offer_pulse[stream] = 1'b1;
+      pulse_parity[stream] = 1'(round % 2);
+      configure(layer);
+      start_layer();
+
+      waited = 0;
+      while (!(tiles_finished == enabled_tiles() && streams_consumed()) && waited < WITHDRAW_LIMIT) begin
+        @(posedge clk);
+        waited++;
+      end
+
+      if (waited >= WITHDRAW_LIMIT) begin
+        if (stream == WEIGHT_STREAM) begin
+          fail($sformatf("%s: %0d of %0d tuples taken, no layer end after %0d cycles", what,
+                         accepted[stream], tuples, WITHDRAW_LIMIT));
+        end else begin
+          fail($sformatf("%s: %0d of %0d beats taken, %0d of %0d marked last, no layer end after %0d cycles",
+                         what, accepted[stream], stream_length[stream], last_accepted[stream], tuples,
+                         WITHDRAW_LIMIT));
+        end
+        offer_pulse[stream] = 1'b0;
+        compute_reset_pulse(10);
+        wait_compute_ready();
+      end else begin
+        offer_pulse[stream] = 1'b0;
+        finish_layer();
+        $display("%s: final %s taken at offer %0d, CYCLES %0d", what, item, final_offers[stream], cycles_read);
+        if (final_offers[stream] > 2) begin
+          fail($sformatf("%s: final %s taken only at offer %0d", what, item, final_offers[stream]));
+        end
+      end
+    end
+  endtask
+
   // ==========================================================================
   // Main sequence
   // ==========================================================================
@@ -1766,6 +1822,7 @@ module galago_pea_tb;
       "latency":       test_latency();
       "layer_order":   test_layer_order();
       "random":        test_random();
+      "withdraw":      test_withdraw();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -107,6 +107,31 @@ module galago_stream_driver
     recent = {recent[1:0], handshake};
   endfunction
 
+  // ==========================================================================
+  // Pulsed offers
+  // ==========================================================================
+
+  // Each offer lasts one cycle and the next comes two cycles later, on edges
+  // of one parity of the cycle count. A beat that is not taken is withdrawn
+  // and offered again at the next pulse.
+  bit withheld = 1'b0;
+
+  function automatic void pulse_offer();
+    if (valid) begin
+      withheld = !ready;
+      valid <= 1'b0;
+    end else if (cycle[0] == pulse_parity[STREAM]) begin
+      if (withheld) begin
+        withheld = 1'b0;
+        valid <= 1'b1;
+      end else if (stream_next[STREAM] < stream_length[STREAM]) begin
+        data <= beats[stream_base[STREAM] + stream_next[STREAM]];
+        stream_next[STREAM]++;
+        valid <= 1'b1;
+      end
+    end
+  endfunction
+
   always @(posedge clk) begin
 
     // Ready rules
@@ -125,6 +150,9 @@ module galago_stream_driver
     end
 
     // Handshake
+    if (valid && port_check && layer_open && accepted[STREAM] == stream_length[STREAM] - 1) begin
+      final_offers[STREAM]++;
+    end
     if (valid && ready && port_check) begin
       note_handshake(STREAM, data, cycle);
     end
@@ -132,6 +160,9 @@ module galago_stream_driver
     // Next offer
     if (drop) begin
       valid <= 1'b0;
+      withheld = 1'b0;
+    end else if (offer_pulse[STREAM]) begin
+      pulse_offer();
     end else if (!valid || ready) begin
       if (stream_next[STREAM] < stream_length[STREAM] && !offer_hold[STREAM]
           && !chance(offer_gap_percent[STREAM])) begin

@@ -334,6 +334,8 @@ package galago_tb_pkg;
   longint    mac_count;
   int        offer_gap_percent[STREAMS];
   bit        offer_hold[STREAMS];
+  bit        offer_pulse[STREAMS];
+  bit        pulse_parity[STREAMS];
 
   // Drain ready patterns
   localparam int READY_ALWAYS   = 0;
@@ -456,10 +458,12 @@ package galago_tb_pkg;
   int      drain_beats;
   int      drain_sums;
   int      tiles_finished;
+  int      final_offers[STREAMS];
 
   function automatic void layer_reset_counters();
     for (int i = 0; i < stream_count; i++) begin
       accepted[i] = 0;
+      final_offers[i] = 0;
     end
     for (int t = 0; t < tile_count; t++) begin
       last_accepted[t] = 0;
