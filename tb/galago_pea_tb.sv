@@ -1730,6 +1730,91 @@ module galago_pea_tb;
     end
   endtask
 
+  // ==========================================================================
+  // STATUS read sequences
+  // ==========================================================================
+
+  // One CTRL write, then STATUS read back to back in every hclk cycle. Read
+  // i of the list is op i, and its data phase begins at op_data_ns[i].
+  task automatic ctrl_then_status(logic [31:0] ctrl, int reads);
+    u_ahb.clear();
+    u_ahb.add(1'b1, REG_CTRL, ctrl);
+    for (int i = 0; i < reads; i++) begin
+      u_ahb.add(1'b0, REG_STATUS, 32'h0);
+    end
+    u_ahb.run();
+    for (int i = 1; i <= reads; i++) begin
+      check_reset_flag(u_ahb.op_data_ns[i], u_ahb.op_rdata[i]);
+    end
+  endtask
+
+  function automatic void show_status_reads(string what, int first, int last);
+    for (int i = first; i <= last; i++) begin
+      if (i >= 1 && i < u_ahb.op_rdata.size()) begin
+        $display("  %s: read %0d, data phase at %.3f ns, STATUS %02h", what, i, u_ahb.op_data_ns[i],
+                 u_ahb.op_rdata[i][7:0]);
+      end
+    end
+  endfunction
+
+  // BUSY must read 1 in every read before the first one with DONE 1, so
+  // that a poll never sees the layer gone and DONE not yet set. Each layer
+  // is short and polled from its START, and the lengths of the layers move
+  // the done request across the phases of hclk.
+  localparam int BUSY_LAYERS = 20;
+  localparam int BUSY_READS  = 36;
+
+  task automatic test_busy_done();
+    logic [31:0] status;
+    int done_read;
+    int bad_read;
+    int earliest;
+    int latest;
+    string what;
+
+    earliest = BUSY_READS;
+    latest = 0;
+    for (int round = 0; round < BUSY_LAYERS; round++) begin
+      what = $sformatf("layer %0d", round);
+      random_layer(settings(1'b0, 4, 1, 504, 0, 12'(1 << (round % N_TILES))), 20 + below(70), 100);
+      if (round == 0) begin
+        configure(layer, 1'b0);
+      end else begin
+        u_ahb.write(REG_TILE_EN, 32'(layer.tile_enable));
+      end
+      clk_cycles(below(6));
+      layer_open = 1'b1;
+      start_cycle = cycle;
+      stall_count = 0;
+      ctrl_then_status(32'h1, BUSY_READS);
+
+      done_read = -1;
+      bad_read = -1;
+      for (int i = 1; i <= BUSY_READS; i++) begin
+        status = u_ahb.op_rdata[i];
+        if (done_read < 0 && status[ST_DONE] === 1'b1) begin
+          done_read = i;
+        end
+        if (bad_read < 0 && (done_read < 0 ? status[ST_BUSY] !== 1'b1 : status[ST_DONE] !== 1'b1)) begin
+          bad_read = i;
+        end
+      end
+
+      if (bad_read >= 0) begin
+        fail($sformatf("%s: STATUS %02h in the read at %.3f ns, with DONE not yet read 1", what,
+                       u_ahb.op_rdata[bad_read][7:0], u_ahb.op_data_ns[bad_read]));
+        show_status_reads(what, bad_read - 3, done_read < 0 ? bad_read + 3 : done_read + 1);
+      end
+      if (done_read < 0) begin
+        abort_run($sformatf("%s: DONE not read 1 in %0d reads from START", what, BUSY_READS));
+      end
+      earliest = done_read < earliest ? done_read : earliest;
+      latest = done_read > latest ? done_read : latest;
+      finish_layer(1'b0);
+    end
+    $display("busy_done: %0d layers, DONE first read %0d to %0d reads after START", BUSY_LAYERS, earliest, latest);
+  endtask
+
   // A source may withdraw a beat that was not taken. The weight port and
   // then one lane offer each item for one cycle in two, at both parities,
   // with the other ports offering at once. The final tuple or beat must be
@@ -1823,6 +1908,7 @@ module galago_pea_tb;
       "layer_order":   test_layer_order();
       "random":        test_random();
       "withdraw":      test_withdraw();
+      "busy_done":     test_busy_done();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
 
