@@ -1815,6 +1815,66 @@ module galago_pea_tb;
     $display("busy_done: %0d layers, DONE first read %0d to %0d reads after START", BUSY_LAYERS, earliest, latest);
   endtask
 
+  // A START while a layer runs is acknowledged and ignored. The first STATUS
+  // read with PENDING 0 must already show START_IGNORED, with BUSY 1 and
+  // DONE 0, and every read before it PENDING 1. Twelve STARTs at random
+  // waits land on one long layer, and START_IGNORED is cleared after each.
+  localparam int IGNORED_STARTS = 12;
+  localparam int IGNORED_READS  = 10;
+  localparam int IGNORED_MARGIN = 120;
+
+  task automatic test_start_ignored();
+    logic [31:0] status;
+    int cleared_read;
+    int bad_read;
+    string what;
+
+    random_layer(settings(1'b1, 60, 1, 504, 0, 12'h004), 30, 100);
+    configure(layer);
+    start_layer();
+    wait_status(ST_PENDING, 1'b0, 20, "the layer's own START");
+
+    for (int round = 0; round < IGNORED_STARTS; round++) begin
+      what = $sformatf("START %0d", round);
+      clk_cycles(below(7));
+      if (accepted[WEIGHT_STREAM] > tuples - IGNORED_MARGIN) begin
+        abort_run($sformatf("%s: the layer is too near its end, %0d of %0d tuples taken", what,
+                            accepted[WEIGHT_STREAM], tuples));
+      end
+      ctrl_then_status(32'h3, IGNORED_READS);
+
+      cleared_read = -1;
+      bad_read = -1;
+      for (int i = 1; i <= IGNORED_READS && cleared_read < 0; i++) begin
+        status = u_ahb.op_rdata[i];
+        if (status[ST_PENDING] === 1'b0) begin
+          cleared_read = i;
+          if (status[5:0] !== 6'h09) begin
+            bad_read = i;
+          end
+        end else if (status[5:0] !== 6'h21) begin
+          bad_read = i;
+        end
+      end
+
+      if (cleared_read < 0) begin
+        fail($sformatf("%s: PENDING still 1 after %0d reads", what, IGNORED_READS));
+        show_status_reads(what, 1, IGNORED_READS);
+      end else if (bad_read >= 0) begin
+        fail($sformatf("%s: STATUS %02h in the read at %.3f ns, expected %s", what, u_ahb.op_rdata[bad_read][7:0],
+                       u_ahb.op_data_ns[bad_read], bad_read == cleared_read ? "09 with PENDING cleared" : "21"));
+        show_status_reads(what, 1, cleared_read + 2);
+      end
+
+      u_ahb.write(REG_STATUS, 32'h1 << ST_START_IGNORED);
+      u_ahb.expect_read(REG_STATUS, 32'h3F, 32'h1, $sformatf("%s: STATUS after clearing START_IGNORED", what));
+    end
+
+    $display("start_ignored: %0d STARTs during the layer, %0d of %0d tuples taken after the last",
+             IGNORED_STARTS, accepted[WEIGHT_STREAM], tuples);
+    finish_layer();
+  endtask
+
   // A source may withdraw a beat that was not taken. The weight port and
   // then one lane offer each item for one cycle in two, at both parities,
   // with the other ports offering at once. The final tuple or beat must be
@@ -1909,6 +1969,7 @@ module galago_pea_tb;
       "random":        test_random();
       "withdraw":      test_withdraw();
       "busy_done":     test_busy_done();
+      "start_ignored": test_start_ignored();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
 
