@@ -33,7 +33,7 @@ RTL_FILES   := rtl/galago_pkg.sv $(filter-out rtl/galago_pkg.sv,$(sort $(wildcar
 BENCH_FILES := tb/models/ICGx1_ASAP7_75t_L.sv $(sort $(wildcard tb/*.sv))
 BENCH_TESTS := workload conv1x1 drain_stall edge_cases ahb compute_reset random \
                fabric_reset bank_conflict tap_evict latency layer_order withdraw busy_done \
-               start_ignored
+               start_ignored start_dropped
 
 # Unit testbenches of single units, beside the block's testbench
 include tests/unit/unit.mk

@@ -1736,16 +1736,33 @@ module galago_pea_tb;
 
   // One CTRL write, then STATUS read back to back in every hclk cycle. Read
   // i of the list is op i, and its data phase begins at op_data_ns[i].
-  task automatic ctrl_then_status(logic [31:0] ctrl, int reads);
+  function automatic void ctrl_status_list(logic [31:0] ctrl, int reads);
     u_ahb.clear();
     u_ahb.add(1'b1, REG_CTRL, ctrl);
     for (int i = 0; i < reads; i++) begin
       u_ahb.add(1'b0, REG_STATUS, 32'h0);
     end
-    u_ahb.run();
-    for (int i = 1; i <= reads; i++) begin
+  endfunction
+
+  function automatic void check_status_list();
+    for (int i = 1; i < u_ahb.op_rdata.size(); i++) begin
       check_reset_flag(u_ahb.op_data_ns[i], u_ahb.op_rdata[i]);
     end
+  endfunction
+
+  task automatic ctrl_then_status(logic [31:0] ctrl, int reads);
+    ctrl_status_list(ctrl, reads);
+    u_ahb.run();
+    check_status_list();
+  endtask
+
+  // Returns at the hclk edge that completes the next CTRL write
+  task automatic ctrl_write_edge();
+    @(posedge hclk);
+    while (!(hsel === 1'b1 && htrans[1] === 1'b1 && hwrite === 1'b1 && haddr === REG_CTRL)) begin
+      @(posedge hclk);
+    end
+    @(posedge hclk);
   endtask
 
   function automatic void show_status_reads(string what, int first, int last);
@@ -1875,6 +1892,113 @@ module galago_pea_tb;
     finish_layer();
   endtask
 
+  // A compute reset that meets a pending START clears PENDING and drops the
+  // START, and the first STATUS read with PENDING 0 must already show
+  // START_DROPPED with COMPUTE_RESET (14). rst_n falls 3 to 7 clk cycles
+  // after the hclk edge of the START write and stays low for 3 to 10
+  // cycles, in each of the 40 pairs, with STATUS read in every hclk cycle
+  // from the START on. Every read before PENDING clears must show PENDING
+  // and BUSY alone, or with COMPUTE_RESET.
+  //
+  // A late reset can meet a start that the compute side has already taken,
+  // whose acknowledge then clears PENDING before the reset event arrives,
+  // and no START_DROPPED follows. That outcome is allowed only when edge A
+  // comes after the first clk edge that can see the request. The request
+  // rises at the hclk edge after the write, is seen at the second clk edge
+  // after it and taken at the third, and the acknowledge would rise at the
+  // fourth. The flag is set, and the acknowledge held low, from edge A + 3.
+  localparam int DROPPED_ROUNDS = 40;
+  localparam int DROPPED_READS  = 14;
+
+  realtime request_edge_ns = 0.0;
+
+  task automatic note_request_edge();
+    ctrl_write_edge();
+    @(posedge hclk);
+    @(posedge clk);
+    request_edge_ns = $realtime;
+  endtask
+
+  task automatic test_start_dropped();
+    logic [31:0] status;
+    int delay;
+    int width;
+    int cleared_read;
+    int bad_read;
+    bit dropped;
+    bit may_take;
+    int drops;
+    int takes;
+    int early;
+    string what;
+
+    drops = 0;
+    takes = 0;
+    early = 0;
+    for (int round = 0; round < DROPPED_ROUNDS; round++) begin
+      delay = 3 + round % 5;
+      width = 3 + round % 8;
+      what = $sformatf("reset %0d clk cycles after START, %0d cycles low", delay, width);
+      clk_cycles(below(3));
+      ctrl_status_list(32'h3, DROPPED_READS);
+      fork
+        u_ahb.run();
+        note_request_edge();
+        begin
+          ctrl_write_edge();
+          clk_cycles(delay - 1);
+          compute_reset_assert();
+          clk_cycles(width - 1);
+          compute_reset_release();
+        end
+      join
+      check_status_list();
+      may_take = assert_edge_ns > request_edge_ns + BOUND_SLACK_NS;
+
+      cleared_read = -1;
+      bad_read = -1;
+      dropped = 1'b0;
+      for (int i = 1; i <= DROPPED_READS; i++) begin
+        status = u_ahb.op_rdata[i];
+        if (cleared_read < 0 && status[ST_PENDING] === 1'b0) begin
+          cleared_read = i;
+        end
+        if (cleared_read < 0 && bad_read < 0 && (status[3:0] !== 4'b0001 || status[ST_PENDING] !== 1'b1)) begin
+          bad_read = i;
+        end
+        if (cleared_read >= 0 && status[ST_START_DROPPED] === 1'b1) begin
+          dropped = 1'b1;
+        end
+      end
+      if (cleared_read >= 0 && bad_read < 0 && (dropped || !may_take)
+          && u_ahb.op_rdata[cleared_read][5:1] !== 5'b01010) begin
+        bad_read = cleared_read;
+      end
+      drops += int'(dropped);
+      takes += int'(cleared_read >= 0 && !dropped);
+      early += int'(!may_take);
+
+      if (cleared_read < 0) begin
+        fail($sformatf("%s: PENDING still 1 after %0d reads", what, DROPPED_READS));
+        show_status_reads(what, 1, DROPPED_READS);
+      end else if (bad_read >= 0) begin
+        fail($sformatf("%s: STATUS %02h in the read at %.3f ns, expected %s", what, u_ahb.op_rdata[bad_read][7:0],
+                       u_ahb.op_data_ns[bad_read], bad_read < cleared_read ? "21 or 31" : "14 with PENDING cleared"));
+        show_status_reads(what, 1, cleared_read + 2);
+      end
+
+      wait_compute_ready();
+      u_ahb.write(REG_STATUS, 32'h1 << ST_START_DROPPED);
+      u_ahb.expect_read(REG_STATUS, 32'h3F, 32'h0, $sformatf("%s: STATUS after clearing START_DROPPED", what));
+    end
+
+    $display("start_dropped: %0d STARTs dropped by the reset event, %0d acknowledged before it", drops, takes);
+    $display("start_dropped: %0d resets came before the start could be taken", early);
+    if (early == 0) begin
+      fail("no reset came before the start could be taken");
+    end
+  endtask
+
   // A source may withdraw a beat that was not taken. The weight port and
   // then one lane offer each item for one cycle in two, at both parities,
   // with the other ports offering at once. The final tuple or beat must be
@@ -1970,6 +2094,7 @@ module galago_pea_tb;
       "withdraw":      test_withdraw();
       "busy_done":     test_busy_done();
       "start_ignored": test_start_ignored();
+      "start_dropped": test_start_dropped();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
 
