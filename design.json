@@ -71,13 +71,13 @@
       "+test=conv1x1",
       "+test=drain_stall",
       "+test=edge_cases",
-      "+test=ahb",
-      "+test=compute_reset",
+      "+test=ahb,busy_done",
+      "+test=compute_reset,start_dropped",
       "+test=fabric_reset",
       "+test=bank_conflict",
       "+test=tap_evict",
       "+test=latency",
-      "+test=layer_order",
+      "+test=layer_order,start_ignored,withdraw",
       "+test=random +seed=3"
     ]
   },

@@ -2059,26 +2059,34 @@ module galago_pea_tb;
   // Main sequence
   // ==========================================================================
 
-  initial begin
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    random_seed(seed);
+  // A run can name several tests, separated by commas, which run in turn
+  // on the same power-on. Test ahb must come first, because it releases the
+  // fabric reset itself.
+  function automatic void split_tests(string text, ref string names[$]);
+    int start;
+    start = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        names.push_back(text.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
+
+  // Stimulus settings that a test may leave changed
+  task automatic bench_defaults();
     for (int i = 0; i < stream_count; i++) begin
       offer_gap_percent[i] = 0;
       offer_hold[i] = 1'b0;
+      offer_pulse[i] = 1'b0;
     end
-    layer_begin(settings(1'b1, 1, 1, 504, 0, 12'hFFF));
-    layer_build();
-    layer_abandon();
+    offer_junk = '0;
+    split_percent = 0;
+    u_drain.mode = READY_ALWAYS;
+  endtask
 
-    power_on();
-    if (test_name != "ahb") begin
-      release_fabric();
-      check_tile_count();
-      wait_compute_ready();
-    end
-
-    case (test_name)
+  task automatic run_test(string name);
+    case (name)
       "workload":      test_workload();
       "conv1x1":       test_conv1x1();
       "drain_stall":   test_drain_stall();
@@ -2095,8 +2103,38 @@ module galago_pea_tb;
       "busy_done":     test_busy_done();
       "start_ignored": test_start_ignored();
       "start_dropped": test_start_dropped();
-      default:         fail($sformatf("unknown test %s", test_name));
+      default:         fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  initial begin
+    string names[$];
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    split_tests(test_name, names);
+    random_seed(seed);
+    bench_defaults();
+    layer_begin(settings(1'b1, 1, 1, 504, 0, 12'hFFF));
+    layer_build();
+    layer_abandon();
+
+    power_on();
+    if (names[0] != "ahb") begin
+      release_fabric();
+      check_tile_count();
+      wait_compute_ready();
+    end
+
+    foreach (names[i]) begin
+      if (i > 0) begin
+        clk_cycles(10);
+        $display("test %s: done at clk cycle %0d", names[i - 1], cycle);
+        bench_defaults();
+        wait_compute_ready();
+      end
+      run_test(names[i]);
+    end
 
     clk_cycles(10);
     $display("test %s: %0d clk cycles", test_name, cycle);
