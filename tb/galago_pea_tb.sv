@@ -1731,29 +1731,362 @@ module galago_pea_tb;
   endtask
 
   // ==========================================================================
+  // STATUS read sequences
+  // ==========================================================================
+
+  // One CTRL write, then STATUS read back to back in every hclk cycle. Read
+  // i of the list is op i, and its data phase begins at op_data_ns[i].
+  function automatic void ctrl_status_list(logic [31:0] ctrl, int reads);
+    u_ahb.clear();
+    u_ahb.add(1'b1, REG_CTRL, ctrl);
+    for (int i = 0; i < reads; i++) begin
+      u_ahb.add(1'b0, REG_STATUS, 32'h0);
+    end
+  endfunction
+
+  function automatic void check_status_list();
+    for (int i = 1; i < u_ahb.op_rdata.size(); i++) begin
+      check_reset_flag(u_ahb.op_data_ns[i], u_ahb.op_rdata[i]);
+    end
+  endfunction
+
+  task automatic ctrl_then_status(logic [31:0] ctrl, int reads);
+    ctrl_status_list(ctrl, reads);
+    u_ahb.run();
+    check_status_list();
+  endtask
+
+  // Returns at the hclk edge that completes the next CTRL write
+  task automatic ctrl_write_edge();
+    @(posedge hclk);
+    while (!(hsel === 1'b1 && htrans[1] === 1'b1 && hwrite === 1'b1 && haddr === REG_CTRL)) begin
+      @(posedge hclk);
+    end
+    @(posedge hclk);
+  endtask
+
+  function automatic void show_status_reads(string what, int first, int last);
+    for (int i = first; i <= last; i++) begin
+      if (i >= 1 && i < u_ahb.op_rdata.size()) begin
+        $display("  %s: read %0d, data phase at %.3f ns, STATUS %02h", what, i, u_ahb.op_data_ns[i],
+                 u_ahb.op_rdata[i][7:0]);
+      end
+    end
+  endfunction
+
+  // BUSY must read 1 in every read before the first one with DONE 1, so
+  // that a poll never sees the layer gone and DONE not yet set. Each layer
+  // is short and polled from its START, and the lengths of the layers move
+  // the done request across the phases of hclk.
+  localparam int BUSY_LAYERS = 20;
+  localparam int BUSY_READS  = 36;
+
+  task automatic test_busy_done();
+    logic [31:0] status;
+    int done_read;
+    int bad_read;
+    int earliest;
+    int latest;
+    string what;
+
+    earliest = BUSY_READS;
+    latest = 0;
+    for (int round = 0; round < BUSY_LAYERS; round++) begin
+      what = $sformatf("layer %0d", round);
+      random_layer(settings(1'b0, 4, 1, 504, 0, 12'(1 << (round % N_TILES))), 20 + below(70), 100);
+      if (round == 0) begin
+        configure(layer, 1'b0);
+      end else begin
+        u_ahb.write(REG_TILE_EN, 32'(layer.tile_enable));
+      end
+      clk_cycles(below(6));
+      layer_open = 1'b1;
+      start_cycle = cycle;
+      stall_count = 0;
+      ctrl_then_status(32'h1, BUSY_READS);
+
+      done_read = -1;
+      bad_read = -1;
+      for (int i = 1; i <= BUSY_READS; i++) begin
+        status = u_ahb.op_rdata[i];
+        if (done_read < 0 && status[ST_DONE] === 1'b1) begin
+          done_read = i;
+        end
+        if (bad_read < 0 && (done_read < 0 ? status[ST_BUSY] !== 1'b1 : status[ST_DONE] !== 1'b1)) begin
+          bad_read = i;
+        end
+      end
+
+      if (bad_read >= 0) begin
+        fail($sformatf("%s: STATUS %02h in the read at %.3f ns, with DONE not yet read 1", what,
+                       u_ahb.op_rdata[bad_read][7:0], u_ahb.op_data_ns[bad_read]));
+        show_status_reads(what, bad_read - 3, done_read < 0 ? bad_read + 3 : done_read + 1);
+      end
+      if (done_read < 0) begin
+        abort_run($sformatf("%s: DONE not read 1 in %0d reads from START", what, BUSY_READS));
+      end
+      earliest = done_read < earliest ? done_read : earliest;
+      latest = done_read > latest ? done_read : latest;
+      finish_layer(1'b0);
+    end
+    $display("busy_done: %0d layers, DONE first read %0d to %0d reads after START", BUSY_LAYERS, earliest, latest);
+  endtask
+
+  // A START while a layer runs is acknowledged and ignored. The first STATUS
+  // read with PENDING 0 must already show START_IGNORED, with BUSY 1 and
+  // DONE 0, and every read before it PENDING 1. Twelve STARTs at random
+  // waits land on one long layer, and START_IGNORED is cleared after each.
+  localparam int IGNORED_STARTS = 12;
+  localparam int IGNORED_READS  = 10;
+  localparam int IGNORED_MARGIN = 120;
+
+  task automatic test_start_ignored();
+    logic [31:0] status;
+    int cleared_read;
+    int bad_read;
+    string what;
+
+    random_layer(settings(1'b1, 60, 1, 504, 0, 12'h004), 30, 100);
+    configure(layer);
+    start_layer();
+    wait_status(ST_PENDING, 1'b0, 20, "the layer's own START");
+
+    for (int round = 0; round < IGNORED_STARTS; round++) begin
+      what = $sformatf("START %0d", round);
+      clk_cycles(below(7));
+      if (accepted[WEIGHT_STREAM] > tuples - IGNORED_MARGIN) begin
+        abort_run($sformatf("%s: the layer is too near its end, %0d of %0d tuples taken", what,
+                            accepted[WEIGHT_STREAM], tuples));
+      end
+      ctrl_then_status(32'h3, IGNORED_READS);
+
+      cleared_read = -1;
+      bad_read = -1;
+      for (int i = 1; i <= IGNORED_READS && cleared_read < 0; i++) begin
+        status = u_ahb.op_rdata[i];
+        if (status[ST_PENDING] === 1'b0) begin
+          cleared_read = i;
+          if (status[5:0] !== 6'h09) begin
+            bad_read = i;
+          end
+        end else if (status[5:0] !== 6'h21) begin
+          bad_read = i;
+        end
+      end
+
+      if (cleared_read < 0) begin
+        fail($sformatf("%s: PENDING still 1 after %0d reads", what, IGNORED_READS));
+        show_status_reads(what, 1, IGNORED_READS);
+      end else if (bad_read >= 0) begin
+        fail($sformatf("%s: STATUS %02h in the read at %.3f ns, expected %s", what, u_ahb.op_rdata[bad_read][7:0],
+                       u_ahb.op_data_ns[bad_read], bad_read == cleared_read ? "09 with PENDING cleared" : "21"));
+        show_status_reads(what, 1, cleared_read + 2);
+      end
+
+      u_ahb.write(REG_STATUS, 32'h1 << ST_START_IGNORED);
+      u_ahb.expect_read(REG_STATUS, 32'h3F, 32'h1, $sformatf("%s: STATUS after clearing START_IGNORED", what));
+    end
+
+    $display("start_ignored: %0d STARTs during the layer, %0d of %0d tuples taken after the last",
+             IGNORED_STARTS, accepted[WEIGHT_STREAM], tuples);
+    finish_layer();
+  endtask
+
+  // A compute reset that meets a pending START clears PENDING and drops the
+  // START, and the first STATUS read with PENDING 0 must already show
+  // START_DROPPED with COMPUTE_RESET (14). rst_n falls 3 to 7 clk cycles
+  // after the hclk edge of the START write and stays low for 3 to 10
+  // cycles, in each of the 40 pairs, with STATUS read in every hclk cycle
+  // from the START on. Every read before PENDING clears must show PENDING
+  // and BUSY alone, or with COMPUTE_RESET.
+  //
+  // A late reset can meet a start that the compute side has already taken,
+  // whose acknowledge then clears PENDING before the reset event arrives,
+  // and no START_DROPPED follows. That outcome is allowed only when edge A
+  // comes after the first clk edge that can see the request. The request
+  // rises at the hclk edge after the write, is seen at the second clk edge
+  // after it and taken at the third, and the acknowledge would rise at the
+  // fourth. The flag is set, and the acknowledge held low, from edge A + 3.
+  localparam int DROPPED_ROUNDS = 40;
+  localparam int DROPPED_READS  = 14;
+
+  realtime request_edge_ns = 0.0;
+
+  task automatic note_request_edge();
+    ctrl_write_edge();
+    @(posedge hclk);
+    @(posedge clk);
+    request_edge_ns = $realtime;
+  endtask
+
+  task automatic test_start_dropped();
+    logic [31:0] status;
+    int delay;
+    int width;
+    int cleared_read;
+    int bad_read;
+    bit dropped;
+    bit may_take;
+    int drops;
+    int takes;
+    int early;
+    string what;
+
+    drops = 0;
+    takes = 0;
+    early = 0;
+    for (int round = 0; round < DROPPED_ROUNDS; round++) begin
+      delay = 3 + round % 5;
+      width = 3 + round % 8;
+      what = $sformatf("reset %0d clk cycles after START, %0d cycles low", delay, width);
+      clk_cycles(below(3));
+      ctrl_status_list(32'h3, DROPPED_READS);
+      fork
+        u_ahb.run();
+        note_request_edge();
+        begin
+          ctrl_write_edge();
+          clk_cycles(delay - 1);
+          compute_reset_assert();
+          clk_cycles(width - 1);
+          compute_reset_release();
+        end
+      join
+      check_status_list();
+      may_take = assert_edge_ns > request_edge_ns + BOUND_SLACK_NS;
+
+      cleared_read = -1;
+      bad_read = -1;
+      dropped = 1'b0;
+      for (int i = 1; i <= DROPPED_READS; i++) begin
+        status = u_ahb.op_rdata[i];
+        if (cleared_read < 0 && status[ST_PENDING] === 1'b0) begin
+          cleared_read = i;
+        end
+        if (cleared_read < 0 && bad_read < 0 && (status[3:0] !== 4'b0001 || status[ST_PENDING] !== 1'b1)) begin
+          bad_read = i;
+        end
+        if (cleared_read >= 0 && status[ST_START_DROPPED] === 1'b1) begin
+          dropped = 1'b1;
+        end
+      end
+      if (cleared_read >= 0 && bad_read < 0 && (dropped || !may_take)
+          && u_ahb.op_rdata[cleared_read][5:1] !== 5'b01010) begin
+        bad_read = cleared_read;
+      end
+      drops += int'(dropped);
+      takes += int'(cleared_read >= 0 && !dropped);
+      early += int'(!may_take);
+
+      if (cleared_read < 0) begin
+        fail($sformatf("%s: PENDING still 1 after %0d reads", what, DROPPED_READS));
+        show_status_reads(what, 1, DROPPED_READS);
+      end else if (bad_read >= 0) begin
+        fail($sformatf("%s: STATUS %02h in the read at %.3f ns, expected %s", what, u_ahb.op_rdata[bad_read][7:0],
+                       u_ahb.op_data_ns[bad_read], bad_read < cleared_read ? "21 or 31" : "14 with PENDING cleared"));
+        show_status_reads(what, 1, cleared_read + 2);
+      end
+
+      wait_compute_ready();
+      u_ahb.write(REG_STATUS, 32'h1 << ST_START_DROPPED);
+      u_ahb.expect_read(REG_STATUS, 32'h3F, 32'h0, $sformatf("%s: STATUS after clearing START_DROPPED", what));
+    end
+
+    $display("start_dropped: %0d STARTs dropped by the reset event, %0d acknowledged before it", drops, takes);
+    $display("start_dropped: %0d resets came before the start could be taken", early);
+    if (early == 0) begin
+      fail("no reset came before the start could be taken");
+    end
+  endtask
+
+  // A source may withdraw a beat that was not taken. The weight port and
+  // then one lane offer each item for one cycle in two, at both parities,
+  // with the other ports offering at once. The final tuple or beat must be
+  // taken at its first or second offer and the layer must end with exact
+  // sums. A layer that stalls is failed and cleared by a compute reset, so
+  // that the remaining cases still run.
+  localparam int WITHDRAW_LIMIT = 400;
+
+  task automatic test_withdraw();
+    int tile;
+    int stream;
+    int waited;
+    string what;
+    string item;
+
+    for (int round = 0; round < 4; round++) begin
+      tile = round < 2 ? 1 : 4;
+      stream = round < 2 ? WEIGHT_STREAM : tile;
+      item = round < 2 ? "tuple" : "beat";
+      what = $sformatf("%s offered on %s edges", round < 2 ? "tuples" : $sformatf("lane %0d", tile),
+                       round % 2 ? "odd" : "even");
+      random_layer(settings(1'b0, 6, 1, 504, 0, 12'(1 << tile)), 50, 100);
+      offer_pulse[stream] = 1'b1;
+      pulse_parity[stream] = 1'(round % 2);
+      configure(layer);
+      start_layer();
+
+      waited = 0;
+      while (!(tiles_finished == enabled_tiles() && streams_consumed()) && waited < WITHDRAW_LIMIT) begin
+        @(posedge clk);
+        waited++;
+      end
+
+      if (waited >= WITHDRAW_LIMIT) begin
+        if (stream == WEIGHT_STREAM) begin
+          fail($sformatf("%s: %0d of %0d tuples taken, no layer end after %0d cycles", what,
+                         accepted[stream], tuples, WITHDRAW_LIMIT));
+        end else begin
+          fail($sformatf("%s: %0d of %0d beats taken, %0d of %0d marked last, no layer end after %0d cycles",
+                         what, accepted[stream], stream_length[stream], last_accepted[stream], tuples,
+                         WITHDRAW_LIMIT));
+        end
+        offer_pulse[stream] = 1'b0;
+        compute_reset_pulse(10);
+        wait_compute_ready();
+      end else begin
+        offer_pulse[stream] = 1'b0;
+        finish_layer();
+        $display("%s: final %s taken at offer %0d, CYCLES %0d", what, item, final_offers[stream], cycles_read);
+        if (final_offers[stream] > 2) begin
+          fail($sformatf("%s: final %s taken only at offer %0d", what, item, final_offers[stream]));
+        end
+      end
+    end
+  endtask
+
+  // ==========================================================================
   // Main sequence
   // ==========================================================================
 
-  initial begin
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    random_seed(seed);
+  // A run can name several tests, separated by commas, which run in turn
+  // on the same power-on. Test ahb must come first, because it releases the
+  // fabric reset itself.
+  function automatic void split_tests(string text, ref string names[$]);
+    int start;
+    start = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        names.push_back(text.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
+
+  // Stimulus settings that a test may leave changed
+  task automatic bench_defaults();
     for (int i = 0; i < stream_count; i++) begin
       offer_gap_percent[i] = 0;
       offer_hold[i] = 1'b0;
+      offer_pulse[i] = 1'b0;
     end
-    layer_begin(settings(1'b1, 1, 1, 504, 0, 12'hFFF));
-    layer_build();
-    layer_abandon();
+    offer_junk = '0;
+    split_percent = 0;
+    u_drain.mode = READY_ALWAYS;
+  endtask
 
-    power_on();
-    if (test_name != "ahb") begin
-      release_fabric();
-      check_tile_count();
-      wait_compute_ready();
-    end
-
-    case (test_name)
+  task automatic run_test(string name);
+    case (name)
       "workload":      test_workload();
       "conv1x1":       test_conv1x1();
       "drain_stall":   test_drain_stall();
@@ -1766,8 +2099,42 @@ module galago_pea_tb;
       "latency":       test_latency();
       "layer_order":   test_layer_order();
       "random":        test_random();
-      default:         fail($sformatf("unknown test %s", test_name));
+      "withdraw":      test_withdraw();
+      "busy_done":     test_busy_done();
+      "start_ignored": test_start_ignored();
+      "start_dropped": test_start_dropped();
+      default:         fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  initial begin
+    string names[$];
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    split_tests(test_name, names);
+    random_seed(seed);
+    bench_defaults();
+    layer_begin(settings(1'b1, 1, 1, 504, 0, 12'hFFF));
+    layer_build();
+    layer_abandon();
+
+    power_on();
+    if (names[0] != "ahb") begin
+      release_fabric();
+      check_tile_count();
+      wait_compute_ready();
+    end
+
+    foreach (names[i]) begin
+      if (i > 0) begin
+        clk_cycles(10);
+        $display("test %s: done at clk cycle %0d", names[i - 1], cycle);
+        bench_defaults();
+        wait_compute_ready();
+      end
+      run_test(names[i]);
+    end
 
     clk_cycles(10);
     $display("test %s: %0d clk cycles", test_name, cycle);

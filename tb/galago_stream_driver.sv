@@ -41,11 +41,14 @@ module galago_stream_driver
   int       lasts        = 0;
   bit [2:0] recent       = '0;
 
-  function automatic bit lane_rule(bit ready_now, int returned);
+  // Only a handshake counts as a take for the end of the lane, so a source
+  // that withdraws its last beat finds the ready high again. The credit test
+  // still counts a high ready as a beat taken.
+  function automatic bit lane_rule(bit ready_now, bit handshake, int returned);
     if (lasts >= tuples) begin
       return 1'b0;
     end
-    if (lasts == tuples - 1 && ready_now) begin
+    if (lasts == tuples - 1 && handshake) begin
       return 1'b0;
     end
     return LANE_CREDITS - taken + returned - int'(ready_now) >= 1;
@@ -90,8 +93,8 @@ module galago_stream_driver
     if (accepted[WEIGHT_STREAM] > 0) begin
       returned_most = taken - int'(recent[0]) - int'(recent[1]) - int'(recent[2]);
     end
-    must_be_high = lane_rule(ready_now, returned_least);
-    must_be_low = !lane_rule(ready_now, returned_most);
+    must_be_high = lane_rule(ready_now, handshake, returned_least);
+    must_be_low = !lane_rule(ready_now, handshake, returned_most);
     judged = 1'b1;
 
     if (handshake) begin
@@ -102,6 +105,31 @@ module galago_stream_driver
       lasts += int'(beat[51] | beat[52]);
     end
     recent = {recent[1:0], handshake};
+  endfunction
+
+  // ==========================================================================
+  // Pulsed offers
+  // ==========================================================================
+
+  // Each offer lasts one cycle and the next comes two cycles later, on edges
+  // of one parity of the cycle count. A beat that is not taken is withdrawn
+  // and offered again at the next pulse.
+  bit withheld = 1'b0;
+
+  function automatic void pulse_offer();
+    if (valid) begin
+      withheld = !ready;
+      valid <= 1'b0;
+    end else if (cycle[0] == pulse_parity[STREAM]) begin
+      if (withheld) begin
+        withheld = 1'b0;
+        valid <= 1'b1;
+      end else if (stream_next[STREAM] < stream_length[STREAM]) begin
+        data <= beats[stream_base[STREAM] + stream_next[STREAM]];
+        stream_next[STREAM]++;
+        valid <= 1'b1;
+      end
+    end
   endfunction
 
   always @(posedge clk) begin
@@ -122,6 +150,9 @@ module galago_stream_driver
     end
 
     // Handshake
+    if (valid && port_check && layer_open && accepted[STREAM] == stream_length[STREAM] - 1) begin
+      final_offers[STREAM]++;
+    end
     if (valid && ready && port_check) begin
       note_handshake(STREAM, data, cycle);
     end
@@ -129,6 +160,9 @@ module galago_stream_driver
     // Next offer
     if (drop) begin
       valid <= 1'b0;
+      withheld = 1'b0;
+    end else if (offer_pulse[STREAM]) begin
+      pulse_offer();
     end else if (!valid || ready) begin
       if (stream_next[STREAM] < stream_length[STREAM] && !offer_hold[STREAM]
           && !chance(offer_gap_percent[STREAM])) begin
