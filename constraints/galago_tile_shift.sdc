@@ -16,8 +16,8 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
 # Mode
-# Scan shift is on, and every clock gate is held open by its test enable.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that the shift cycle times it into the scan
+# flops and the clock gates' test enables.
 
 # ----------------------------------------------------------------------------
 # Port drivers and loads
@@ -28,7 +28,8 @@ set_load 5 [all_outputs]
 # ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------
-# Every port gets 40% of the shift period outside the tile.
+# Every port gets 40% of the shift period outside the tile, and scan_en
+# more, as set below.
 source /opt/signoff/sdc.tcl
 set clk_edge    [at_mean_arrival clk]
 set port_budget 2000
@@ -54,10 +55,19 @@ set_input_delay  {*}$clk_edge -min 0            $drain_in
 set_output_delay {*}$clk_edge -max $port_budget $drain_out
 set_output_delay {*}$clk_edge -min 0            $drain_out
 
-# Scan
-set scan_in_ports  [get_ports {scan_en scan_in*}]
+# Scan chains
+set scan_in_ports  [get_ports scan_in*]
 set scan_out_ports [get_ports scan_out*]
 set_input_delay  {*}$clk_edge -max $port_budget $scan_in_ports
 set_input_delay  {*}$clk_edge -min 0            $scan_in_ports
 set_output_delay {*}$clk_edge -max $port_budget $scan_out_ports
 set_output_delay {*}$clk_edge -min 0            $scan_out_ports
+
+# Scan enable
+# scan_en reaches the tile through the top's buffer tree, so its budget is
+# the top's 2000 ps outside the block plus 1500 ps for the top's tree to the
+# farthest tile pin (tile 6, about 490 um from the west pin). The tile keeps
+# 1500 ps of the shift cycle for its own tree.
+set scan_enable_budget 3500
+set_input_delay  {*}$clk_edge -max $scan_enable_budget [get_ports scan_en]
+set_input_delay  {*}$clk_edge -min 0                   [get_ports scan_en]
