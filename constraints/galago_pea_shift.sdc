@@ -23,8 +23,8 @@ set_timing_derate -early 1.0 -cell_delay $hardened_tiles
 set_timing_derate -late  1.0 -cell_delay $hardened_tiles
 
 # Mode
-# Scan shift is on, and every clock gate is held open by its test enable.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that the shift cycle times it into the scan
+# flops, the clock gates' test enables and the tiles.
 
 # ----------------------------------------------------------------------------
 # Port drivers and loads
@@ -60,7 +60,9 @@ set_output_delay {*}$hclk_edge -min 0            $ahb_out
 
 # Scan
 # The last chain is the top's own hclk chain, and every other chain is on clk.
-# scan_en reaches both domains, so it carries a delay on each clock.
+# scan_en reaches both domains, so it carries a delay on each clock. The
+# tiles take it 3500 ps after the clock reference, which leaves the top's
+# tree 1500 ps to the farthest tile pin.
 set hclk_chain [expr {[llength [get_ports scan_in*]] - 1}]
 set clk_scan_in  {}
 set clk_scan_out {}
@@ -97,11 +99,15 @@ set_false_path -hold -from [get_ports rst_n]
 # ----------------------------------------------------------------------------
 # Crossings between clk and hclk
 # ----------------------------------------------------------------------------
-# The two shift clocks are taken as unrelated, and no chain crosses between
-# them. The functional crossings keep the 800 ps bound of the functional mode.
-set_max_delay 800 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks hclk]
+# The functional crossings keep the 800 ps bound of the functional mode, and
+# no chain crosses between the clocks. The bound starts at the registers, not
+# at the clocks, because scan_en is the only port with paths between them and
+# its 2000 ps outside the block would exceed it. Each of its two delays is
+# then also timed into the other clock's registers in one shift cycle, as if
+# the tester's two shift clocks shared their edges.
+set_max_delay 800 -ignore_clock_latency -from [all_registers -clock clk -clock_pins]  -to [get_clocks hclk]
 # Held data and synchronizer inputs from the fabric side, bounded as above.
-set_max_delay 800 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay 800 -ignore_clock_latency -from [all_registers -clock hclk -clock_pins] -to [get_clocks clk]
 # The asynchronous crossings have no hold relation.
 set_false_path -hold -from [get_clocks clk]  -to [get_clocks hclk]
 # The asynchronous crossings have no hold relation.
