@@ -226,7 +226,8 @@ set sync_first_stage {*stage1*}
 
 # scan_en is left free in the layout flow, so that setup and hold of the
 # shift paths are repaired with the functional ones and the enable gets its
-# buffer tree. Sign-off holds it by case analysis in each mode.
+# buffer tree. Sign-off holds it at 0 in the functional mode and times it
+# in the shift mode.
 set flow_free_ports $scan_enable_port
 
 # =============================================================================
