@@ -59,7 +59,9 @@ suppress_message STA 1212
 # =============================================================================
 # Port groups
 # =============================================================================
-# One group a block interface, as the level's SDC sets them
+# One group a block interface, as the level's SDC sets them. scan_en has a
+# group of its own, because it is timed in the shift mode alone and, at the
+# tile, against a budget of its own.
 set port_groups(galago_pea) {
   act     in  {act_valid* act_data*}
   act     out {act_ready*}
@@ -69,8 +71,9 @@ set port_groups(galago_pea) {
   drain   out {drain_valid drain_data* drain_tile* drain_last}
   ahb     in  {hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready}
   ahb     out {hrdata* hreadyout hresp irq}
-  scan    in  {scan_en scan_in*}
+  scan    in  {scan_in*}
   scan    out {scan_out*}
+  scan_en in  {scan_en}
 }
 set port_groups(galago_tile) {
   operand in  {act_valid act_data* wgt_valid wgt_data* wgt_step_last}
@@ -78,8 +81,9 @@ set port_groups(galago_tile) {
   control in  {rst_n cfg_kernel3 cfg_chunk* cfg_first*}
   drain   in  {drain_grant}
   drain   out {drain_count* drain_valid drain_data* drain_last bank_update}
-  scan    in  {scan_en scan_in*}
+  scan    in  {scan_in*}
   scan    out {scan_out*}
+  scan_en in  {scan_en}
 }
 
 # =============================================================================
