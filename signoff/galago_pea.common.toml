@@ -57,6 +57,12 @@ modes  = ["func"]
 reason = "asynchronous compute reset, taken only by the two-stage reset synchronizer u_reset_sync"
 
 [[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "the compute reset in the shift mode, which leaves scan_en free. With scan_en low the two scan flops of u_reset_sync take rst_n as in the functional mode, and with it high they shift their chain."
+
+[[crossing]]
 scheme = "synchroniser"
 from   = ["u_config_cdc.start_req", "u_config_cdc.reset_ack", "u_config_cdc.done_ack"]
 reason = "four-phase start request, reset event acknowledge and done acknowledge from hclk to clk, each through a sync_2ff"
