@@ -100,14 +100,24 @@ set_false_path -hold -from [get_ports rst_n]
 # Crossings between clk and hclk
 # ----------------------------------------------------------------------------
 # The functional crossings keep the 700 ps bound of the functional mode, and
-# no chain crosses between the clocks. The bound starts at the registers, not
-# at the clocks, because scan_en is the only port with paths between them and
-# its 2000 ps outside the block would exceed it. Each of its two delays is
-# then also timed into the other clock's registers in one shift cycle, as if
-# the tester's two shift clocks shared their edges.
-set_max_delay 700 -ignore_clock_latency -from [all_registers -clock clk -clock_pins]  -to [get_clocks hclk]
+# no chain crosses between the clocks. The bound starts at the registers' clock
+# pins, not at the clocks, because scan_en is the only port with paths between
+# the clocks and its 2000 ps outside the block would exceed it. Each of its two
+# delays is then also timed into the other clock's registers in one shift
+# cycle, as if the tester's two shift clocks shared their edges. A block on
+# both clocks lists both its clock pins under each clock, so each pin is kept
+# under the clock that reaches it.
+foreach clock {clk hclk} {
+    set launch_pins($clock) {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {$clock in [lmap reaching [get_property $pin clocks] {get_name $reaching}]} {
+            lappend launch_pins($clock) $pin
+        }
+    }
+}
+set_max_delay 700 -ignore_clock_latency -from $launch_pins(clk)  -to [get_clocks hclk]
 # Held data and synchronizer inputs from the fabric side, bounded as above.
-set_max_delay 700 -ignore_clock_latency -from [all_registers -clock hclk -clock_pins] -to [get_clocks clk]
+set_max_delay 700 -ignore_clock_latency -from $launch_pins(hclk) -to [get_clocks clk]
 # The asynchronous crossings have no hold relation.
 set_false_path -hold -from [get_clocks clk]  -to [get_clocks hclk]
 # The asynchronous crossings have no hold relation.
