@@ -76,3 +76,6 @@ top-1375-c,galago_pea,final,2026-12-23,30025,5019.0,11.8,0.0,11.9,0,0,pins from 
 top-3.0,galago_pea,final,2026-12-23,29280,4867.3,60.4,0.0,12.0,0,0,1.2 GHz top from the sources with ECO 2; sign-off slack; worst scan_out[3]; drain bit 234 through 3 buffers in the channel; 2117 hold cells; taken
 top-2.0-again,galago_pea,final,2026-12-23,30742,5194.1,9.3,0.0,11.7,0,0,2.0 top built again from 75bb80f to trace the drain detour; flow slack; DEF and GDS equal to 2.0
 release_7,both,release,2026-12-23,398747,,60.4,0.0,12.0,0,0,release 3.0 at 8b8e08d: 1.2 and 1.375 GHz grades SIGNOFF PASS whole and --release at both levels; hand-offs 36 files each; CI 45 of 45 in 23 min 37 s (bd69160) and 20 min 51 s (7e5e0cf); 1.375 GHz tile 70.9% listed
+top-3.1,galago_pea,final,2026-12-24,30407,5182.3,16.1,0.0,12.1,0,0,1.2 GHz top from the mended sources; sign-off slack; worst tile 6 drain bit 130 to the drain merge input; SLVT 6.1%; 2125 hold cells; scan_en in shift +1705.1 ps; taken
+top-1375-3.1,galago_pea,final,2026-12-24,29681,5223.9,22.0,0.0,7.6,0,0,1.375 GHz top from the mended sources; sign-off slack; worst drain arbiter grant to the skid credits; SLVT 9.4%; 2211 hold cells; scan_en in shift +1807.3 ps; taken
+release_8,both,release,2026-12-24,399874,,16.1,0.0,12.1,0,0,release 3.1: whole runs on 09e49ef and release runs on b9ced56 SIGNOFF PASS at both levels of both grades; 1.2 GHz hand-off manifest 2 failures (shift SDC of the whole run); 1.375 GHz hand-off and CI not run; 1.375 GHz tile 70.9% listed

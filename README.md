@@ -13,16 +13,22 @@ neighbouring buffer partition. The block holds no SRAM. The specification
 is doc/plan.rst, and the ports and registers are specified in
 doc/interface.rst.
 
-Release 3.0 holds both speed grades, built from one source tree and one
-testbench. The 1.375 GHz grade runs `clk` at 727 ps, twice the 687.5 MHz
-command clock of LPDDR5-5500, and is a drop-in part for the 1.2 GHz one:
-the same function, registers, cycle behaviour at the compute ports,
-outline, pins and pin order, supply pins and hand-off set
-(doc/integration.rst, section 8). The RTL of ECO 2, which drives `irq`
-from an `hclk` register, is part of the sources, so the 1.2 GHz top is
-synthesized from them and laid out afresh. The 1.2 GHz tile keeps the
-layout of 2.0, byte for byte. Both levels of the 1.375 GHz grade are
-synthesized and laid out at 727 ps in the same outline.
+Both speed grades are built from one source tree and one testbench. The
+1.375 GHz grade runs `clk` at 727 ps, twice the 687.5 MHz command clock of
+LPDDR5-5500, and is a drop-in part for the 1.2 GHz one: the same function,
+registers, cycle behaviour at the compute ports, outline, pins and pin
+order, supply pins and hand-off set (doc/integration.rst, section 8).
+
+Release 3.1 mends four faults of the top's RTL: BUSY could read 0 before
+DONE was set at the end of a layer, a source that withdrew its final beat
+or tuple could stall the layer, and START_IGNORED and START_DROPPED were
+set one `hclk` cycle after PENDING cleared. Each has a run of the
+testbench that fails on the 3.0 RTL. The sign-off now times `scan_en` in
+the shift mode at both levels, CI runs the floorplan, scan shift and
+equivalence checks of the 1.375 GHz grade, and the accumulate loop's
+longest net is taken over every loop path. The top of both grades is
+synthesized and laid out afresh, and both tiles keep the layouts of 3.0,
+byte for byte.
 
 Both levels carry clusters of spare flops, gates and tie cells for later
 metal-only fixes: 15 in each tile and 8 at the top (doc/plan.rst,
@@ -37,41 +43,43 @@ checkout's final DEFs (`make doc/images/galago_pea.png`, and the same with
 
 ## Targets and results
 
-Release 3.0 was signed off at commit `8b8e08d`, and its record is
-runs/release_7.rst. The closure of the 1.375 GHz grade is recorded in
-runs/grade_1375.rst. From a clean checkout beside the locked limits,
-`make -k -j2 signoff-grades` built both grades to GDS and ran the sign-off
-command whole on each level and the project's own checks, and
-`signoff run --release` then ran on all four configurations, followed by
-the hand-off of each grade with its checks. The table below gives each
-target of the specification against the measured figure of those runs.
-Slack, clock figures of the tile and IR drop are the sign-off command's
-own, on its own extraction with 5% OCV. Insertion and skew of the block
-come from the project's flat timing at SS.
+Release 3.1 is commit `b9ced56`, and its record is runs/release_8.rst.
+The closure of the 1.375 GHz grade is recorded in runs/grade_1375.rst.
+Both grades were built to GDS in a clone beside the locked limits. The
+sign-off command ran whole on each level of each grade with `--record` on
+`09e49ef`, and `signoff run --release` ran on all four configurations on
+`b9ced56`, which differs only in the top's shift SDCs (runs/release_8.rst,
+section 1). The project's own checks and the hand-off of each grade with
+its checks ran on the same layouts. The table below gives each target of
+the specification against the measured figure of those runs. Slack, clock
+figures of the tile and IR drop are the sign-off command's own, on its own
+extraction with 5% OCV. Insertion and skew of the block come from the
+project's flat timing at SS.
 
 | Target | Limit | Tile, 1.2 GHz | Block, 1.2 GHz | Tile, 1.375 GHz | Block, 1.375 GHz |
 |---|---|---|---|---|---|
-| Compute clock, setup at SS (0.63 V, 100 C) | 833 / 727 ps, slack >= 0 | +36.8 ps | +60.4 ps | +24.1 ps | +11.8 ps |
-| Hold at FF | slack >= 0 | +9.0 ps | +12.0 ps | +9.6 ps | +11.9 ps |
+| Compute clock, setup at SS (0.63 V, 100 C) | 833 / 727 ps, slack >= 0 | +36.8 ps | +16.1 ps | +24.1 ps | +22.0 ps |
+| Hold at FF | slack >= 0 | +9.0 ps | +12.1 ps | +9.6 ps | +7.6 ps |
 | Fabric clock and shift mode | 2.5 ns, 5 ns | met | met | met | met |
-| Flat timing across the hierarchy, SS setup / FF hold | slack >= 0 | n/a | +36.8 / +9.0 ps | n/a | +11.8 / +9.5 ps |
-| Insertion delay to any flop, SS | <= 650 ps | 193.5 ps mean (own tree) | 608.1 ps | 193.8 ps mean (own tree) | 606.5 ps |
-| Skew within a tile / across the block, SS | <= 60 / 120 ps | 16.3 ps (own tree) | 16.4 / 95.9 ps | 23.5 ps (own tree) | 24.3 / 103.4 ps |
-| Accumulate loop, slack and longest net (routed, flow) | slack >= 0 | +36.5 ps, 17.8 um | n/a | +22.3 ps, 18.0 um | n/a |
+| `scan_en` in shift, setup at SS / hold at FF | 2000 ps outside the block, 3500 ps at the tile | +1123.3 / +21.2 ps | +1705.1 / +15.4 ps | +1194.9 / +35.9 ps | +1807.3 / +14.0 ps |
+| Flat timing across the hierarchy, SS setup / FF hold | slack >= 0 | n/a | +17.3 / +9.0 ps | n/a | +22.0 / +7.6 ps |
+| Insertion delay to any flop, SS | <= 650 ps | 193.5 ps mean (own tree) | 601.9 ps | 193.8 ps mean (own tree) | 612.1 ps |
+| Skew within a tile / across the block, SS | <= 60 / 120 ps | 16.3 ps (own tree) | 16.4 / 76.8 ps | 23.5 ps (own tree) | 24.3 / 97.2 ps |
+| Accumulate loop, slack and longest routed net on any loop path (flow) | slack >= 0 | +36.5 ps, 108.9 um | n/a | +22.3 ps, 112.2 um | n/a |
 | Sustained workload utilization | >= 75% of 112 MAC/cycle | n/a | 84.23% (113.2 GMAC/s) | n/a | 84.23% (129.8 GMAC/s) |
 | Operand acceptance to bank update | <= 9 cycles | n/a | 6 cycles (5.0 ns) | n/a | 6 cycles (4.4 ns) |
 | Tile utilization, spare cells counted | 68% | 68.0% | n/a | 70.9% (listed miss) | n/a |
 | Outline (locked goals) | tile <= 14,172 um2, block <= 156,765 um2 at 1.25 to 1.35 | 97.2 x 145.8 um | 453.6 x 345.6 um (1.3125) | 97.2 x 145.8 um | 453.6 x 345.6 um (1.3125) |
 | Static IR drop, worst rail | <= 3% (1% tile, 2% top) | 0.41% | 0.83% (top mesh) | 0.41% | 0.97% (top mesh) |
-| SLVT share of cells | <= 32% | 8.4% | 4.1% (top's own cells) | 18.4% | 8.6% (top's own cells) |
-| Line / branch coverage | >= 90% | 99.37% / 99.22% | 99.26% / 98.90% | 99.37% / 99.22% | 99.26% / 98.90% |
-| Mutants caught, all / control | >= 85% / 70% | 96.7% / 100% | 96.7% / 95% | 93.3% / 100% | 96.7% / 95% |
-| Power on the sustained workload, TT | reported | 19.59 mW | 146.97 mW (block) | 23.07 mW | 173.05 mW (block) |
-| Cells, spare cells apart | about 344,000 | 52,781 | 29,280 at the top, 398,747 in all | 57,450 | 30,025 at the top, 432,175 in all |
-| Hold cells of the top | reported | n/a | 2,117 | n/a | 2,518 |
-| Wire length | reported | 417,803 um | 589,279 um | 440,950 um | 602,024 um |
+| SLVT share of cells | <= 32% | 8.4% | 6.1% (top's own cells) | 18.4% | 9.4% (top's own cells) |
+| Line / branch coverage | >= 90% | 99.37% / 99.22% | 99.25% / 98.89% | 99.37% / 99.22% | 99.25% / 98.89% |
+| Mutants caught, all / control | >= 85% / 70% | 96.7% / 100% | 96.7% / 90% | 93.3% / 100% | 96.7% / 90% |
+| Power on the sustained workload, TT | reported | 19.59 mW | 147.19 mW (block) | 23.07 mW | 173.41 mW (block) |
+| Cells, spare cells apart | about 344,000 | 52,781 | 30,407 at the top, 399,874 in all | 57,450 | 29,681 at the top, 431,831 in all |
+| Hold cells of the top | reported | n/a | 2,125 | n/a | 2,211 |
+| Wire length | reported | 417,803 um | 604,645 um | 440,950 um | 621,216 um |
 | Spare cells, share of the level's own cells | about 1% | 525 in 15 clusters | 280 in 8 clusters | 525 in 15 clusters | 280 in 8 clusters |
-| Hand-off views against the layout, every port group | at most 2 ps optimistic | +0.1 ps worst | +0.1 ps worst | +0.1 ps worst | +0.1 ps worst |
+| Hand-off views against the layout, every port group | at most 2 ps optimistic | passes | passes | not run | not run |
 | `irq` from a register, through buffers alone | output driver check | n/a | passes | n/a | passes |
 | LEF abstract equal to the 1.2 GHz grade's | `make lef-compare` | n/a | n/a | passes | passes |
 
@@ -80,22 +88,24 @@ grade's timing, with one listed miss: its tile fills 70.9% of the rows
 against the 68% target, and the project's floorplan check fails its 70%
 bound (`utilization_tile_1375` in signoff/pending). All four
 configurations pass a whole run of the sign-off command and its release
-run. The project's own checks pass on each level of each grade: flat
+run, the tops' whole runs on `09e49ef` and every release run on
+`b9ced56`. The project's own checks pass on each level of each grade: flat
 timing at SS and FF, the scan shift checks, equivalence of each final
 netlist with the RTL, the four-state reset check, the Vt mix, the output
 driver check of `irq`, and the floorplan check of the routed layouts
-except the grade's tile utilization. The hand-off of each grade passes its
-own checks (runs/release_7.rst).
+except the grade's tile utilization. The 1.2 GHz hand-off passes its
+timing and SDC checks, and its manifest fails two items because the top's
+whole run read the shift SDC of `09e49ef`. The 1.375 GHz hand-off and CI
+on the release commit were not run (runs/release_8.rst, sections 5 and 6).
 
-The 1.2 GHz top's worst SS setup is +60.4 ps, on the functional
-`scan_out[3]` port path, against +24.1 ps in 2.0 and 2.1 and +52.1 ps in
-1.3. The detour of tile 5's drain bit 234, which set 2.0's figure, came
-from one large slew buffer of the placement's repair that the clock tree's
-legalization pushed out of the channel between the tiles. On the 3.0
-placement that bit takes three buffers straight down the channel
-(runs/release_7.rst, section 5).
+The 1.2 GHz top's worst SS setup is +16.1 ps, on tile 6's drain bit 130
+into the drain merge's input register, against +60.4 ps in 3.0, whose
+worst path was a functional scan output. The 1.375 GHz top's is +22.0 ps,
+from the drain arbiter's grant to the skid credit count. Both tops are new
+placements of the mended sources (runs/release_8.rst, section 4).
 
-Release 2.1 builds from commit `4ff4e2a` (`make signoff`, then `make eco`
+Release 3.0 builds from commit `8b8e08d` (`make -k -j2 signoff-grades`),
+release 2.1 from commit `4ff4e2a` (`make signoff`, then `make eco`
 there), release 2.0 from commit `75bb80f` (`make signoff`), release 1.3,
 the 1.2 layout with ECO 1, from commit `50d5ae2` (`make eco` there), and
 release 1.2 from commit `74882cb` (`make top_final top_gds`). The tools
@@ -115,6 +125,7 @@ none.
 | 2.0 | `75bb80f` | runs/release_5.rst | DRAIN_STALLS in the RTL; spare clusters at both levels (525 cells in the tile, 280 at the top); tile re-laid out from placement, top from synthesis |
 | 2.1 | `4ff4e2a` | runs/release_6.rst | ECO 2 in the metal layers of the 2.0 top: `irq` from an `hclk` register of one spare flop and one spare gate; 8 nets routed again on M2 to M4, no cell added, removed, moved or resized; tile unchanged |
 | 3.0 | `8b8e08d` | runs/release_7.rst | 1.375 GHz speed grade beside the 1.2 GHz one, pin-compatible; ECO 2 in the RTL, 1.2 GHz top laid out afresh from synthesis; 1.2 GHz tile unchanged |
+| 3.1 | `b9ced56` | runs/release_8.rst | four faults of the top's RTL mended (BUSY before DONE, a withdrawn final beat, START_IGNORED and START_DROPPED a cycle late), each with a testbench run; `scan_en` timed at sign-off; the grade's floorplan, scan and equivalence checks in CI; the loop's longest net over every loop path; tops of both grades laid out afresh, tiles unchanged |
 
 The following weaknesses are known and recorded in runs/.
 
@@ -129,8 +140,8 @@ The following weaknesses are known and recorded in runs/.
   with +11.8 ps at SS on `drain_ready` to the skid counter.
 - Mutant 20 of the tile's draw (bank 1's credit charged while `go` is low)
   survives the block's testbench at 727 ps and is caught at 833 ps. The
-  testbench is the locked one and does not change in this release. The
-  unit testbench of the credits (`make unit-credit`) catches it.
+  unit testbench of the credits (`make unit-credit`) catches it, and no
+  run of the block's testbench was added for it.
 - The sign-off DRC deck runs on a sample of windows. A rule broken at one
   spot of every tile was first seen at the top (runs/top_signoff_1.rst).
   The full deck has not been run on either level.
@@ -155,6 +166,10 @@ The following weaknesses are known and recorded in runs/.
   pair land on a held head with one entry queued (runs/bench_4.rst).
   Mutants 26 and 107 of the top's draw and 6 of the tile's survive, each
   shown equivalent at the ports (runs/bench_2.rst, runs/bench_3.rst).
+  Mutant 105 of the top's draw (a bank queue slot's shift stuck at 1),
+  which runs/bench_2.rst also argues equivalent, survived the 3.1 runs,
+  where its proof ended at the prover's time limit, so the top's control
+  mutants read 90% against 95% in 3.0.
 - A spare flop that an ECO puts behind a clock gate, or on a leaf other
   than its own, changes that leaf's balance, which the ECO must time. The
   ECO stage's spare hold buffers have not been used on a layout.
@@ -219,7 +234,7 @@ sign-off configurations. The main targets are listed below.
 | Target | Result |
 |---|---|
 | `make synth` | gate netlists of both levels in `build/synth/` |
-| `make bench` | the twelve testbench runs in the simulator, at the grade's clock |
+| `make bench` | the sixteen testbench runs in the simulator, at the grade's clock |
 | `make bench-workload` | the workload run alone, with its clock period and utilization figure |
 | `make unit-credit unit-credit-probe` | the unit testbench of the bank credits, and the same run seen to fail on a copy with one bank's credit charged while idle |
 | `make tile_final tile_gds tile_views` | routed tile, its GDS, LEF and one Liberty view per corner |
