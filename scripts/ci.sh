@@ -60,8 +60,17 @@ specification() {
   run_check bench_grade  make bench-workload GRADE=1375
   run_check bench_top_1375 signoff run signoff/galago_pea_1375.toml --only lock,design,bench --out "$log_dir/bench_top_1375"
   run_check coverage     signoff run signoff/galago_pea.toml  --only coverage -j 3 --out "$log_dir/coverage"
-  run_check mutants      signoff run signoff/galago_pea.toml  --only mutants -j 8 --out "$log_dir/mutants"
   run_check xprop        make xprop
+}
+
+# Mutants are the longest check of the specification's side (a model build
+# and proof of some ten minutes on one thread, the mutants' bench runs, and
+# the proofs of the survivors up to the prover's time limit), so they run as
+# a group of their own beside the others rather than after them.
+mutation() {
+  counts=$log_dir/mutation.counts
+  : > "$counts"
+  run_check mutants      signoff run signoff/galago_pea.toml  --only mutants -j 8 --out "$log_dir/mutants"
 }
 
 # =============================================================================
@@ -135,16 +144,18 @@ references() {
 }
 references > "$log_dir/references.out" 2>&1
 
+mutation > "$log_dir/mutation.out" 2>&1 &
+mutation_pid=$!
 specification > "$log_dir/specification.out" 2>&1 &
 specification_pid=$!
 implementation > "$log_dir/implementation.out" 2>&1 &
 implementation_pid=$!
 grade > "$log_dir/grade.out" 2>&1 &
 grade_pid=$!
-wait $specification_pid $implementation_pid $grade_pid
+wait $mutation_pid $specification_pid $implementation_pid $grade_pid
 abstracts > "$log_dir/abstracts.out" 2>&1
 
-cat "$log_dir/references.out" "$log_dir/specification.out" "$log_dir/implementation.out" \
+cat "$log_dir/references.out" "$log_dir/specification.out" "$log_dir/mutation.out" "$log_dir/implementation.out" \
     "$log_dir/grade.out" "$log_dir/abstracts.out"
 passed=$(cat "$log_dir"/*.counts | grep -c '^passed$')
 failed=$(cat "$log_dir"/*.counts | grep -c '^failed$')

@@ -198,13 +198,14 @@ The test command is
     make ci
 
 It first builds the 1.2 GHz floorplans, whose pins the grade takes, and
-then runs three groups side by side. The specification's group runs the
+then runs four groups side by side. The specification's group runs the
 reference model's test, the tests of the view derate script, the scan hop
 classifier, the output driver check and the LEF comparison, the unit
 testbench of the bank credits and its probe, the testbench at both levels
 and at the grade's clock (with the grade's workload figure), the `irq`
-probe, coverage and mutants under the sign-off command and the four-state
-reset check. The layout group takes both levels of the 1.2 GHz grade
+probe, coverage under the sign-off command and the four-state reset check.
+The mutants under the sign-off command, its longest check, run as a group
+of their own. The layout group takes both levels of the 1.2 GHz grade
 through synthesis, placement, the floorplan check, the early sign-off on
 the placed database, detailed routing, a gate on the routed layout
 (negative slack, router violations, unrouted nets and unconnected supply
