@@ -43,15 +43,17 @@ checkout's final DEFs (`make doc/images/galago_pea.png`, and the same with
 
 ## Targets and results
 
-Release 3.1 is commit `b9ced56`, and its record is runs/release_8.rst.
-The closure of the 1.375 GHz grade is recorded in runs/grade_1375.rst.
-Both grades were built to GDS in a clone beside the locked limits. The
-sign-off command ran whole on each level of each grade with `--record` on
-`09e49ef`, and `signoff run --release` ran on all four configurations on
-`b9ced56`, which differs only in the top's shift SDCs (runs/release_8.rst,
-section 1). The project's own checks and the hand-off of each grade with
-its checks ran on the same layouts. The table below gives each target of
-the specification against the measured figure of those runs. Slack, clock
+Release 3.1 is commit `30f097e`, and its record is runs/release_8.rst. The
+closure of the 1.375 GHz grade is recorded in runs/grade_1375.rst. Both
+grades were built to GDS in a clone beside the locked limits. On `30f097e`
+the sign-off command ran whole on each level of each grade with
+`--record`, and `signoff run --release` on both tiles; the tops' release
+runs passed on `b9ced56`, whose sources differ only in records, documents
+and CI's script, and did not end on `30f097e` (runs/release_8.rst, section
+1). The project's own checks and the hand-off of each grade with its
+checks ran on `30f097e`, apart from flat timing at FF, whose figures come
+from `b9ced56`. The table below gives each target of the
+specification against the measured figure of those runs. Slack, clock
 figures of the tile and IR drop are the sign-off command's own, on its own
 extraction with 5% OCV. Insertion and skew of the block come from the
 project's flat timing at SS.
@@ -79,7 +81,7 @@ project's flat timing at SS.
 | Hold cells of the top | reported | n/a | 2,125 | n/a | 2,211 |
 | Wire length | reported | 417,803 um | 604,645 um | 440,950 um | 621,216 um |
 | Spare cells, share of the level's own cells | about 1% | 525 in 15 clusters | 280 in 8 clusters | 525 in 15 clusters | 280 in 8 clusters |
-| Hand-off views against the layout, every port group | at most 2 ps optimistic | passes | passes | not run | not run |
+| Hand-off views against the layout, every port group | at most 2 ps optimistic | passes | passes | passes | passes |
 | `irq` from a register, through buffers alone | output driver check | n/a | passes | n/a | passes |
 | LEF abstract equal to the 1.2 GHz grade's | `make lef-compare` | n/a | n/a | passes | passes |
 
@@ -87,16 +89,16 @@ The 1.2 GHz grade is signed off at both levels, and so is the 1.375 GHz
 grade's timing, with one listed miss: its tile fills 70.9% of the rows
 against the 68% target, and the project's floorplan check fails its 70%
 bound (`utilization_tile_1375` in signoff/pending). All four
-configurations pass a whole run of the sign-off command and its release
-run, the tops' whole runs on `09e49ef` and every release run on
-`b9ced56`. The project's own checks pass on each level of each grade: flat
-timing at SS and FF, the scan shift checks, equivalence of each final
-netlist with the RTL, the four-state reset check, the Vt mix, the output
-driver check of `irq`, and the floorplan check of the routed layouts
-except the grade's tile utilization. The 1.2 GHz hand-off passes its
-timing and SDC checks, and its manifest fails two items because the top's
-whole run read the shift SDC of `09e49ef`. The 1.375 GHz hand-off and CI
-on the release commit were not run (runs/release_8.rst, sections 5 and 6).
+configurations pass a whole run of the sign-off command on `30f097e`, both
+tiles pass their release runs there, and both tops pass theirs on
+`b9ced56`; the tops' release runs on `30f097e` remain open. The project's
+own checks pass on each level of each grade: flat timing at SS and FF, the
+scan shift checks, equivalence of each final netlist with the RTL, the
+four-state reset check, the Vt mix, the output driver check of `irq`, and
+the floorplan check of the routed layouts except the grade's tile
+utilization. The hand-off of each grade passes its manifest, its timing
+check of the views against the layout and its SDC check
+(runs/release_8.rst, sections 4 and 5).
 
 The 1.2 GHz top's worst SS setup is +16.1 ps, on tile 6's drain bit 130
 into the drain merge's input register, against +60.4 ps in 3.0, whose
@@ -125,7 +127,7 @@ none.
 | 2.0 | `75bb80f` | runs/release_5.rst | DRAIN_STALLS in the RTL; spare clusters at both levels (525 cells in the tile, 280 at the top); tile re-laid out from placement, top from synthesis |
 | 2.1 | `4ff4e2a` | runs/release_6.rst | ECO 2 in the metal layers of the 2.0 top: `irq` from an `hclk` register of one spare flop and one spare gate; 8 nets routed again on M2 to M4, no cell added, removed, moved or resized; tile unchanged |
 | 3.0 | `8b8e08d` | runs/release_7.rst | 1.375 GHz speed grade beside the 1.2 GHz one, pin-compatible; ECO 2 in the RTL, 1.2 GHz top laid out afresh from synthesis; 1.2 GHz tile unchanged |
-| 3.1 | `b9ced56` | runs/release_8.rst | four faults of the top's RTL mended (BUSY before DONE, a withdrawn final beat, START_IGNORED and START_DROPPED a cycle late), each with a testbench run; `scan_en` timed at sign-off; the grade's floorplan, scan and equivalence checks in CI; the loop's longest net over every loop path; tops of both grades laid out afresh, tiles unchanged |
+| 3.1 | `30f097e` | runs/release_8.rst | four faults of the top's RTL mended (BUSY before DONE, a withdrawn final beat, START_IGNORED and START_DROPPED a cycle late), each with a testbench run; `scan_en` timed at sign-off; the grade's floorplan, scan and equivalence checks in CI; the loop's longest net over every loop path; tops of both grades laid out afresh, tiles unchanged |
 
 The following weaknesses are known and recorded in runs/.
 
@@ -220,7 +222,9 @@ the two grades closes the run. A check whose key stands in
 `signoff/pending` may fail as a listed miss, and one that passes while
 still listed fails CI. `.ci/run` installs what CI needs and calls
 `make ci`. CI took 20 min 51 s on commit `7e5e0cf`, with 45 checks passed
-(runs/release_7.rst).
+(runs/release_7.rst), and 40 min 4 s at the landing of `e2e2cbb`, after
+which the mutants became a group of their own (runs/release_8.rst,
+section 6).
 
 The whole sign-off runs, the release runs, flat timing and the hand-off
 with its checks run outside CI, because one sign-off run of a top takes
