@@ -12,7 +12,7 @@ Release 8: Galago-PEA 3.1
 Release 3.1 mends four faults of the top's RTL (section 2), times
 ``scan_en`` at sign-off, adds the 1.375 GHz grade's floorplan, scan shift
 and equivalence checks to CI, and takes the accumulate loop's longest net
-over every loop path (section 3). The tiles' RTL does not change. The top
+on the worst path to each loop register (section 3). The tiles' RTL does not change. The top
 of both grades is synthesized from the mended sources and laid out
 afresh, and both tiles keep the layouts of 3.0.
 
@@ -236,8 +236,9 @@ The flow's loop report took the longest net on the single worst path
 among the loop's 4,320 registers (the banks' entries and the crossbars'
 queue heads). It now takes the worst path to every register of the loop
 and the longest net on any of them, measured along its routed wires after
-routing and by its pins' half perimeter before. The routed figures of
-the final stage are given below.
+routing and by its pins' half perimeter before. A net that lies only on
+other paths between the loop's registers is not measured. The routed
+figures of the final stage are given below.
 
 =========  ===========  ========  ==========  =============================================
 Grade      Loop slack   Paths     Nets        Longest net
@@ -306,7 +307,7 @@ whole runs. Flat timing comes from the project's flat timing on
 the SLVT share from ``scripts/vt_mix.py`` (spare cells apart) and hold
 cells from ``scripts/hold_cells.py``. The tiles' layouts are those of 3.0,
 so their figures do not move, apart from the loop's longest net, which is
-now measured over every loop path.
+now measured on the worst path to each loop register.
 
 =========================================  ===============  ===============  ===============  ===============
 Figure                                     3.0, 1.2 GHz     3.1, 1.2 GHz     3.0, 1.375 GHz   3.1, 1.375 GHz
@@ -316,8 +317,8 @@ Top setup, TT / FF                         +165.3 / +221.9  +170.6 / +221.8  +10
 Top shift setup, SS                        n/a              +566.8           n/a              +472.2
 ``scan_en`` in shift, top, SS / FF hold    not timed        +1705.1 / +15.4  not timed        +1807.3 / +14.0
 Flat timing, SS setup / FF hold            +36.8 / +9.0     +17.3 / +9.0     +11.8 / +9.5     +22.0 / +7.6
-Loop slack / longest net                   +36.5 / 17.8 um  +36.5 / 108.9    +22.3 / 18.0 um  +22.3 / 112.2
-                                           (worst path)     um (every path)  (worst path)     um (every path)
+Loop slack / longest net (1)               +36.5 / 17.8 um  +36.5 / 108.9    +22.3 / 18.0 um  +22.3 / 112.2
+                                                            um                                um
 Top tree, mean latency / skew, SS          510.1 / 51.9     511.2 / 39.7     508.5 / 59.9     510.5 / 47.7
 Flat insertion / skew across               608.1 / 95.9     601.9 / 76.8     606.5 / 103.4    612.1 / 97.2
 SLVT share of the top                      4.1%             6.1%             8.6%             9.4%
@@ -328,6 +329,9 @@ Power at TT on the workload, block (mW)    146.97           147.19           173
 Static IR drop, top                        0.83%            0.83%            0.97%            0.97%
 Mutants of the top, all / control          96.7% / 95%      96.7% / 90%      96.7% / 95%      96.7% / 90%
 =========================================  ===============  ===============  ===============  ===============
+
+(1) 3.0: the longest net on the single worst loop path; 3.1: the
+longest net on the worst path to each loop register (section 3.3).
 
 The moves of more than 2 ps or 2% are as follows.
 
@@ -352,7 +356,8 @@ The moves of more than 2 ps or 2% are as follows.
   queue slot's ``shift_on_pop`` stuck at 1), which runs/bench_2.rst argues
   equivalent at the ports, ended at the prover's time limit in these runs.
 * The loop's longest net rises from 17.8 and 18.0 um to 108.9 and
-  112.2 um, because it is now taken over every loop path (section 3.3).
+  112.2 um, because it is now taken on the worst path to each loop
+  register, not on the single worst path (section 3.3).
 
 5. Hand-off
 ===========

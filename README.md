@@ -19,16 +19,8 @@ LPDDR5-5500, and is a drop-in part for the 1.2 GHz one: the same function,
 registers, cycle behaviour at the compute ports, outline, pins and pin
 order, supply pins and hand-off set (doc/integration.rst, section 8).
 
-Release 3.1 mends four faults of the top's RTL: BUSY could read 0 before
-DONE was set at the end of a layer, a source that withdrew its final beat
-or tuple could stall the layer, and START_IGNORED and START_DROPPED were
-set one `hclk` cycle after PENDING cleared. Each has a run of the
-testbench that fails on the 3.0 RTL. The sign-off now times `scan_en` in
-the shift mode at both levels, CI runs the floorplan, scan shift and
-equivalence checks of the 1.375 GHz grade, and the accumulate loop's
-longest net is taken over every loop path. The top of both grades is
-synthesized and laid out afresh, and both tiles keep the layouts of 3.0,
-byte for byte.
+The current release is 3.1; the table of releases in section "Targets and
+results" gives what each release changed.
 
 Both levels carry clusters of spare flops, gates and tie cells for later
 metal-only fixes: 15 in each tile and 8 at the top (doc/plan.rst,
@@ -67,7 +59,7 @@ project's flat timing at SS.
 | Flat timing across the hierarchy, SS setup / FF hold | slack >= 0 | n/a | +17.3 / +9.0 ps | n/a | +22.0 / +7.6 ps |
 | Insertion delay to any flop, SS | <= 650 ps | 193.5 ps mean (own tree) | 601.9 ps | 193.8 ps mean (own tree) | 612.1 ps |
 | Skew within a tile / across the block, SS | <= 60 / 120 ps | 16.3 ps (own tree) | 16.4 / 76.8 ps | 23.5 ps (own tree) | 24.3 / 97.2 ps |
-| Accumulate loop, slack and longest routed net on any loop path (flow) | slack >= 0 | +36.5 ps, 108.9 um | n/a | +22.3 ps, 112.2 um | n/a |
+| Accumulate loop, slack and longest routed net on the worst path to each loop register (flow) | slack >= 0 | +36.5 ps, 108.9 um | n/a | +22.3 ps, 112.2 um | n/a |
 | Sustained workload utilization | >= 75% of 112 MAC/cycle | n/a | 84.23% (113.2 GMAC/s) | n/a | 84.23% (129.8 GMAC/s) |
 | Operand acceptance to bank update | <= 9 cycles | n/a | 6 cycles (5.0 ns) | n/a | 6 cycles (4.4 ns) |
 | Tile utilization, spare cells counted | 68% | 68.0% | n/a | 70.9% (listed miss) | n/a |
@@ -101,10 +93,9 @@ check of the views against the layout and its SDC check
 (runs/release_8.rst, sections 4 and 5).
 
 The 1.2 GHz top's worst SS setup is +16.1 ps, on tile 6's drain bit 130
-into the drain merge's input register, against +60.4 ps in 3.0, whose
-worst path was a functional scan output. The 1.375 GHz top's is +22.0 ps,
-from the drain arbiter's grant to the skid credit count. Both tops are new
-placements of the mended sources (runs/release_8.rst, section 4).
+into the drain merge's input register. The 1.375 GHz top's is +22.0 ps,
+from the drain arbiter's grant to the skid credit count
+(runs/release_8.rst, section 4).
 
 Release 3.0 builds from commit `8b8e08d` (`make -k -j2 signoff-grades`),
 release 2.1 from commit `4ff4e2a` (`make signoff`, then `make eco`
@@ -127,7 +118,7 @@ none.
 | 2.0 | `75bb80f` | runs/release_5.rst | DRAIN_STALLS in the RTL; spare clusters at both levels (525 cells in the tile, 280 at the top); tile re-laid out from placement, top from synthesis |
 | 2.1 | `4ff4e2a` | runs/release_6.rst | ECO 2 in the metal layers of the 2.0 top: `irq` from an `hclk` register of one spare flop and one spare gate; 8 nets routed again on M2 to M4, no cell added, removed, moved or resized; tile unchanged |
 | 3.0 | `8b8e08d` | runs/release_7.rst | 1.375 GHz speed grade beside the 1.2 GHz one, pin-compatible; ECO 2 in the RTL, 1.2 GHz top laid out afresh from synthesis; 1.2 GHz tile unchanged |
-| 3.1 | `30f097e` | runs/release_8.rst | four faults of the top's RTL mended (BUSY before DONE, a withdrawn final beat, START_IGNORED and START_DROPPED a cycle late), each with a testbench run; `scan_en` timed at sign-off; the grade's floorplan, scan and equivalence checks in CI; the loop's longest net over every loop path; tops of both grades laid out afresh, tiles unchanged |
+| 3.1 | `30f097e` | runs/release_8.rst | four faults of the top's RTL mended (BUSY before DONE, a withdrawn final beat, START_IGNORED and START_DROPPED a cycle late), each with a testbench run; `scan_en` timed at sign-off; the grade's floorplan, scan and equivalence checks in CI; the loop's longest net taken on the worst path to each loop register; tops of both grades laid out afresh, tiles unchanged |
 
 The following weaknesses are known and recorded in runs/.
 
@@ -149,10 +140,9 @@ The following weaknesses are known and recorded in runs/.
   The full deck has not been run on either level.
 - The block's AHB-Lite outputs read less setup slack from the views than
   from the layout, because the rising `hrdata` arcs of the timing model
-  carry a path slower than the layout's worst one (7.8 ps at SS in 3.0).
-  The 1.2 GHz top's views also read the drain inputs' hold at FF 3.0 ps
-  below the layout. Neither cause was traced further (runs/release_5.rst,
-  runs/release_7.rst).
+  carry a path slower than the layout's worst one (8.5 ps at SS at both
+  grades, doc/integration.rst, section 4.4). Why the model's arc is slower
+  was not traced further.
 - The drain detour of 2.0 is explained but not guarded: no setting keeps a
   large repair buffer from being pushed out of a channel at the tree, so it
   can come back on another placement.
@@ -273,11 +263,12 @@ were made at commit `4ff4e2a`, whose eco/ holds their script.
 ## RTL freeze
 
 The RTL was frozen at commit `86070d3` with `N_TILES` = 7. The outlines
-are fixed from then on (doc/plan.rst, section 9.3). The RTL changed twice
-after the freeze: release 2.0 took in DRAIN_STALLS, which release 1.3 had
-added to the layout by ECO 1 (runs/eco_1.rst), and release 3.0 took in the
-`irq` register, which release 2.1 had added by ECO 2 (runs/eco_2.rst). The
-1.375 GHz grade needed no RTL change.
+are fixed from then on (doc/plan.rst, section 9.3). The RTL changed three
+times after the freeze: release 2.0 took in DRAIN_STALLS, which release
+1.3 had added to the layout by ECO 1 (runs/eco_1.rst), release 3.0 took in
+the `irq` register, which release 2.1 had added by ECO 2 (runs/eco_2.rst),
+and release 3.1 mended four faults of the top's RTL (runs/release_8.rst).
+The 1.375 GHz grade needed no RTL change.
 
 | Level | Die | Utilization |
 |---|---|---|
