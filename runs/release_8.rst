@@ -38,23 +38,29 @@ which they started::
   signoff run signoff/galago_pea.toml --release -j 5 --out build/top_release   (stopped, below)
   make handoff HANDOFF_RUN=release_8 integrator-timing handoff-sdc-check
   make GRADE=1375 handoff HANDOFF_RUN=release_8_1375 integrator-timing handoff-sdc-check
-  make flat-timing                                 (and GRADE=1375)
+  make flat-timing                                 (and GRADE=1375; FF stopped, below)
+  signoff run signoff/galago_pea.toml --release -j 5 --out build/top_release
+  signoff run signoff/galago_pea_1375.toml --release -j 5 --out build/1375/top_release
+  the recipes of make flat-timing-ff               (and GRADE=1375)
 
-The release runs of the tops did not end on ``30f097e``. With at most two
-sign-off runs of a top at once (below), they could not have ended before
-this record was closed. The 1.2 GHz top's was stopped after 80 minutes,
-with its drc windows at 143 of 322; by then 25 checks had passed (every
-check apart from mutants, drc, levels, goals, faults and record) and none
-had failed. The 1.375 GHz top's did not start. Both tops' release runs on
-``b9ced56`` passed (section 4), on the same layouts and limits, and on
-sources that differ only in records, the README, the integration notes,
-pictures and CI's script. The 1.375 GHz hand-off was started as one make
-and, 30 minutes in, started again with 4 jobs, which kept the sessions it
-had finished. The flat timing runs on ``30f097e`` were started last; at SS
-both grades passed with the figures of ``b9ced56`` (setup +17.3 and +22.0
-ps, insertion 601.9 and 612.1 ps), and the FF runs had not ended when this
-record was closed, so the FF figures are those of ``b9ced56``, on the same
-layouts, functional SDCs and extraction.
+The first release run of the 1.2 GHz top on ``30f097e`` was stopped after
+80 minutes, with its drc windows at 143 of 322 and 25 checks passed and
+none failed, because it could not end before the records of that day
+were closed; the 1.375 GHz top's had not started. The flat timing runs at
+SS passed then with the figures of ``b9ced56`` (setup +17.3 and +22.0 ps,
+insertion 601.9 and 612.1 ps), and the FF runs were stopped unfinished.
+The 1.375 GHz hand-off was started as one make and, 30 minutes in,
+started again with 4 jobs, which kept the sessions it had finished.
+
+Both tops' release runs then ran on ``30f097e``, two at once, on the
+layouts and whole runs above. Each took two hours, most of it the drc
+deck's 322 windows (7,193 s and 7,151 s), and each passed with 30 checks
+and its record 18 of 18. The flat timing runs at FF ran one after the
+other beside them, as the recipes of ``make flat-timing-ff`` typed out in
+the release clone (a make there would have rebuilt the layouts, whose
+sources the clone had checked out afresh). Both passed, with hold +9.0 ps
+at 1.2 GHz and +7.6 ps at 1.375 GHz, the figures of ``b9ced56``, in 21
+and 23 minutes.
 
 The scan, equivalence and scan shift checks' inputs had not changed
 since their runs on ``b9ced56``, so their results were moved aside first
@@ -85,8 +91,7 @@ ran at once.
 The layouts were first signed off in the clone of ``09e49ef``, and the
 release runs then ran on ``b9ced56``. Those runs all passed, with the
 figures that sections 4 and 5 give. The runs on ``30f097e`` put the whole
-runs of all four configurations and the release runs of both tiles on one
-commit, and the tops' release runs there remain open. Two release runs of
+runs and the release runs of all four configurations on one commit. Two release runs of
 the tops on ``b9ced56``, started beside two whole runs of the tops and a
 tile's release run, were stopped at 0.3 GB of free memory before any check
 had failed, and were started again once the whole runs had ended.
@@ -258,8 +263,7 @@ slices, to the queue heads, and their paths keep positive slack.
 4. Verdicts and figures
 =======================
 
-The verdicts of the runs are listed below, on ``30f097e`` unless the row
-names ``b9ced56``. The figures of every whole run on ``30f097e`` equal
+The verdicts of the runs on ``30f097e`` are listed below. The figures of every whole run on ``30f097e`` equal
 those of the runs on ``09e49ef`` digit for digit.
 
 =======================================  =======================================================
@@ -271,11 +275,9 @@ Sign-off whole, tile 1.375 GHz           SIGNOFF PASS galago_tile_1375: 27 passe
 Sign-off whole, top 1.375 GHz            SIGNOFF PASS galago_pea_1375: 29 passed
 Release run, tile 1.2 GHz                SIGNOFF PASS galago_tile: 28 passed, record 16 of 16
 Release run, tile 1.375 GHz              SIGNOFF PASS galago_tile_1375: 28 passed, record 16 of 16
-Release run, top 1.2 GHz                 stopped after 80 min, 25 checks passed, none failed
-                                         (section 1); on ``b9ced56``: SIGNOFF PASS
-                                         galago_pea: 30 passed, record 18 of 18
-Release run, top 1.375 GHz               not run (section 1); on ``b9ced56``: SIGNOFF PASS
-                                         galago_pea_1375: 30 passed, record 18 of 18
+Release run, top 1.2 GHz                 SIGNOFF PASS galago_pea: 30 passed, record 18 of 18
+Release run, top 1.375 GHz               SIGNOFF PASS galago_pea_1375: 30 passed, record 18
+                                         of 18
 Scan shift, both levels, both grades     SCAN PASS: 128 bits through the tile's 2 chains
                                          (6,577 flops each) and the top's 3 (3,558, 3,558
                                          and 212)
@@ -286,8 +288,7 @@ Vt mix                                   PASS: 8.4% and 6.1% SLVT (1.2 GHz tile,
                                          18.4% and 9.4% (1.375 GHz)
 Output driver check of ``irq``           PASS at both grades: ``u_ahb_regs.irq_q`` through
                                          2 buffers
-Flat timing, SS and FF                   FLAT TIMING PASS at SS at both grades; FF not ended
-                                         (section 1); on ``b9ced56``: PASS at both corners
+Flat timing, SS and FF                   FLAT TIMING PASS at SS and FF at both grades
 Routed floorplan check                   PASS at both levels of the 1.2 GHz grade and at the
                                          1.375 GHz top; FAIL at the 1.375 GHz tile on
                                          utilization (70.9%, bound 70%), a listed miss
@@ -303,7 +304,7 @@ The figures of both grades of 3.0 (runs/release_7.rst) and 3.1 are
 compared below, in ps where no unit is given. Slack, the tree's latency
 and skew, power and IR drop are the sign-off command's figures from the
 whole runs. Flat timing comes from the project's flat timing on
-``b9ced56``, the loop's figures from the flow's routed report, cells and
+``30f097e``, the loop's figures from the flow's routed report, cells and
 the SLVT share from ``scripts/vt_mix.py`` (spare cells apart) and hold
 cells from ``scripts/hold_cells.py``. The tiles' layouts are those of 3.0,
 so their figures do not move, apart from the loop's longest net, which is
@@ -428,11 +429,6 @@ layouts (section 3.2).
 7. Skipped, unmet and open
 ==========================
 
-* The tops' release runs did not end on ``30f097e``: the 1.2 GHz one was
-  stopped after 80 minutes with 25 checks passed and none failed, and the
-  1.375 GHz one did not start. Both passed on ``b9ced56`` (section 1).
-* Flat timing at FF did not end on ``30f097e``; its figures are those of
-  ``b9ced56`` (section 1).
 * The 1.375 GHz tile fills 70.9% of its rows against the 68% target, and
   the routed floorplan check fails on its 70% bound. It stays listed in
   ``signoff/pending`` as ``utilization_tile_1375``, and CI now runs that

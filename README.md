@@ -39,13 +39,11 @@ Release 3.1 is commit `30f097e`, and its record is runs/release_8.rst. The
 closure of the 1.375 GHz grade is recorded in runs/grade_1375.rst. Both
 grades were built to GDS in a clone beside the locked limits. On `30f097e`
 the sign-off command ran whole on each level of each grade with
-`--record`, and `signoff run --release` on both tiles; the tops' release
-runs passed on `b9ced56`, whose sources differ only in records, documents
-and CI's script, and did not end on `30f097e` (runs/release_8.rst, section
-1). The project's own checks and the hand-off of each grade with its
-checks ran on `30f097e`, apart from flat timing at FF, whose figures come
-from `b9ced56`. The table below gives each target of the
-specification against the measured figure of those runs. Slack, clock
+`--record`, and `signoff run --release` on each level of each grade
+(runs/release_8.rst, section 1). The project's own checks and the
+hand-off of each grade with its checks ran on `30f097e` too. The table
+below gives each target of the specification against the measured figure
+of those runs. Slack, clock
 figures of the tile and IR drop are the sign-off command's own, on its own
 extraction with 5% OCV. Insertion and skew of the block come from the
 project's flat timing at SS.
@@ -81,9 +79,8 @@ The 1.2 GHz grade is signed off at both levels, and so is the 1.375 GHz
 grade's timing, with one listed miss: its tile fills 70.9% of the rows
 against the 68% target, and the project's floorplan check fails its 70%
 bound (`utilization_tile_1375` in signoff/pending). All four
-configurations pass a whole run of the sign-off command on `30f097e`, both
-tiles pass their release runs there, and both tops pass theirs on
-`b9ced56`; the tops' release runs on `30f097e` remain open. The project's
+configurations pass a whole run and a release run of the sign-off command
+on `30f097e`. The project's
 own checks pass on each level of each grade: flat timing at SS and FF, the
 scan shift checks, equivalence of each final netlist with the RTL, the
 four-state reset check, the Vt mix, the output driver check of `irq`, and
