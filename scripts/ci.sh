@@ -41,6 +41,47 @@ run_check() {
   fi
 }
 
+# A check that only reads what the steps before it built runs beside the
+# steps after it. It writes its lines to a file of its own, which
+# finish_background prints once every such check of the group has ended.
+background_files=()
+run_background() {
+  local out="$log_dir/$1.out"
+  run_check "$@" > "$out" 2>&1 &
+  background_pids+=($!)
+  background_files+=("$out")
+}
+finish_background() {
+  local pid
+  for pid in "${background_pids[@]}"; do
+    wait "$pid"
+  done
+  cat "${background_files[@]}"
+  background_pids=()
+  background_files=()
+}
+
+# The 1.2 GHz top's floorplan, whose pins the grade's top takes. The layout
+# group builds it once the tile's views exist and leaves a mark, and the
+# grade's group waits for the mark before it builds its own top, so that no
+# two makes build that floorplan at once.
+top_reference_mark=$log_dir/top_reference.done
+wait_top_reference() {
+  while [ ! -e "$top_reference_mark" ] && kill -0 "$implementation_pid" 2>/dev/null; do
+    sleep 5
+  done
+  if [ ! -e "$top_reference_mark" ]; then
+    echo "FAIL top_reference_wait: the layout group ended without the 1.2 GHz top's floorplan"
+    echo failed >> "$counts"
+    return 1
+  fi
+  if [ "$(cat "$top_reference_mark")" != passed ]; then
+    echo "FAIL top_reference_wait: the 1.2 GHz top's floorplan was not built"
+    echo failed >> "$counts"
+    return 1
+  fi
+}
+
 # =============================================================================
 # Specification side: model, testbench, coverage and mutants
 # =============================================================================
@@ -78,28 +119,36 @@ mutation() {
 # =============================================================================
 # Each level is placed, held to its floorplan and judged early on the placed
 # database, then routed to GDS, gated on its routed slack and router
-# violations, shifted through its chains and compared with the RTL.
+# violations, shifted through its chains and compared with the RTL. The
+# early run reads only the placed DEF, so it runs beside the routing.
 implementation() {
   counts=$log_dir/implementation.counts
   : > "$counts"
+  background_pids=()
   run_check synth        make synth
   run_check place_tile   make tile_place
   run_check floorplan_tile make check-floorplan-tile
   run_check spares_test_tile python3 tests/floorplan/test_spare_checks.py build/galago_tile/4_place.def
-  run_check early_tile   make early-tile EARLY_TILE=build/galago_tile/4_place.def
+  run_background early_tile make early-tile EARLY_TILE=build/galago_tile/4_place.def
   run_check route_tile   make tile_final tile_gds tile_views
+  if run_check top_reference make GRADE= build/galago_pea/1_floorplan.odb; then
+    echo passed > "$top_reference_mark"
+  else
+    echo failed > "$top_reference_mark"
+  fi
   run_check gate_tile    python3 scripts/route_gate.py galago_tile
   run_check scan_tile    make tile_scan_check
   run_check equivalence_tile make equivalence-tile
   run_check place_top    make top_place
   run_check floorplan_top make check-floorplan-top
   run_check spares_test_top python3 tests/floorplan/test_spare_checks.py build/galago_pea/4_place.def
-  run_check early_top    make early-top  EARLY_TOP=build/galago_pea/4_place.def
+  run_background early_top make early-top EARLY_TOP=build/galago_pea/4_place.def
   run_check route_top    make top_final top_gds top_views
   run_check gate_top     python3 scripts/route_gate.py galago_pea
   run_check scan_top     make top_scan_check
   run_check equivalence_top make equivalence-top
   run_check driver_top   make irq-driver
+  finish_background
 }
 
 # The 1.375 GHz grade through the same steps, from its own synthesis. The
@@ -108,24 +157,28 @@ implementation() {
 grade() {
   counts=$log_dir/grade.counts
   : > "$counts"
+  background_pids=()
   run_check synth_1375   make synth GRADE=1375
   run_check place_tile_1375 make tile_place GRADE=1375
   run_check floorplan_tile_1375 make check-floorplan-tile GRADE=1375
-  run_check early_tile_1375 make early-tile GRADE=1375 EARLY_TILE=build/1375/galago_tile/4_place.def
+  run_background early_tile_1375 make early-tile GRADE=1375 EARLY_TILE=build/1375/galago_tile/4_place.def
   run_check route_tile_1375 make tile_final tile_gds tile_views GRADE=1375
   run_check gate_tile_1375 python3 scripts/route_gate.py galago_tile --grade 1375
   run_check utilization_tile_1375 make check-floorplan-final-tile GRADE=1375 FLOORPLAN_ONLY=utilization
   run_check floorplan_final_tile_1375 make check-floorplan-final-tile GRADE=1375 FLOORPLAN_SKIP=utilization
   run_check scan_tile_1375 make tile_scan_check GRADE=1375
   run_check equivalence_tile_1375 make equivalence-tile GRADE=1375
-  run_check place_top_1375 make top_place GRADE=1375
+  if wait_top_reference; then
+    run_check place_top_1375 make top_place GRADE=1375
+  fi
   run_check floorplan_top_1375 make check-floorplan-top GRADE=1375
-  run_check early_top_1375 make early-top GRADE=1375 EARLY_TOP=build/1375/galago_pea/4_place.def
+  run_background early_top_1375 make early-top GRADE=1375 EARLY_TOP=build/1375/galago_pea/4_place.def
   run_check route_top_1375 make top_final top_gds top_views GRADE=1375
   run_check gate_top_1375 python3 scripts/route_gate.py galago_pea --grade 1375
   run_check scan_top_1375 make top_scan_check GRADE=1375
   run_check equivalence_top_1375 make equivalence-top GRADE=1375
   run_check driver_top_1375 make irq-driver GRADE=1375
+  finish_background
 }
 
 # Both grades' abstracts, once both groups have built them
@@ -135,19 +188,20 @@ abstracts() {
   run_check lef_compare  make lef-compare
 }
 
-# The grade's pins come from the 1.2 GHz floorplans, built once before the
-# groups so that no two makes build them at the same time
+# The grade's tile takes its pins from the 1.2 GHz tile's floorplan, built
+# once before the layout groups so that no two makes build it at once. The
+# specification's side reads none of the layouts and starts at once.
 references() {
   counts=$log_dir/references.counts
   : > "$counts"
-  run_check grade_references make grade-references
+  run_check tile_reference make GRADE= build/galago_tile/1_floorplan.odb
 }
-references > "$log_dir/references.out" 2>&1
-
+rm -f "$top_reference_mark"
 mutation > "$log_dir/mutation.out" 2>&1 &
 mutation_pid=$!
 specification > "$log_dir/specification.out" 2>&1 &
 specification_pid=$!
+references > "$log_dir/references.out" 2>&1
 implementation > "$log_dir/implementation.out" 2>&1 &
 implementation_pid=$!
 grade > "$log_dir/grade.out" 2>&1 &

@@ -186,8 +186,7 @@ The test command is
 
     make ci
 
-It first builds the 1.2 GHz floorplans, whose pins the grade takes, and
-then runs four groups side by side. The specification's group runs the
+It runs four groups side by side. The specification's group runs the
 reference model's test, the tests of the view derate script, the scan hop
 classifier, the output driver check and the LEF comparison, the unit
 testbench of the bank credits and its probe, the testbench at both levels
@@ -204,13 +203,19 @@ output driver check of `irq`. The grade's group takes both levels of the
 equivalence and the output driver check, and also runs the floorplan
 check on its routed tile. There utilization counts alone, under the key
 `utilization_tile_1375` that is listed as a miss, and the other items of
-that check count under `floorplan_final_tile_1375`. The LEF comparison of
-the two grades closes the run. A check whose key stands in
+that check count under `floorplan_final_tile_1375`. The two layout groups
+start once the 1.2 GHz tile's floorplan, whose pins the grade's tile
+takes, is built, and the grade's top waits in the same way for the 1.2 GHz
+top's floorplan, which the layout group builds. Each level's early sign-off
+run reads only its placed DEF and runs beside that level's routing. The
+LEF comparison of the two grades closes the run. A check whose key stands in
 `signoff/pending` may fail as a listed miss, and one that passes while
 still listed fails CI. `.ci/run` installs what CI needs and calls
 `make ci`. CI took 20 min 51 s on commit `7e5e0cf`, with 45 checks passed
-(runs/release_7.rst), and 40 min 4 s at the landing of `e2e2cbb`, after
-which the mutants became a group of their own (runs/release_8.rst,
+(runs/release_7.rst). With 53 checks it took 40 min 4 s at the landing of
+`e2e2cbb` and 33 min 47 s at that of `f08f388`. Arranged as above, a run
+of `.ci/run` with an empty HOME took 21 min 38 s on the build machine,
+the mutants' group being the longest at 21 min 31 s (runs/release_8.rst,
 section 6).
 
 The whole sign-off runs, the release runs, flat timing and the hand-off
