@@ -296,8 +296,8 @@ Hand-off, 1.2 GHz                        PASS: manifest of 36 files with 0 failu
                                          integrator timing and SDC check (section 5)
 Hand-off, 1.375 GHz                      PASS: manifest of 36 files with 0 failures,
                                          integrator timing and SDC check (section 5)
-CI                                       the landing CI of ``e2e2cbb`` passed in 2,404 s
-                                         (section 6)
+CI                                       the landing CI of ``f08f388`` passed in 2,027 s;
+                                         with the groups rearranged, 1,298 s here (section 6)
 =======================================  =======================================================
 
 The figures of both grades of 3.0 (runs/release_7.rst) and 3.1 are
@@ -411,16 +411,44 @@ The landing CI of ``e2e2cbb``, the record commit of the runs on
 ``09e49ef`` and ``b9ced56``, passed in 2,404 s. That is 40 min against the
 30 minutes that CI aims at, where the landings before it took 924 s to
 1,897 s. CI's output is not kept for a run that passed, so the time of
-each step is not known. A mutant run of the 3.1 RTL under the sign-off
-command, in the testbench's own build beside other runs, took 26 min: a
-model build and proof of about nine minutes on one thread, the draw's
-bench runs, and the survivors' proofs, of which mutant 105's ran to the
-prover's time limit. CI ran it last in the specification's group, after
-both levels' bench runs, the grade's bench and coverage. From ``30f097e``
-the mutants run as a group of their own beside the specification's, layout
-and grade groups. CI was not run here on ``30f097e``, because the sign-off
-runs took the machine, so its time with the mutants apart was not
-measured.
+each step was not known then. From ``30f097e`` the mutants run as a group
+of their own beside the specification's, layout and grade groups, and the
+landing CI of ``f08f388`` passed in 2,027 s (33 min 47 s).
+
+To find the long steps, ``.ci/run`` ran on ``7c0c3b7`` in a fresh clone,
+with ``build/`` an empty folder and an empty HOME, on the build machine
+with nothing else running. It passed in 1,942 s (52 passed, 1 listed
+miss). The group times were:
+
+==============================  ========  ==============================================
+Group                           Time      Longest steps
+==============================  ========  ==============================================
+1.2 GHz floorplans, serial      327 s     the 1.2 GHz tile to its final views, which
+                                          the top's floorplan reads
+Specification                   993 s     coverage 347 s, bench runs 179 to 233 s
+Mutants                         1,172 s   one sign-off run
+Layout, 1.2 GHz                 1,148 s   route_top 406 s, early_tile 360 s,
+                                          early_top 196 s
+Grade, 1.375 GHz                1,611 s   route_tile 504 s, route_top 436 s,
+                                          early_tile 333 s, early_top 153 s
+==============================  ========  ==============================================
+
+The grade's group, after the serial floorplans, set the run's length:
+327 s and 1,611 s. Two things made it long. The grade's tile needs only
+the 1.2 GHz tile's floorplan, yet waited for the 1.2 GHz tile's whole
+layout, which the 1.2 GHz top's floorplan needs; and each level's early
+sign-off run, which reads only the placed DEF, held up the routing behind
+it. The specification's and mutants' groups read no layout, yet also
+waited for the floorplans. CI's script (``scripts/ci.sh``) now builds only
+the 1.2 GHz tile's floorplan first; the layout group builds the 1.2 GHz
+top's floorplan as soon as the tile's views exist and leaves a mark for
+the grade's group, which waits for it before its own top (and fails if
+the layout group ends without it); the early runs go beside the routing;
+and the specification's and mutants' groups start at once. The checks are
+the same, with the floorplan step split in two (``tile_reference`` and
+``top_reference``). The same run of ``.ci/run`` with that script passed in
+1,298 s (21 min 38 s, 53 passed, 1 listed miss), the mutants' group being
+the longest at 1,291 s, and the grade's group ended 11 s before it.
 
 The grade group's new steps were run one at a time on copies of the 3.1
 layouts (section 3.2).
@@ -451,6 +479,7 @@ layouts (section 3.2).
 * equiv and rtl compare with ``scan_en`` at 0, without the scan outputs.
 * The 2.0 drain detour is explained but not guarded, and drain bits are
   again the 1.2 GHz top's worst paths.
-* CI ran on the release commit only as the landing CI. On ``e2e2cbb``
-  it took 40 min against its 30-minute aim (section 6).
+* CI ran on the release commit only as the landing CI of ``f08f388``,
+  in 33 min 47 s against its 30-minute aim. The rearranged script ran in
+  21 min 38 s here (section 6); its landing time is not yet known.
 * No locked limit was found to misstate the requirements.
