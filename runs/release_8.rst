@@ -449,6 +449,10 @@ the same, with the floorplan step split in two (``tile_reference`` and
 ``top_reference``). The same run of ``.ci/run`` with that script passed in
 1,298 s (21 min 38 s, 53 passed, 1 listed miss), the mutants' group being
 the longest at 1,291 s, and the grade's group ended 11 s before it.
+The wait was also run on its own, cut out of the script, in three cases:
+with the layout group ended and no mark, and with a mark of failure, it
+printed a FAIL line and counted a failure; with the mark written 7 s in,
+it returned then and counted nothing.
 
 The grade group's new steps were run one at a time on copies of the 3.1
 layouts (section 3.2).
