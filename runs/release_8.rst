@@ -12,9 +12,9 @@ Release 8: Galago-PEA 3.1
 Release 3.1 mends four faults of the top's RTL (section 2), times
 ``scan_en`` at sign-off, adds the 1.375 GHz grade's floorplan, scan shift
 and equivalence checks to CI, and takes the accumulate loop's longest net
-on the worst path to each loop register (section 3). The tiles' RTL does not change. The top
-of both grades is synthesized from the mended sources and laid out
-afresh, and both tiles keep the layouts of 3.0.
+on the worst path to each loop register (section 3). The tiles' RTL does
+not change. The top of both grades is synthesized from the mended sources
+and laid out afresh, and both tiles keep the layouts of 3.0.
 
 Release 3.1 is commit ``30f097e``. The runs listed below ran on that
 commit, in a clone beside the project's own checkout, so that the
