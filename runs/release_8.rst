@@ -453,6 +453,8 @@ The wait was also run on its own, cut out of the script, in three cases:
 with the layout group ended and no mark, and with a mark of failure, it
 printed a FAIL line and counted a failure; with the mark written 7 s in,
 it returned then and counted nothing.
+The landing CI of ``d0b0fa7``, the first with this script, passed in
+1,356 s (22 min 36 s).
 
 The grade group's new steps were run one at a time on copies of the 3.1
 layouts (section 3.2).
@@ -485,5 +487,6 @@ layouts (section 3.2).
   again the 1.2 GHz top's worst paths.
 * CI ran on the release commit only as the landing CI of ``f08f388``,
   in 33 min 47 s against its 30-minute aim. The rearranged script ran in
-  21 min 38 s here (section 6); its landing time is not yet known.
+  21 min 38 s here (section 6), and its landing CI, that of ``d0b0fa7``,
+  passed in 1,356 s (22 min 36 s).
 * No locked limit was found to misstate the requirements.

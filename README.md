@@ -216,7 +216,7 @@ still listed fails CI. `.ci/run` installs what CI needs and calls
 `e2e2cbb` and 33 min 47 s at that of `f08f388`. Arranged as above, a run
 of `.ci/run` with an empty HOME took 21 min 38 s on the build machine,
 the mutants' group being the longest at 21 min 31 s (runs/release_8.rst,
-section 6).
+section 6), and CI took 22 min 36 s at the landing of `d0b0fa7`.
 
 The whole sign-off runs, the release runs, flat timing and the hand-off
 with its checks run outside CI, because one sign-off run of a top takes
