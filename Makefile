@@ -33,7 +33,7 @@ RTL_FILES   := rtl/galago_pkg.sv $(filter-out rtl/galago_pkg.sv,$(sort $(wildcar
 BENCH_FILES := tb/models/ICGx1_ASAP7_75t_L.sv $(sort $(wildcard tb/*.sv))
 BENCH_TESTS := workload conv1x1 drain_stall edge_cases ahb compute_reset random \
                fabric_reset bank_conflict tap_evict latency layer_order withdraw busy_done \
-               start_ignored start_dropped
+               start_ignored start_dropped reset_offer
 
 # Unit testbenches of single units, beside the block's testbench
 include tests/unit/unit.mk
@@ -305,6 +305,31 @@ bench-claim-probe:
 	@grep '$(CLAIM_PROBE_TEXT)' $(CLAIM_PROBE_DIR)/drain_stall.log \
 	    || { echo "FAIL bench-claim-probe: test=drain_stall failed without the window check"; exit 1; }
 	@echo "PASS bench-claim-probe ($(CLAIM_PROBE_DIR)/drain_stall.log)"
+
+# ----------------------------------------------------------------------------
+# Weight valid copies through a compute reset
+# ----------------------------------------------------------------------------
+# test=reset_offer must fail at the drain port, in a checked layer after a
+# compute reset, on a copy whose per-tile weight valid register keeps its
+# value through the reset
+RESET_PROBE_DIR   ?= $(BUILD)/reset_probe
+RESET_PROBE_PATCH := tests/cases/wgt_valid_reset_kept.patch
+RESET_PROBE_TEXT  := ^ERROR [0-9]* ps: tile [0-9]* \(step\|slot\)
+
+.PHONY: reset-probe
+reset-probe:
+	rm -rf $(RESET_PROBE_DIR)
+	mkdir -p $(RESET_PROBE_DIR)
+	cp -r rtl tb $(RESET_PROBE_DIR)/
+	patch -p1 -d $(RESET_PROBE_DIR) --no-backup-if-mismatch --quiet < $(RESET_PROBE_PATCH)
+	@if $(SIM_RUN) $(addprefix $(RESET_PROBE_DIR)/,$(RTL_FILES) $(BENCH_FILES)) --top galago_pea_tb \
+	        +test=reset_offer > $(RESET_PROBE_DIR)/reset_offer.log 2>&1 \
+	    && tail -n 1 $(RESET_PROBE_DIR)/reset_offer.log | grep -q '^BENCH PASS'; then \
+	    echo "FAIL reset-probe: test=reset_offer passed with the weight valid copies kept through reset"; exit 1; \
+	fi
+	@grep -m 3 '$(RESET_PROBE_TEXT)' $(RESET_PROBE_DIR)/reset_offer.log \
+	    || { echo "FAIL reset-probe: test=reset_offer failed without a drain check"; exit 1; }
+	@echo "PASS reset-probe ($(RESET_PROBE_DIR)/reset_offer.log)"
 
 # ----------------------------------------------------------------------------
 # Speed grade abstracts

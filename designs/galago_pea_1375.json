@@ -72,7 +72,7 @@
       "+test=drain_stall",
       "+test=edge_cases",
       "+test=ahb,busy_done",
-      "+test=compute_reset,start_dropped",
+      "+test=compute_reset,start_dropped,reset_offer",
       "+test=fabric_reset",
       "+test=bank_conflict",
       "+test=tap_evict",

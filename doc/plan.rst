@@ -530,20 +530,23 @@ AHB-Lite                          accesses complete                             
 LATENCY, CYCLES, DRAIN_STALLS     kept                                          cleared
 ================================  ============================================  ===============================================
 
-``rst_n`` is asynchronous and passes a two-flop ``reset_sync``. The
-readies and ``drain_valid`` are cleared from the synchronizer's output, at
-the third ``clk`` edge after ``rst_n`` falls (the fourth when the first
-stage goes metastable). Each tile gets a registered copy of the
-synchronized reset and captures it again in its own register. Each top unit
-takes its own registered copy, held two edges longer after the reset ends
-so that the tiles present their post-reset outputs first, and no reset net
-spans the die. The synchronizers of the crossing have no reset, so BUSY and
-COMPUTE_RESET show the compute side's state as soon as ``hresetn`` ends.
-``hresetn`` is deasserted synchronously to ``hclk``, as AHB-Lite defines it,
-so it is a timed input used without a synchronizer and the slave takes a
-transfer in the first cycle after reset. No ASAP7 scan flop has an
-asynchronous reset, so both resets are applied synchronously. Datapath registers that
-a valid bit qualifies have no reset.
+``rst_n`` is asynchronous and passes a two-flop ``reset_sync``. The readies
+and ``drain_valid`` are cleared from the synchronizer's output, at the
+third ``clk`` edge after ``rst_n`` falls (the fourth when the first stage
+goes metastable). Each tile gets a registered copy of the synchronized
+reset and captures it again in its own register. Each top unit takes its
+own registered copy, held two edges longer after the reset ends so that the
+tiles present their post-reset outputs first, and no reset net spans the
+die. The valid bits that the units drive into the tiles have a reset, which
+clears them before the tiles leave reset, so that a tile leaving reset
+first sees no tuple or beat, not even one taken at the reset's first edges
+(``test=reset_offer``, runs/bench_5.rst). The synchronizers of the crossing
+have no reset, so BUSY and COMPUTE_RESET show the compute side's state as
+soon as ``hresetn`` ends. ``hresetn`` is deasserted synchronously to
+``hclk``, as AHB-Lite defines it, so it is a timed input used without a
+synchronizer and the slave takes a transfer in the first cycle after reset.
+No ASAP7 scan flop has an asynchronous reset, so both resets are applied
+synchronously. Datapath registers that a valid bit qualifies have no reset.
 
 
 7. Scan and Clock Gating

@@ -80,3 +80,4 @@ top-3.1,galago_pea,final,2026-12-24,30407,5182.3,16.1,0.0,12.1,0,0,1.2 GHz top f
 top-1375-3.1,galago_pea,final,2026-12-24,29681,5223.9,22.0,0.0,7.6,0,0,1.375 GHz top from the mended sources; sign-off slack; worst drain arbiter grant to the skid credits; SLVT 9.4%; 2211 hold cells; scan_en in shift +1807.3 ps; taken
 release_8,both,release,2026-12-24,399874,,16.1,0.0,12.1,0,0,release 3.1: whole runs on 09e49ef and release runs on b9ced56 SIGNOFF PASS at both levels of both grades; 1.2 GHz hand-off manifest 2 failures (shift SDC of the whole run); 1.375 GHz hand-off and CI not run; 1.375 GHz tile 70.9% listed
 release_8-30f097e,both,release,2026-12-25,399874,,16.1,0.0,12.1,0,0,release 3.1 at 30f097e: whole and --release SIGNOFF PASS at both levels of both grades (tops 30 passed; record 18 of 18); flat timing SS and FF PASS (+9.0 / +7.6 ps hold); hand-offs 36 files 0 failures; 1.375 GHz tile 70.9% listed
+bench_5,galago_pea,bench,2026-12-25,,,,,,,,test=reset_offer: compute resets with the sources offering through edges A to A+2 and a checked layer after each; weight valid copies kept through reset fail it at the drain port (reset-probe); sign-off bench PASS at both grades; coverage and draw unchanged (29 of 30 and 18 of 20)

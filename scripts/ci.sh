@@ -95,6 +95,7 @@ specification() {
   run_check bench_top    signoff run signoff/galago_pea.toml  --only lock,design,bench --out "$log_dir/bench_top"
   run_check bench_tile   signoff run signoff/galago_tile.toml --only lock,design,bench --out "$log_dir/bench_tile"
   run_check irq_probe    make irq-probe
+  run_check reset_probe  make reset-probe
   run_check unit_credit  make unit-credit
   run_check unit_credit_probe make unit-credit-probe
   run_check lef_test     make lef-compare-test

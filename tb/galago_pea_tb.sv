@@ -188,6 +188,27 @@ module galago_pea_tb;
   );
 
   // ==========================================================================
+  // Handshakes in a compute reset
+  // ==========================================================================
+
+  // Handshakes at edges A, A + 1 and A + 2 of a compute reset, where A is
+  // the first edge that samples rst_n low: bit i is set when a weight tuple,
+  // or a beat of any lane, is taken at edge A + i.
+  logic [2:0] reset_wgt_taken = '0;
+  logic [2:0] reset_act_taken = '0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0 && reset_edges < 3) begin
+      if (wgt_valid === 1'b1 && wgt_ready === 1'b1) begin
+        reset_wgt_taken[reset_edges] = 1'b1;
+      end
+      if ((act_valid & act_ready) != '0) begin
+        reset_act_taken[reset_edges] = 1'b1;
+      end
+    end
+  end
+
+  // ==========================================================================
   // Layer readies rise together
   // ==========================================================================
 
@@ -760,6 +781,25 @@ module galago_pea_tb;
     rst_n = 1'b1;
     reset_pending = 1'b0;
     drop = 1'b0;
+  endtask
+
+  // Asserts rst_n between clk edges with every source still offering. The
+  // readies may stay high up to the third edge of the reset, edge A + 2
+  // (interface, section 8), so the sources keep their streams going until
+  // that edge has passed, and what the layer had in flight, the beats taken
+  // at edges A to A + 2 included, is then discarded. The handshakes at those
+  // edges are recorded in reset_wgt_taken and reset_act_taken.
+  task automatic compute_reset_assert_offering();
+    reset_wgt_taken = '0;
+    reset_act_taken = '0;
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    reset_pending = 1'b1;
+    clk_cycles(3);
+    #(period_ns * 0.3);
+    drop = 1'b1;
+    layer_abandon();
   endtask
 
   task automatic fabric_reset_assert();
@@ -2056,6 +2096,57 @@ module galago_pea_tb;
   endtask
 
   // ==========================================================================
+  // Compute reset with the sources still offering
+  // ==========================================================================
+
+  // Each round starts a layer on every tile and asserts a compute reset
+  // while its weight tuples stream, with the sources offering through the
+  // reset's first three edges. The reset discards what was taken, and the
+  // layer that follows on every tile is checked in full. The tuple taken at
+  // edge A + 1 is the one that the weight port register still passes to the
+  // tiles' valid copies at edge A + 2, the last edge before the top's own
+  // units enter reset, while the tiles leave their reset RESET_TAIL edges
+  // before those units. At least three rounds must take a tuple at A + 1.
+  localparam int RESET_OFFER_ROUNDS = 6;
+  localparam int RESET_OFFER_HITS   = 3;
+
+  task automatic test_reset_offer();
+    int wgt_hits;
+    int act_hits;
+    int wait_tuples;
+
+    wgt_hits = 0;
+    act_hits = 0;
+    for (int round = 0; round < RESET_OFFER_ROUNDS; round++) begin
+      random_layer(settings(1'b1, 8, 2, 504, 0, 12'hFFF), 40, 100);
+      wait_tuples = round < RESET_OFFER_ROUNDS - 1 ? 1 + 2 * round : tuples / 2;
+      configure(layer);
+      start_layer();
+      while (accepted[WEIGHT_STREAM] < wait_tuples) begin
+        @(posedge clk);
+      end
+      compute_reset_assert_offering();
+      $display("reset with the sources offering, round %0d after %0d tuples: taken at A, A+1, A+2: tuples %b%b%b, beats %b%b%b",
+               round, wait_tuples, reset_wgt_taken[0], reset_wgt_taken[1], reset_wgt_taken[2],
+               reset_act_taken[0], reset_act_taken[1], reset_act_taken[2]);
+      wgt_hits += int'(reset_wgt_taken[1]);
+      act_hits += int'(reset_act_taken[1]);
+      clk_cycles(10);
+      compute_reset_release();
+      wait_compute_ready();
+
+      random_layer(settings(1'(round % 2), 3 + round, 1 + round % 3, 504, 0, 12'hFFF), 40, 100);
+      run_layer(layer);
+    end
+    $display("reset with the sources offering: %0d of %0d resets took a tuple at A+1, %0d a beat", wgt_hits,
+             RESET_OFFER_ROUNDS, act_hits);
+    if (wgt_hits < RESET_OFFER_HITS) begin
+      fail($sformatf("only %0d of %0d compute resets took a weight tuple at edge A + 1, %0d needed", wgt_hits,
+                     RESET_OFFER_ROUNDS, RESET_OFFER_HITS));
+    end
+  endtask
+
+  // ==========================================================================
   // Main sequence
   // ==========================================================================
 
@@ -2103,6 +2194,7 @@ module galago_pea_tb;
       "busy_done":     test_busy_done();
       "start_ignored": test_start_ignored();
       "start_dropped": test_start_dropped();
+      "reset_offer":   test_reset_offer();
       default:         fail($sformatf("unknown test %s", name));
     endcase
   endtask

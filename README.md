@@ -148,6 +148,11 @@ The following weaknesses are known and recorded in runs/.
   testbench runs the reset at 727 ps with the 10-cycle width but cannot
   make a synchronizer metastable, so that worst case is not simulated
   (doc/design_review.rst, S5).
+- A valid bit into the tiles that a compute reset left set would show at
+  the drain port only after a reset with a tuple taken at its second edge,
+  which `test=reset_offer` builds. At power-on no simulation here starts
+  such a register at 1: the four-state check resolves it to 0 at the first
+  edge and runs no layer (runs/bench_5.rst).
 - The tile keeps its 1.1 scan stitch and its shift-path hold cells, since a
   grouped order gave more (runs/top_place_7.rst).
 - No run reaches the upper 16 bits of the CYCLES or DRAIN_STALLS counters,
@@ -191,32 +196,33 @@ reference model's test, the tests of the view derate script, the scan hop
 classifier, the output driver check and the LEF comparison, the unit
 testbench of the bank credits and its probe, the testbench at both levels
 and at the grade's clock (with the grade's workload figure), the `irq`
-probe, coverage under the sign-off command and the four-state reset check.
-The mutants under the sign-off command, its longest check, run as a group
-of their own. The layout group takes both levels of the 1.2 GHz grade
-through synthesis, placement, the floorplan check, the early sign-off on
-the placed database, detailed routing, a gate on the routed layout
-(negative slack, router violations, unrouted nets and unconnected supply
-pins), the scan shift check, equivalence of the final netlists and the
-output driver check of `irq`. The grade's group takes both levels of the
-1.375 GHz grade through the same steps, from its own synthesis to
-equivalence and the output driver check, and also runs the floorplan
-check on its routed tile. There utilization counts alone, under the key
-`utilization_tile_1375` that is listed as a miss, and the other items of
-that check count under `floorplan_final_tile_1375`. The two layout groups
-start once the 1.2 GHz tile's floorplan, whose pins the grade's tile
-takes, is built, and the grade's top waits in the same way for the 1.2 GHz
-top's floorplan, which the layout group builds. Each level's early sign-off
-run reads only its placed DEF and runs beside that level's routing. The
-LEF comparison of the two grades closes the run. A check whose key stands in
-`signoff/pending` may fail as a listed miss, and one that passes while
-still listed fails CI. `.ci/run` installs what CI needs and calls
-`make ci`. CI took 20 min 51 s on commit `7e5e0cf`, with 45 checks passed
-(runs/release_7.rst). With 53 checks it took 40 min 4 s at the landing of
-`e2e2cbb` and 33 min 47 s at that of `f08f388`. Arranged as above, a run
-of `.ci/run` with an empty HOME took 21 min 38 s on the build machine,
-the mutants' group being the longest at 21 min 31 s (runs/release_8.rst,
-section 6), and CI took 22 min 36 s at the landing of `d0b0fa7`.
+probe, the reset probe, coverage under the sign-off command and the
+four-state reset check. The mutants under the sign-off command, its
+longest check, run as a group of their own. The layout group takes both
+levels of the 1.2 GHz grade through synthesis, placement, the floorplan
+check, the early sign-off on the placed database, detailed routing, a gate
+on the routed layout (negative slack, router violations, unrouted nets and
+unconnected supply pins), the scan shift check, equivalence of the final
+netlists and the output driver check of `irq`. The grade's group takes
+both levels of the 1.375 GHz grade through the same steps, from its own
+synthesis to equivalence and the output driver check, and also runs the
+floorplan check on its routed tile. There utilization counts alone, under
+the key `utilization_tile_1375` that is listed as a miss, and the other
+items of that check count under `floorplan_final_tile_1375`. The two
+layout groups start once the 1.2 GHz tile's floorplan, whose pins the
+grade's tile takes, is built, and the grade's top waits in the same way
+for the 1.2 GHz top's floorplan, which the layout group builds. Each
+level's early sign-off run reads only its placed DEF and runs beside that
+level's routing. The LEF comparison of the two grades closes the run. A
+check whose key stands in `signoff/pending` may fail as a listed miss, and
+one that passes while still listed fails CI. `.ci/run` installs what CI
+needs and calls `make ci`. CI took 20 min 51 s on commit `7e5e0cf`, with
+45 checks passed (runs/release_7.rst). With 53 checks it took 40 min 4 s
+at the landing of `e2e2cbb` and 33 min 47 s at that of `f08f388`. Arranged
+as above, a run of `.ci/run` with an empty HOME took 21 min 38 s on the
+build machine, the mutants' group being the longest at 21 min 31 s
+(runs/release_8.rst, section 6), and CI took 22 min 36 s at the landing of
+`d0b0fa7`.
 
 The whole sign-off runs, the release runs, flat timing and the hand-off
 with its checks run outside CI, because one sign-off run of a top takes
@@ -231,7 +237,7 @@ sign-off configurations. The main targets are listed below.
 | Target | Result |
 |---|---|
 | `make synth` | gate netlists of both levels in `build/synth/` |
-| `make bench` | the sixteen testbench runs in the simulator, at the grade's clock |
+| `make bench` | the seventeen testbench runs in the simulator, at the grade's clock |
 | `make bench-workload` | the workload run alone, with its clock period and utilization figure |
 | `make unit-credit unit-credit-probe` | the unit testbench of the bank credits, and the same run seen to fail on a copy with one bank's credit charged while idle |
 | `make tile_final tile_gds tile_views` | routed tile, its GDS, LEF and one Liberty view per corner |
@@ -249,6 +255,7 @@ sign-off configurations. The main targets are listed below.
 | `make tile_scan_check top_scan_check` | shift through every chain of the routed netlists |
 | `make equivalence-tile equivalence-top` | equivalence of the final netlists to the RTL |
 | `make vt-mix` | SLVT share of each level, spare cells apart |
+| `make reset-probe` | the testbench's `test=reset_offer` seen to fail at the drain port on a copy whose per-tile weight valid register keeps its value through a compute reset |
 | `make irq-driver irq-probe` | `irq` driven by a register through buffers alone, and the testbench's per-edge `irq` check seen to fail on a register one edge late |
 | `make check-floorplan-final` | utilization, channels, pins and chains of both routed layouts |
 | `make spares` | each level's spare clusters with their places, cells and flop clocks, from `build/LEVEL/spares.csv` |
