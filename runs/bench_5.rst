@@ -114,6 +114,10 @@ Sign-off coverage (``-j 3``)                PASS: lines 99.255% (932 of 939), br
 Sign-off mutants (``-j 8``)                 PASS in 775 s: all 29 of 30 (96.667%), control 18
                                             of 20 (90%); survivors 26, 105 and 107, the same as
                                             in the release 3.1 runs (runs/release_8.rst)
+``.ci/run`` on ``e21d8bc``                  PASS in 821 s (13 min 41 s), 54 passed and 1 listed
+                                            miss (``utilization_tile_1375``), in a fresh clone
+                                            with an empty ``build/`` and HOME; ``reset_probe``
+                                            2 s, the mutants the longest check at 819 s
 ==========================================  =====================================================
 
 The same fault on the lanes, the reset branch of ``tile_act_valid`` in

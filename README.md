@@ -222,7 +222,8 @@ at the landing of `e2e2cbb` and 33 min 47 s at that of `f08f388`. Arranged
 as above, a run of `.ci/run` with an empty HOME took 21 min 38 s on the
 build machine, the mutants' group being the longest at 21 min 31 s
 (runs/release_8.rst, section 6), and CI took 22 min 36 s at the landing of
-`d0b0fa7`.
+`d0b0fa7`. With the reset probe, 54 checks, the same local run took 13 min
+41 s on `e21d8bc` (runs/bench_5.rst).
 
 The whole sign-off runs, the release runs, flat timing and the hand-off
 with its checks run outside CI, because one sign-off run of a top takes
